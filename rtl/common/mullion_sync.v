@@ -1,0 +1,28 @@
+// ============================================================================
+// mullion_sync.v
+// Two-stage synchronizer for one level signal
+// ============================================================================
+
+module mullion_sync (
+    input  wire clk,
+    input  wire rst_n,
+    input  wire data_in,
+    output wire data_out
+);
+
+    reg stage1;
+    reg stage2;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            stage1 <= 1'b0;
+            stage2 <= 1'b0;
+        end else begin
+            stage1 <= data_in;
+            stage2 <= stage1;
+        end
+    end
+
+    assign data_out = stage2;
+
+endmodule
