@@ -190,3 +190,240 @@ PREFETCH_DEPTH sets the depth of every stream FIFO. With the credit for a
 word returned when the consumer takes it, a stream of depth D sustains at
 most D/5 words per cycle. The setting and its reason are in the trial
 synthesis record.
+
+3 Top units
+===========
+
+3.1 Dispatcher
+--------------
+
+The dispatcher takes one word per cycle, header included. For each header it
+picks a decoder that has a free segment-memory half, round-robin from the
+decoder after the last one served, and writes the payload through port 0 of
+that decoder's segment SRAM at ``{half, word}``. When the SRAM has
+registered the last payload word it sends the descriptor, and it marks the
+half busy until the decoder's ``block_release``. Because four decoders each
+need a block every 512 cycles, full throughput needs segments that average
+fewer than 128 words including the header. The checks of interface section
+3.4 are made here.
+
+3.2 Output merger
+-----------------
+
+The merger keeps a buffer of two beats for each decoder and drives each
+decoder's ``out_ready`` from a flip-flop. A decoder fills a beat every four
+cycles, so with four decoders and ``coef_ready`` high a beat can leave in
+every cycle. Beats are taken round-robin from decoders with a full beat. The
+``coef_*`` outputs come from flip-flops placed beside the pins.
+
+3.3 BIST and register block
+---------------------------
+
+The sequencer in the west region broadcasts March operations over a bus
+that runs the length of the strip, with one register stage in each collar.
+Each collar drives its SRAM through a 2:1 mux in front of every input pin,
+takes the read data of both ports from the capture flops in the SRAM
+wrapper, compares it and folds it into its MISR. All eight SRAMs run in
+parallel. The start crosses from ``clk_reg`` as a four-phase request and
+acknowledge, each through a two-stage synchronizer, and the core starts a
+run only on a rising edge of the synchronized request.
+
+4 Clocks, resets and modes
+==========================
+
+Two clocks enter at the west edge. The port name is also the SDC clock name
+in every mode, as the following table gives.
+
+=========  ===========  ========  ============================================
+Clock      func, bist   shift     Drives
+=========  ===========  ========  ============================================
+clk_core   12.0 ns      50.0 ns   partitions, dispatcher, merger, BIST, SRAMs
+clk_reg    40.0 ns      50.0 ns   register block
+=========  ===========  ========  ============================================
+
+``clk_reg`` is asynchronous to ``clk_core``. Setup uncertainty is 3% of each
+clock's period in each mode and hold uncertainty is 50 ps. Timing is signed
+off at ss_100C_1v60 and ff_n40C_1v95 with 5% OCV, and power at tt_025C_1v80.
+Each domain's reset is asserted asynchronously and released through a
+two-stage synchronizer at the top (``mullion_reset_sync``). The partitions
+take the synchronized core reset. In ``test_mode`` the synchronizers are
+bypassed.
+
+Three modes are signed off, each held by case analysis as follows.
+
+======  ================  ===========================================  ==============================
+Mode    Levels            Case analysis                                Timed
+======  ================  ===========================================  ==============================
+func    top, partition    test_mode 0, test_se 0, BIST select 0        decoding paths, register port
+bist    top               test_mode 0, test_se 0, BIST select 1        BIST paths to every SRAM pin
+shift   top, partition    test_mode 1, test_se 1                       scan chains at 20 MHz
+======  ================  ===========================================  ==============================
+
+The partition holds no BIST logic and is idle in bist mode, so its own
+sign-off has func and shift only. The flat timing of the strip covers it in
+bist mode.
+
+5 Memories
+==========
+
+All eight macros are sky130_sram_2kbyte_1rw1r_32x512_8 (683.1 x 416.54 um),
+each behind ``mullion_sram``. Their use is given below.
+
+==========  ===================  ======================  =========================
+Memory      Port 0 (RW)          Port 1 (R)              Words
+==========  ===================  ======================  =========================
+segmem N    dispatcher writes    decoder N fetch reads   half h: 256h to 256h+255
+coefmem N   decoder N unpacker   decoder N refinement    row r, pair c at 16r+c
+==========  ===================  ======================  =========================
+
+The SRAM drives read data after the falling edge of its clock, so each read
+leaves half a cycle to its capture flop. The capture flops of both ports
+are therefore in the wrapper, placed beside the data-out pins and clocked
+from the same tap as the SRAM. The data-out pins allow only 27.6 fF, which a
+route of about 300 um already exceeds, so no data-out net leaves the SRAM's
+side. Each BIST mux, and the chip-select gate that deselects both ports
+while ``test_se`` is high, sits on the input side and takes from the
+full-cycle address path. Section 9 derives both paths.
+
+6 Scan and clock gating
+=======================
+
+All flip-flops are mux-D scan flops. Clock gates are sky130_fd_sc_hd__sdlclkp
+cells behind ``mullion_clock_gate``, with the test enable on ``test_se``.
+There are ten chains of at most 2,200 flops, assigned as follows.
+
+=======  ==========================================  ========================
+Chains   Flops                                       Pins
+=======  ==========================================  ========================
+0, 1     u_dec0                                      scan_in[1:0], scan_out[1:0]
+2, 3     u_dec1                                      scan_in[3:2], scan_out[3:2]
+4, 5     u_dec2                                      scan_in[5:4], scan_out[5:4]
+6, 7     u_dec3                                      scan_in[7:6], scan_out[7:6]
+8        top: clk_reg flops, then west core flops    scan_in[8], scan_out[8]
+9        top: east core flops                        scan_in[9], scan_out[9]
+=======  ==========================================  ========================
+
+No chain passes from one partition to another. The top chains are stitched
+by location, with a lock-up latch wherever a chain changes clock or trunk
+branch. A partition therefore holds at most 4,400 flops, and so does the
+top.
+
+7 Floorplan
+===========
+
+The strip is about 5:1. Each decoder forms a slice with its two SRAMs, and
+the slices run west to east in decoder order.
+
+::
+
+   north edge             seg_* pins (west half)
+  +------+----------+--+--------+--+----------+--+--------+--   --+--------+
+  | west | segmem0  |  |        |  | segmem1  |  |        |       |        |
+  | reg  |----------|ch| u_dec0 |ch|----------|ch| u_dec1 |  ...  | u_dec3 |
+  | bist | coefmem0 |  |        |  | coefmem1 |  |        |       |        |
+  +------+----------+--+--------+--+----------+--+--------+--   --+--------+
+   south edge                          coef_* pins (east half)
+
+Each SRAM column holds segmem N, placed MX, in the north and coefmem N,
+placed MY, in the south, with a gap of about 50 um that holds the capture
+flops. Decoder N sits east of its column. Every channel between hard
+objects is 40 to 80 um wide. The north margin carries the dispatcher's
+write bus and the descriptors, and the dispatcher sits in it near the
+segment pins. The south margin carries the merger's collection bus and the
+coefficient SRAMs' port 0 data, and the merger sits in it near the
+coefficient pins. The west region holds clock entry, reset synchronizers,
+the register block, the BIST sequencer and the test pins. The east edge has
+no pins. Partition pins face what they connect to: memory pins on the west
+edge, ``block_`` pins on the north part and ``out_`` pins on the south part.
+Partitions route on met1 to met4, and the top up to met5.
+
+8 Clock tree and power grid
+===========================
+
+``clk_core`` enters at the middle of the west edge. The top's tree is a
+balanced trunk on met5 and met4 from the pin to the middle of the strip,
+then to the middle of each half, then to a tap in each slice. A tap drives
+the partition's clock port, both SRAM clock pins, the capture flops and the
+local top flops. Trunk buffers stand in the channels. ``clk_reg`` drives
+only the west region. The budgets of the two levels are given below.
+
+=========================================  ======  ==========  ====================
+Budget                                     Top     Partition   Total
+=========================================  ======  ==========  ====================
+insertion delay, pin to any clock pin      4.0 ns  1.5 ns      6.0 ns, 0.5 ns reserve
+skew at registers and SRAM clock pins      0.4 ns  0.3 ns      0.7 ns
+static IR drop, share of the supply        2.0%    1.0%        3.0% per rail
+=========================================  ======  ==========  ====================
+
+A partition has met1 rails and met4 straps, which are its supply pins. The
+top has met4 straps in the channels and the west region and met5 straps
+across the whole strip, joined to the partitions' met4 pins and to the SRAM
+rings. Its supply pins are the ends of its met4 straps on the north and
+south edges.
+
+9 Derived sizes and margins
+===========================
+
+9.1 Half-cycle read path
+------------------------
+
+The macro's Liberty view is typical only, so the sign-off derates it by
+10%. Its clock to data-out delay after the falling edge is 0.38 to 0.53 ns
+in that view, or at most 0.58 ns derated. From the falling edge at 6.0 ns
+the capture flop then has 6.0 - 0.58 - 0.36 (uncertainty) - 0.15 (setup)
+= 4.9 ns for the wire and for the skew between the SRAM's clock pin and the
+flop's, which share a tap. A data-out route must stay under about 150 um to
+keep within the pin's 27.6 fF, so the margin is in the wire's load, not in
+time.
+
+9.2 Read round trip
+-------------------
+
+A read issued in cycle n reaches the partition's input register in cycle
+n+4 (section 2.2): address register, SRAM input register, capture flop,
+input register. The capture flop cannot move into the partition, because
+the half-cycle path would then carry about 600 um of wire. Arbitration
+between the five streams adds a wait of at most four cycles before the
+issue, which counts in the prefetch depth and is stated separately.
+
+9.3 Partition port budgets
+--------------------------
+
+The partition's port budgets are set from the top's share of each path
+across the channel. An input from a capture flop has the flop's clock to
+output (about 0.6 ns at ss_100C_1v60), up to 700 um of wire with two
+buffers (about 1.6 ns) and the skew between tap and partition (0.3 ns), or
+2.5 ns. An output to an SRAM pin has up to 700 um of wire, the collar's mux
+and the chip-select gate (about 2.2 ns) and the SRAM's setup of 0.11 ns
+derated, or 2.4 ns. Both are budgeted at 5.0 ns external, which leaves the
+partition 12.0 - 0.36 - 5.0 = 6.64 ns for its own side and the top about
+2.5 ns of reserve.
+
+9.4 Ports and clock reference
+-----------------------------
+
+Port delays count from the mean clock arrival at the registers that serve
+the port, because the neighbors take the chip's balanced clock. The
+insertion delay of the tree therefore does not shorten a port path. The
+coefficient outputs leave 12.0 - 0.36 - 5.4 = 6.24 ns from that arrival for
+a flop's clock to output and the route to the pin, which the flops beside
+the pins need less than 1.5 ns of.
+
+9.5 Scan chains
+---------------
+
+A partition holds at most 4,400 flops, so its two chains hold at most 2,200
+each. The top's own flops are limited the same way. Shift runs at 20 MHz, so
+hold between flops far apart on the long clock tree is the binding check,
+and lock-up latches are placed wherever a chain changes clock or trunk
+branch.
+
+9.6 Partition outline
+---------------------
+
+The partition's outline is set from 50% utilization at RTL freeze and is as
+tall as the SRAM column, two macros of 416.54 um with a gap of about 50 um,
+so about 885 um. Its width is then twice the cell area divided by the
+height. The strip's width follows from the west region (about 250 um), four
+SRAM columns of 683.1 um, eight channels of 40 to 80 um and four partition
+widths. The figures of each run are in the run records.

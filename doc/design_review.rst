@@ -1,0 +1,73 @@
+.. ============================================================================
+.. design_review.rst
+.. Faults found in the plan and their fixes
+.. ============================================================================
+
+===============================
+Mullion-T1 Plan Review Results
+===============================
+
+1 Method
+========
+
+The plan was given, with the requirements alone, to reviewers who had no
+part in it. They worked concrete cases through it and reported only faults
+that a case shows. A second reading of the plan and the requirements added
+DR-11 to DR-14. Each fault was fixed in the plan before the RTL was
+written, and the last column names the test or run that shows the fix.
+
+2 Findings
+==========
+
+The findings and their fixes are listed below.
+
+=====  ==============================================  ========  ===============================================  ==========================================
+ID     Failing case                                    Severity  Fix                                              Covered by
+=====  ==============================================  ========  ===============================================  ==========================================
+DR-1   BIST start crossed as a toggle: a reset of      serious   four-phase request and acknowledge, run only     bench run bist_resets
+       either domain alone after a completed run                 on a rising edge of the synchronized request,
+       made an edge and started BIST unasked                     the level after reset taken as the previous
+DR-2   DONE stayed set for two register cycles after   serious   DONE cleared by an accepted START and by the     bench run bist (reads right after START
+       a new START, so a poll read the old result                synchronized core-reset flag, set only by a      and after core reset)
+                                                                 completion event; results read zero until DONE
+DR-3   a segment past 256 words or with lengths over   serious   half is the top address bit of every access,     bench run malformed, fetch assertion on
+       1,024 bytes reached the other half                        excess words dropped, lengths clamped, flagged   the half bit
+DR-4   the header cycle makes 129 input cycles per     serious   bound counts the header, next header in the     bench run workload, FIGURE
+       128-word block, 7.94 samples per cycle                    cycle after seg_last, workload of at most 112   samples_per_cycle
+                                                                 words on average
+DR-5   the half was released when MagRef read its      serious   release when the block's last sample leaves     bench run workload (three-pass and
+       first word, while MagSgn still read the half,             the refinement, for every pass count             cleanup-only mix), dispatcher assertion
+       and never for a cleanup-only block
+DR-6   five streams starting together wait up to 8     moderate  4-cycle bound from the issued request, the       fetch assertion, FIGURE
+       cycles for data                                           arbitration wait stated separately               read_latency_cycles
+DR-7   a stream of depth 2 sustains 0.4 words per      moderate  PREFETCH_DEPTH of at least 4, denser regions     bench run dense, trial synthesis record
+       cycle, too few for a dense block                          decoded correctly at a lower rate
+DR-8   capture flops inside the partition put about    serious   capture flops of both ports in the SRAM          sign-off electrical and slack at the top,
+       600 um of wire on each data-out net, over the             wrapper beside the pins, on the SRAM's tap       floorplan check
+       pin's 27.6 fF
+DR-9   margins of 58 um gave 100 tracks for up to      moderate  strip about 1,065 um high, north margin 75 um,   top global route, congestion map
+       147 wires                                                 south margin 105 um, met5 for long buses
+DR-10  the plan's pin sides for coefmem MY did not     moderate  pin map restated from the LEF, pin sides found   floorplan check in CI
+       match the LEF                                             by query from the placed macro
+DR-11  a START written during core reset was           serious   START refused while CORE_RESET is set, and a     bench runs bist and bist_resets
+       acknowledged and then lost, and DONE never                request already high when core reset ends is
+       came                                                      answered as refused
+DR-12  the weight of a sample's LSB was undefined,     serious   fixed alignment: LSB is bit-plane 0 of the       model tests, every bench run that
+       so blocks of one subband could differ by a                subband, PLANES gives the cleanup plane p,       compares samples
+       factor of two                                             refinement adds plane p-1
+DR-13  a segment shorter than its header lengths was   serious   SHORT flag, words beyond the last payload word   bench run malformed
+       decoded with an earlier block's bytes                     read as zero
+DR-14  after core reset in mid-segment a held payload  moderate  core reset discards unfinished blocks, the       bench run resets_core
+       word became a header and later tags shifted               parser resumes with a header, numbering
+                                                                 restarts at 0 on both sides
+=====  ==============================================  ========  ===============================================  ==========================================
+
+One further case was examined and does not hold. It claimed that the
+coefficient outputs lose the clock's insertion delay from their 5.4 ns
+budget. Port delays count from the mean clock arrival at the registers that
+serve the port, as for the neighbors, so the insertion delay does not
+shorten the path (plan section 9.4). The sign-off's port timing and the
+project's flat timing check it.
+
+The results of the covering tests and runs are in the run records and the
+README.
