@@ -284,11 +284,13 @@ M5       up         r0
 A SRAM passes when every read of both ports returns the expected data. Each
 collar folds both ports' read data into a 32-bit MISR that is cleared at the
 start of a run. At each read operation, with d0 and d1 the read data of
-ports 0 and 1:
+ports 0 and 1, the MISR folds d0 and then d1:
 
-    misr = (misr << 1) ^ (misr[31] ? 0x04C11DB7 : 0) ^ d0 ^ rotl1(d1)
+    fold(m, d) = (m << 1) ^ (m[31] ? 0x04C11DB7 : 0) ^ d
+    misr       = fold(fold(misr, d0), d1)
 
-where rotl1 rotates left by one bit. The expected signature of a fault-free
+Both ports read equal data, so folding them with one shift would cancel
+them, and the signature would stay at its cleared value. The expected signature of a fault-free
 SRAM is given in the test note. A run takes about 5,200 core cycles, within
 the specification's 12,000.
 

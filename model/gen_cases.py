@@ -1,0 +1,362 @@
+#!/usr/bin/env python3
+# ============================================================================
+# gen_cases.py
+# Writes the testbench vectors under tests/cases
+# ============================================================================
+
+import math
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import htj2k  # noqa: E402
+import mullion  # noqa: E402
+
+REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES = os.path.join(REPOSITORY, "tests", "cases")
+SIZE = htj2k.SIZE
+MAGNITUDE_CEILING = (1 << htj2k.OUTPUT_BITS) - 1
+
+# ----------------------------------------------------------------------------
+# Content
+# ----------------------------------------------------------------------------
+
+
+class Texture:
+    """Fixed random draws of a subband-like block. Samples scale with one
+    factor, so the coded size grows with it."""
+
+    def __init__(self, rng):
+        # smooth activity field on a 5x5 grid
+        coarse = [[math.exp(0.9 * rng.gauss(0.0, 1.0)) for _ in range(5)] for _ in range(5)]
+        angle = rng.uniform(0.0, math.pi)
+        offset = rng.uniform(-8.0, 8.0)
+        edge_gain = rng.choice((1.0, 3.0, 6.0))
+        self.base = []
+        for row in range(SIZE):
+            line = []
+            for column in range(SIZE):
+                y = row / (SIZE - 1) * 4
+                x = column / (SIZE - 1) * 4
+                y0 = min(int(y), 3)
+                x0 = min(int(x), 3)
+                fy = y - y0
+                fx = x - x0
+                activity = ((1 - fy) * ((1 - fx) * coarse[y0][x0] + fx * coarse[y0][x0 + 1])
+                            + fy * ((1 - fx) * coarse[y0 + 1][x0] + fx * coarse[y0 + 1][x0 + 1]))
+                distance = abs((column - 15.5) * math.cos(angle) + (row - 15.5) * math.sin(angle) - offset)
+                if distance < 1.5:
+                    activity *= edge_gain
+                magnitude = -math.log(1.0 - rng.random()) * activity
+                sign = -1 if rng.random() < 0.5 else 1
+                line.append(sign * magnitude)
+            self.base.append(line)
+
+    def values(self, scale):
+        return [[max(-MAGNITUDE_CEILING, min(MAGNITUDE_CEILING, int(scale * value))) for value in line]
+                for line in self.base]
+
+
+def payload_words(block):
+    return -(-(len(block.cleanup) + len(block.refinement)) // 4)
+
+
+def encode_to_size(texture, planes, passes, target_words, exact=False):
+    """Encode at the largest scale whose segment fits target_words (header
+    included). With exact set, the cleanup segment is then filled up to the
+    target."""
+    low = -6.0
+    high = 12.0
+    best = htj2k.encode_block(texture.values(math.exp(low)), planes, passes)
+    for _ in range(22):
+        middle = (low + high) / 2
+        block = htj2k.encode_block(texture.values(math.exp(middle)), planes, passes)
+        if 1 + payload_words(block) <= target_words:
+            low = middle
+            best = block
+        else:
+            high = middle
+    fill = 4 * (target_words - 1) - len(best.cleanup) - len(best.refinement)
+    if exact and fill > 0:
+        best.cleanup = htj2k.pad_cleanup(best.cleanup, len(best.cleanup) + fill)
+    return best
+
+
+def typical_block(rng, target_words, passes, exact=False):
+    planes = rng.choice((0, 1, 2)) if passes == 1 else rng.choice((1, 2, 3))
+    return encode_to_size(Texture(rng), planes, passes, target_words, exact)
+
+
+def dense_block(rng, planes, passes, dense_rows):
+    """Full-scale random magnitudes in dense_rows, sparse texture elsewhere."""
+    texture = Texture(rng)
+    values = texture.values(0.6)
+    for row in dense_rows:
+        for column in range(SIZE):
+            magnitude = rng.randrange(1 << 13, 1 << 15)
+            values[row][column] = -magnitude if rng.random() < 0.5 else magnitude
+    return htj2k.encode_block(values, planes, passes)
+
+
+def region_density(block, rows):
+    bits = sum(block.magsgn_bits[row][column] for row in rows for column in range(SIZE))
+    return bits / (len(rows) * SIZE)
+
+
+# ----------------------------------------------------------------------------
+# Segments
+# ----------------------------------------------------------------------------
+
+
+def block_segment(block, reserved=0, extra_words=()):
+    header = mullion.make_header(len(block.cleanup), len(block.refinement), block.planes, block.passes, reserved)
+    payload = mullion.bytes_to_words(block.cleanup + block.refinement) + list(extra_words)
+    return [header] + payload
+
+
+def write_case(name, segments, note):
+    folder = os.path.join(CASES, name)
+    os.makedirs(folder, exist_ok=True)
+    models = [mullion.Segment(words) for words in segments]
+
+    lines = []
+    for words in segments:
+        for index, word in enumerate(words):
+            last = int(index == len(words) - 1)
+            lines.append(f"{(last << 32) | word:09x}")
+    with open(os.path.join(folder, "segments.hex"), "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+    with open(os.path.join(folder, "expect.hex"), "w") as handle:
+        for number, model in enumerate(models):
+            for data, _ in mullion.block_beats(model.samples, number):
+                handle.write(f"{data if model.checked else 0:032x}\n")
+
+    with open(os.path.join(folder, "blocks.hex"), "w") as handle:
+        for model in models:
+            handle.write(f"{model.status:02x}\n")
+
+    with open(os.path.join(folder, "meta.hex"), "w") as handle:
+        handle.write(f"{len(segments):08x}\n{len(lines):08x}\n")
+
+    flags = 0
+    for model in models:
+        flags |= model.flags
+    print(f"{name}: {len(segments)} segments, {len(lines)} words, {sum(model.checked for model in models)} checked, "
+          f"flags {flags:02x} ({note})")
+    return models
+
+
+# ----------------------------------------------------------------------------
+# Cases
+# ----------------------------------------------------------------------------
+
+
+def workload_case():
+    rng = random.Random(1701)
+    count = 80
+    targets = [64, 160] + [int(round(rng.triangular(64, 160, 96))) for _ in range(count - 2)]
+    passes = [1 + index % 3 for index in range(count)]
+    order = list(range(count))
+    rng.shuffle(order)
+    segments = []
+    for index in order:
+        block = typical_block(rng, targets[index], passes[index], exact=index < 2)
+        segments.append(block_segment(block))
+    models = write_case("workload", segments, "throughput mix")
+
+    sizes = [len(words) for words in segments]
+    mix = {passes: sum(1 for model in models if model.passes == passes) for passes in (1, 2, 3)}
+    print(f"workload: words per segment with header average {sum(sizes) / len(sizes):.1f}, "
+          f"min {min(sizes)}, max {max(sizes)}; passes 1/2/3: {mix[1]}/{mix[2]}/{mix[3]}")
+    if any(not model.checked for model in models):
+        raise SystemExit("workload holds a malformed block")
+
+
+def dense_case():
+    rng = random.Random(4242)
+    dense_rows = range(8, 16)
+    blocks = [
+        dense_block(rng, 0, 1, dense_rows),
+        typical_block(rng, 100, 3),
+        dense_block(rng, 1, 3, dense_rows),
+        typical_block(rng, 90, 1),
+    ]
+    for block in blocks:
+        density = region_density(block, dense_rows)
+        print(f"dense: PASSES {block.passes}, {len(block.cleanup) + len(block.refinement)} bytes, "
+              f"rows 8 to 15 at {density:.2f} MagSgn bits per sample")
+    write_case("dense", [block_segment(block) for block in blocks], "dense region beside normal blocks")
+
+
+def malformed_case():
+    rng = random.Random(9001)
+    segments = []
+
+    def good(target=90, passes=3, reserved=0):
+        segments.append(block_segment(typical_block(rng, target, passes), reserved))
+
+    # payload of 300 words
+    good()
+    block = typical_block(rng, 120, 2)
+    filler = [rng.getrandbits(32) for _ in range(300 - payload_words(block))]
+    segments.append(block_segment(block, extra_words=filler))
+    good(passes=1)
+
+    # LCUP 1020 and LREF 200, clamped to LREF 4
+    block = typical_block(rng, 150, 3)
+    cleanup = htj2k.pad_cleanup(block.cleanup, 1020)
+    header = mullion.make_header(1020, 200, block.planes, 3)
+    segments.append([header] + mullion.bytes_to_words(cleanup + block.refinement[:4]))
+    good(passes=2)
+
+    # seg_last early, inside the refinement segment and inside the cleanup segment
+    block = typical_block(rng, 140, 3)
+    words = block_segment(block)
+    cut = 1 + (len(block.cleanup) + len(block.refinement) // 2) // 4
+    segments.append(words[:cut])
+    good()
+    block = typical_block(rng, 140, 1)
+    segments.append(block_segment(block)[:1 + len(block.cleanup) // 8])
+    good(passes=1)
+
+    # seg_last late: 40 words beyond the lengths, under 256
+    block = typical_block(rng, 110, 3)
+    segments.append(block_segment(block, extra_words=[rng.getrandbits(32) for _ in range(40)]))
+    good(passes=2)
+
+    # Scup above LCUP, then Scup of 1
+    for scup in (None, 1):
+        block = typical_block(rng, 80, 1)
+        cleanup = bytearray(block.cleanup)
+        lcup = len(cleanup)
+        value = lcup + 5 if scup is None else scup
+        cleanup[lcup - 1] = value >> 4
+        cleanup[lcup - 2] = (cleanup[lcup - 2] & 0xF0) | (value & 15)
+        block.cleanup = bytes(cleanup)
+        segments.append(block_segment(block))
+        good()
+
+    # PASSES 0 with payload, PASSES 0 without payload
+    block = typical_block(rng, 70, 3)
+    words = block_segment(block)
+    words[0] = mullion.make_header(len(block.cleanup), len(block.refinement), block.planes, 0)
+    segments.append(words)
+    segments.append([mullion.make_header(0, 0, 0, 0)])
+    good(passes=1)
+
+    # LCUP 0 with PASSES 1, and refinement passes with PLANES 0
+    segments.append([mullion.make_header(0, 0, 2, 1)])
+    block = typical_block(rng, 90, 2)
+    words = block_segment(block)
+    words[0] = mullion.make_header(len(block.cleanup), len(block.refinement), 0, 2)
+    segments.append(words)
+    good()
+
+    # magnitude beyond 15 bits at PLANES 3, and an exponent bound of 17
+    values = Texture(rng).values(1.0)
+    values[10][11] = 1 << 15
+    segments.append(block_segment(htj2k.encode_block(values, 3, 1, check_range=False)))
+    good(passes=2)
+    values = Texture(rng).values(1.0)
+    values[20][7] = -((1 << 15) + 5)
+    segments.append(block_segment(htj2k.encode_block(values, 0, 1, check_range=False)))
+
+    # reserved header bits set on good blocks
+    good(passes=1, reserved=0xA)
+    good(passes=3, reserved=0x5)
+    write_case("malformed", segments, "malformed segments among good blocks")
+
+
+def small_case():
+    rng = random.Random(77)
+    segments = []
+    for index in range(8):
+        target = rng.randrange(16, 48)
+        segments.append(block_segment(typical_block(rng, target, 1 + index % 3)))
+    write_case("small", segments, "short typical segments")
+
+
+def bist_case():
+    folder = os.path.join(CASES, "bist")
+    os.makedirs(folder, exist_ok=True)
+    passed, signature, reads = mullion.run_bist()
+    if not passed:
+        raise SystemExit("fault-free SRAM model fails March C-")
+    with open(os.path.join(folder, "signature.hex"), "w") as handle:
+        handle.write(f"{signature:08x}\n")
+    print(f"bist: {reads} reads per SRAM, signature {signature:08x}")
+
+
+README = """\
+.. ============================================================================
+.. README.rst
+.. Generated testbench vectors
+.. ============================================================================
+
+==========================
+Mullion-T1 Test Vectors
+==========================
+
+1 Origin
+========
+
+Every file below this folder is generated by ``model/gen_cases.py`` from the
+Python reference model in ``model/`` and must not be edited. The generator
+uses fixed seeds, so ``make cases`` (which runs ``python3 model/gen_cases.py``)
+rewrites the same files.
+
+2 Files
+=======
+
+Each case folder holds the files in the following table. Every line is a
+hexadecimal number for ``$readmemh``.
+
+=============  ==================================================================
+File           Line content
+=============  ==================================================================
+segments.hex   one input word: ``{3'b000, seg_last, seg_data[31:0]}``, 9 digits
+expect.hex     one beat: ``coef_data[127:0]``, 32 digits, 128 lines per segment
+               in scan order, all zero where the samples are not checked
+blocks.hex     one segment: bit 7 samples checked, bit 0 OVERLONG, bit 1 CLAMPED,
+               bit 2 SHORT, bit 3 DECODE
+meta.hex       line 0 number of segments, line 1 number of lines in segments.hex
+=============  ==================================================================
+
+The folder ``bist`` holds ``signature.hex``, the MISR of a fault-free SRAM
+after March C-.
+
+3 Cases
+=======
+
+The cases are listed in the following table.
+
+=========  =====================================================================
+Case       Content
+=========  =====================================================================
+workload   80 typical blocks of one, two and three passes, 64 to 160 words each
+dense      blocks whose rows 8 to 15 exceed 12.8 MagSgn bits per sample,
+           between normal blocks
+malformed  overlong, clamped, short, late, bad Scup, PASSES 0, LCUP 0,
+           PLANES 0 with refinement, magnitude overflow, among good blocks
+small      8 short typical segments
+bist       expected BIST signature
+=========  =====================================================================
+"""
+
+
+def main():
+    os.makedirs(CASES, exist_ok=True)
+    workload_case()
+    dense_case()
+    malformed_case()
+    small_case()
+    bist_case()
+    with open(os.path.join(CASES, "README.rst"), "w") as handle:
+        handle.write(README)
+
+
+if __name__ == "__main__":
+    main()

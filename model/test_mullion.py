@@ -1,0 +1,186 @@
+# ============================================================================
+# test_mullion.py
+# Array model: segment checks, samples, beats, dispatch, BIST
+# ============================================================================
+
+import filecmp
+import os
+import random
+
+import gen_cases
+import htj2k
+import mullion
+
+# ----------------------------------------------------------------------------
+# Segment checks
+# ----------------------------------------------------------------------------
+
+
+def encoded_segment(passes=3, planes=2, seed=1, scale=8.0):
+    rng = random.Random(seed)
+    values = [[int(rng.expovariate(1.0 / scale)) * rng.choice((-1, 1)) for _ in range(32)] for _ in range(32)]
+    block = htj2k.encode_block(values, planes, passes)
+    return block, gen_cases.block_segment(block)
+
+
+def test_header_fields():
+    header = mullion.make_header(1020, 200, 9, 3, reserved=15)
+    assert mullion.parse_header(header) == {"lcup": 1020, "lref": 200, "planes": 9, "passes": 3}
+    assert header >> 28 == 15
+
+
+def test_good_segment_decodes():
+    block, words = encoded_segment()
+    segment = mullion.Segment(words)
+    assert segment.status == mullion.CHECKED
+    expected = htj2k.sample_values(htj2k.decode_segments(block.cleanup, block.refinement, 2, 3), 2, 3)
+    assert segment.samples == expected
+
+
+def test_overlong_segment():
+    _, words = encoded_segment()
+    words = words + [0xDEADBEEF] * (301 - len(words))
+    segment = mullion.Segment(words)
+    assert segment.words == 256
+    assert segment.flags & mullion.OVERLONG
+    assert not segment.checked
+
+
+def test_clamped_lengths():
+    segment = mullion.Segment([mullion.make_header(1020, 200, 1, 1)] + [0] * 256)
+    assert (segment.lcup, segment.lref) == (1020, 4)
+    assert segment.flags & mullion.CLAMPED
+    assert not segment.flags & mullion.SHORT
+    segment = mullion.Segment([mullion.make_header(2000, 300, 1, 1)] + [0] * 256)
+    assert (segment.lcup, segment.lref) == (1024, 0)
+
+
+def test_short_segment_reads_zero():
+    block, words = encoded_segment(passes=1)
+    segment = mullion.Segment(words[:5])
+    assert segment.flags & mullion.SHORT
+    assert segment.half[16:] == bytes(1024 - 16)
+    assert segment.flags & mullion.DECODE
+
+
+def test_late_last_is_legal():
+    _, words = encoded_segment()
+    segment = mullion.Segment(words + [0xFFFFFFFF] * 30)
+    assert segment.status == mullion.CHECKED
+
+
+def test_passes_zero_gives_zeros():
+    segment = mullion.Segment([mullion.make_header(0, 0, 0, 0)])
+    assert segment.status == mullion.CHECKED
+    assert all(sample == 0 for row in segment.samples for sample in row)
+    segment = mullion.Segment([mullion.make_header(0, 0, 0, 1)])
+    assert segment.flags == mullion.DECODE
+
+
+# ----------------------------------------------------------------------------
+# Samples, beats and tags
+# ----------------------------------------------------------------------------
+
+
+def test_sample_format_examples():
+    result = htj2k.BlockResult()
+    result.sigma[0][0] = 1
+    result.mu[0][0] = 5
+    assert htj2k.sample_values(result, 3, 1)[0][0] == 40
+    result.refine[0][0] = 1
+    assert htj2k.sample_values(result, 3, 3)[0][0] == 44
+    assert htj2k.sample_values(result, 3, 2)[0][0] == 40
+    result.sigprop[0][1] = 1
+    result.sigprop_sign[0][1] = 1
+    assert htj2k.sample_values(result, 3, 2)[0][1] == -4
+    assert htj2k.sample_values(result, 3, 1)[0][1] == 0
+
+
+def test_beat_layout_and_tag():
+    samples = htj2k.grid()
+    samples[4 * 2 + 3][2 * 5 + 1] = -2
+    samples[4 * 2][2 * 5] = 7
+    beats = mullion.block_beats(samples, (1 << 17) + 9)
+    data, tag = beats[2 * 16 + 5]
+    assert data == (0xFFFE << (32 * 3 + 16)) | 7
+    assert tag == (9 << 7) | (2 << 4) | 5
+    assert len(beats) == 128
+
+
+# ----------------------------------------------------------------------------
+# Dispatcher
+# ----------------------------------------------------------------------------
+
+
+def test_round_robin_placement():
+    dispatcher = mullion.Dispatcher()
+    placed = [dispatcher.place() for _ in range(8)]
+    assert placed == [(0, 0, 0), (1, 0, 1), (2, 0, 2), (3, 0, 3), (0, 1, 4), (1, 1, 5), (2, 1, 6), (3, 1, 7)]
+    assert dispatcher.place() is None
+    dispatcher.release(2, 0)
+    assert dispatcher.place() == (2, 0, 8)
+    dispatcher.release(1, 0)
+    dispatcher.release(3, 0)
+    assert dispatcher.place() == (3, 0, 9)
+    assert dispatcher.place() == (1, 0, 10)
+
+
+def test_error_register():
+    good = mullion.Segment([mullion.make_header(0, 0, 0, 0)])
+    bad = mullion.Segment([mullion.make_header(0, 0, 0, 1)])
+    clamped = mullion.Segment([mullion.make_header(1024, 1, 0, 0)] + [0] * 256)
+    assert mullion.error_register([good, bad, clamped], [0, 2, 1]) == 0x40 | mullion.CLAMPED
+
+
+# ----------------------------------------------------------------------------
+# BIST
+# ----------------------------------------------------------------------------
+
+
+def test_bist_fault_free():
+    passed, signature, reads = mullion.run_bist()
+    assert passed
+    assert reads == 5 * 512
+    assert signature == 0x35492C65
+
+
+def test_bist_detects_faults():
+    for fault in ((0, 0, 1, (0, 1)), (511, 31, 0, (1,)), (200, 7, 1, (0,))):
+        passed, signature, _ = mullion.run_bist(mullion.SramModel(fault))
+        assert not passed
+        assert signature != 0
+
+
+# ----------------------------------------------------------------------------
+# Committed vectors
+# ----------------------------------------------------------------------------
+
+
+def test_vectors_are_current(tmp_path, monkeypatch):
+    monkeypatch.setattr(gen_cases, "CASES", str(tmp_path))
+    gen_cases.small_case()
+    gen_cases.bist_case()
+    committed = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
+    for name in ("small/segments.hex", "small/expect.hex", "small/blocks.hex", "small/meta.hex", "bist/signature.hex"):
+        assert filecmp.cmp(os.path.join(tmp_path, name), os.path.join(committed, name), shallow=False), name
+
+
+def read_hex(path):
+    with open(path) as handle:
+        return [int(line, 16) for line in handle if line.strip()]
+
+
+def test_committed_vectors_match_model():
+    committed = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
+    for name in ("workload", "dense", "malformed", "small"):
+        folder = os.path.join(committed, name)
+        lines = read_hex(os.path.join(folder, "segments.hex"))
+        assert all(line >> 33 == 0 for line in lines)
+        segments = mullion.split_segments([(line & 0xFFFFFFFF, line >> 32) for line in lines])
+        assert read_hex(os.path.join(folder, "meta.hex")) == [len(segments), len(lines)]
+        models = [mullion.Segment(words) for words in segments]
+        assert read_hex(os.path.join(folder, "blocks.hex")) == [model.status for model in models]
+        expected = []
+        for number, model in enumerate(models):
+            expected += [data if model.checked else 0 for data, _ in mullion.block_beats(model.samples, number)]
+        assert read_hex(os.path.join(folder, "expect.hex")) == expected, name
