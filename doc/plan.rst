@@ -155,6 +155,29 @@ for every stream. A stream whose consumer runs past its range, or a block
 whose Scup is invalid, costs no SRAM read: padding is given from the
 context.
 
+2.4.1 Stream reading rules
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Zero fill applies first, then the rules below, which follow ITU-T T.814
+clause 7.3. A stream's unstuffing carries on into its padding.
+
+=======  ==================  ====================================================  ==============
+Stream   Bit order           A byte gives 7 bits (bit 7 dropped) when              Previous byte
+                                                                                   at start
+=======  ==================  ====================================================  ==============
+magsgn   LSB first           the previous byte is 0xFF                             0x00
+sigprop  LSB first           the previous byte is 0xFF                             0x00
+mel      MSB first           the previous byte is 0xFF                             0x00
+vlc      LSB first           the previous byte is above 0x8F and this byte's       0xFF
+                             low seven bits are all ones
+magref   LSB first           as vlc                                                0xFF
+=======  ==================  ====================================================  ==============
+
+Byte LCUP-2 holds the low four bits of Scup and is shared. The mel stream
+reads it ORed with 0x0F. The vlc stream ORs it with 0x0F before the
+seven-bit test and then drops its low four bits, so it gives four bits, or
+three when its bits 6:4 are all ones.
+
 2.5 Quad interface
 ------------------
 
@@ -183,7 +206,41 @@ The significance ring carries, for each line pair 2, 4, ... 14, the 32
 significance bits of its top row from the context unit to the refinement,
 which needs them as the row below stripes 0 to 6.
 
-2.6 Parameter
+2.6 Decoding rules
+------------------
+
+The rules below settle the points of ITU-T T.814 clause 7 that the units
+share. sigma is the cleanup significance, t the top row of the line pair,
+r = t-1 the row above it and q the quad's index in the line pair. Samples
+outside the block count as insignificant, with an exponent of 0.
+
+=====================  =======================================================================
+Item                   Rule
+=====================  =======================================================================
+context, line pair 0   c = (sigma[t][2q-2] | sigma[t+1][2q-2]) + 2 sigma[t][2q-1]
+                       + 4 sigma[t+1][2q-1]
+context, other pairs   c = (sigma[r][2q-1] | sigma[r][2q]) + 2 (sigma[t][2q-1] | sigma[t+1][2q-1])
+                       + 4 (sigma[r][2q+1] | sigma[r][2q+2])
+MEL                    with c = 0 a MEL symbol of 0 gives rho = 0 and no codeword is read
+U-VLC order            prefix q1, prefix q2, suffix q1, suffix q2, extension q1, extension q2
+U-VLC, line pair 0     with u_off set in both quads a MEL symbol follows both codewords. With
+                       a 1, each u is 2 plus its decoded value. With a 0 and prefix q1 above
+                       2, one bit gives u2 = 1 + bit, and only q1's suffix and extension follow
+exponent               E(mu) = bit length of 2 mu - 1, and 0 for an insignificant sample
+exponent bound         kappa = 1 in line pair 0 or when rho has fewer than two significant
+                       samples, else max(1, max(E[r][2q-1 .. 2q+2]) - 1). U = u + kappa
+MagSgn                 m = U - e_k[n], v = bits | (e_1[n] << m), mu = (v >> 1) + 1,
+                       sign = v & 1
+DECODE on magnitude    a quad with rho not zero and U above 16, or a cleanup-significant
+                       sample with mu of 2^(15-p) or more. A u of 16 or more already gives U
+                       above 16, so the u field saturates at 31.
+=====================  =======================================================================
+
+The dispatcher starts after reset as if decoder 3 had been served last, so
+the first block goes to decoder 0. Within a decoder the halves alternate,
+starting with half 0.
+
+2.7 Parameter
 -------------
 
 PREFETCH_DEPTH sets the depth of every stream FIFO. With the credit for a
