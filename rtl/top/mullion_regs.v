@@ -1,0 +1,182 @@
+// ============================================================================
+// mullion_regs.v
+// Register block on the register clock
+// ============================================================================
+
+module mullion_regs (
+    input  wire        clk,
+    input  wire        rst_n,
+
+    // register port
+    input  wire        reg_req,
+    input  wire        reg_we,
+    input  wire [7:0]  reg_addr,
+    input  wire [31:0] reg_wdata,
+    output reg         reg_ack,
+    output reg  [31:0] reg_rdata,
+
+    // core domain
+    input  wire        core_active,
+    input  wire [6:0]  error_flags,
+    output reg         start_request,
+    input  wire        start_acknowledge,
+    input  wire        start_completed,
+    input  wire [7:0]  bist_pass,
+    output wire [2:0]  signature_select,
+    input  wire [31:0] signature
+);
+
+    localparam [31:0] ID_VALUE = 32'h4D543101;
+
+    localparam [7:0] ADDRESS_ID        = 8'h00;
+    localparam [7:0] ADDRESS_CONTROL   = 8'h01;
+    localparam [7:0] ADDRESS_STATUS    = 8'h02;
+    localparam [7:0] ADDRESS_ERROR     = 8'h03;
+    localparam [7:0] ADDRESS_BIST_PASS = 8'h04;
+
+    reg         access_pending;
+    reg  [7:0]  access_addr;
+    reg         access_write;
+    reg         access_start;
+    reg         done;
+    reg         refused;
+    reg         busy;
+
+    wire        acknowledge_sync;
+    wire        core_active_sync;
+    wire [6:0]  error_sync;
+    wire        core_reset;
+    wire        start_write;
+    wire        start_accept;
+    wire        start_refuse;
+    wire        answer;
+    wire        all_passed;
+    wire [31:0] status_value;
+    wire [31:0] error_value;
+    reg  [31:0] read_value;
+
+    // crossings from the core
+    mullion_sync u_acknowledge_sync (
+        .clk      (clk),
+        .rst_n    (rst_n),
+        .data_in  (start_acknowledge),
+        .data_out (acknowledge_sync)
+    );
+
+    // Status synchronizers have no reset, so that they hold valid levels at
+    // the first access after a register reset.
+    mullion_sync u_core_active_sync (
+        .clk      (clk),
+        .rst_n    (1'b1),
+        .data_in  (core_active),
+        .data_out (core_active_sync)
+    );
+
+    genvar bit_index;
+    generate
+        for (bit_index = 0; bit_index < 7; bit_index = bit_index + 1) begin : g_error
+            mullion_sync u_error_sync (
+                .clk      (clk),
+                .rst_n    (1'b1),
+                .data_in  (error_flags[bit_index]),
+                .data_out (error_sync[bit_index])
+            );
+        end
+    endgenerate
+
+    assign core_reset = ~core_active_sync;
+
+    // access
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            access_pending <= 1'b0;
+            reg_ack        <= 1'b0;
+        end else begin
+            access_pending <= reg_req & ~reg_ack & ~access_pending;
+            if (access_pending) begin
+                reg_ack <= 1'b1;
+            end else if (!reg_req) begin
+                reg_ack <= 1'b0;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (reg_req & ~reg_ack & ~access_pending) begin
+            access_addr  <= reg_addr;
+            access_write <= reg_we;
+            access_start <= reg_wdata[0];
+        end
+    end
+
+    // BIST start and its outcome. The outcome is taken without a
+    // synchronizer, because the core holds it stable while its acknowledge
+    // is high.
+    assign start_write  = access_pending & access_write & (access_addr == ADDRESS_CONTROL) & access_start;
+    assign start_refuse = start_write & (busy | core_reset);
+    assign start_accept = start_write & ~busy & ~core_reset;
+    assign answer       = start_request & acknowledge_sync;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            start_request <= 1'b0;
+            busy          <= 1'b0;
+            done          <= 1'b0;
+            refused       <= 1'b0;
+        end else begin
+            if (start_accept) begin
+                start_request <= 1'b1;
+                busy          <= 1'b1;
+            end else if (answer) begin
+                start_request <= 1'b0;
+            end else if (busy & ~start_request & ~acknowledge_sync) begin
+                busy <= 1'b0;
+            end
+
+            if (start_accept | core_reset) begin
+                done <= 1'b0;
+            end else if (answer & start_completed) begin
+                done <= 1'b1;
+            end
+
+            if (start_accept) begin
+                refused <= 1'b0;
+            end else if (start_refuse | (answer & ~start_completed)) begin
+                refused <= 1'b1;
+            end
+        end
+    end
+
+    // Pass flags and signatures also cross without synchronizers. They
+    // change only during a run, and DONE masks them until it has completed.
+    assign all_passed       = &bist_pass;
+    assign status_value     = {27'd0, core_reset, busy, refused, done & all_passed, done};
+    assign error_value      = {24'd0, error_sync[6:3], 1'b0, error_sync[2:0]};
+    assign signature_select = access_addr[2:0];
+
+    always @(*) begin
+        read_value = 32'd0;
+        if (access_addr == ADDRESS_ID) begin
+            read_value = ID_VALUE;
+        end
+        if (access_addr == ADDRESS_STATUS) begin
+            read_value = status_value;
+        end
+        if (access_addr == ADDRESS_ERROR) begin
+            read_value = error_value;
+        end
+        if ((access_addr == ADDRESS_BIST_PASS) & done) begin
+            read_value = {24'd0, bist_pass};
+        end
+        if ((access_addr[7:3] == 5'b00001) & done) begin
+            read_value = signature;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (access_pending) begin
+            reg_rdata <= access_write ? 32'd0 : read_value;
+        end
+    end
+
+endmodule
