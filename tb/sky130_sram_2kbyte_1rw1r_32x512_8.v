@@ -38,36 +38,39 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
     assign write_word = (memory[addr0_reg] & ~write_mask) | (din0_reg & write_mask);
 
     // Inputs are registered at the rising edge, and the write and the reads
-    // take place at the falling edge. As in the macro, dout is undefined
-    // from the rising edge until the read completes, so a capture one cycle
-    // late sees X.
-    always @(posedge clk0 or negedge clk0) begin
-        if (clk0) begin
-            csb0_reg   <= csb0;
-            web0_reg   <= web0;
-            wmask0_reg <= wmask0;
-            addr0_reg  <= addr0;
-            din0_reg   <= din0;
-            dout0      <= 32'bx;
+    // take place at the falling edge. A port that does not read in a cycle
+    // drives X from that falling edge on, so a capture one cycle late fails.
+    // Each edge has a block of its own, because synthesis reads a block
+    // with both edges of one clock as a flop with an asynchronous reset.
+    always @(posedge clk0) begin
+        csb0_reg   <= csb0;
+        web0_reg   <= web0;
+        wmask0_reg <= wmask0;
+        addr0_reg  <= addr0;
+        din0_reg   <= din0;
+    end
+
+    always @(negedge clk0) begin
+        if (!csb0_reg && !web0_reg) begin
+            memory[addr0_reg] <= write_word;
+        end
+        if (!csb0_reg && web0_reg) begin
+            dout0 <= memory[addr0_reg];
         end else begin
-            if (!csb0_reg && !web0_reg) begin
-                memory[addr0_reg] <= write_word;
-            end
-            if (!csb0_reg && web0_reg) begin
-                dout0 <= memory[addr0_reg];
-            end
+            dout0 <= 32'bx;
         end
     end
 
-    always @(posedge clk1 or negedge clk1) begin
-        if (clk1) begin
-            csb1_reg  <= csb1;
-            addr1_reg <= addr1;
-            dout1     <= 32'bx;
+    always @(posedge clk1) begin
+        csb1_reg  <= csb1;
+        addr1_reg <= addr1;
+    end
+
+    always @(negedge clk1) begin
+        if (!csb1_reg) begin
+            dout1 <= memory[addr1_reg];
         end else begin
-            if (!csb1_reg) begin
-                dout1 <= memory[addr1_reg];
-            end
+            dout1 <= 32'bx;
         end
     end
 

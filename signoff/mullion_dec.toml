@@ -1,0 +1,98 @@
+# ============================================================================
+# mullion_dec.toml
+# Sign-off configuration of the decoder partition
+# ============================================================================
+
+include = "signoff/mullion_dec.limits.toml"
+design  = "designs/mullion_dec.json"
+
+[files]
+synth = "build/mullion_dec/synth.v"
+odb   = "build/mullion_dec/final.odb"
+gds   = "build/mullion_dec/final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/mullion_dec.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/mullion_dec.shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+# The partition holds no SRAM, but the top's testbench that exercises it does.
+[[macro]]
+name  = "sky130_sram_2kbyte_1rw1r_32x512_8"
+model = ["tb/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+
+# The top's share of each path across the channel is 5.0 ns: a capture flop
+# to the input register, or the address register through the collar mux to
+# the SRAM pin. Shift gives every port the scan pins' 20 ns.
+[[timing.port]]
+name      = "clk_core"
+driver    = "sky130_fd_sc_hd__buf_4"
+
+[[timing.port]]
+name      = "rst_core_n"
+driver    = "sky130_fd_sc_hd__buf_4"
+
+[[timing.port]]
+name      = "test_*"
+driver    = "sky130_fd_sc_hd__buf_4"
+
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver    = "sky130_fd_sc_hd__buf_4"
+load_ff   = 10
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+driver    = "sky130_fd_sc_hd__buf_4"
+load_ff   = 10
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+# The partition has one clock. Its reset comes from the top's synchronizer,
+# whose release the flat run times, and is bounded here as an asynchronous
+# input that reaches every register. In test mode the top passes its reset
+# pin straight through.
+[[crossing]]
+scheme = "other"
+modes  = ["shift"]
+from   = ["rst_core_n"]
+reason = "in test mode the top's reset pin reaches every register directly, and the tester changes it only between loads"
+
+[[crossing]]
+scheme = "other"
+modes  = ["func"]
+from   = ["rst_core_n"]
+reason = "released on clk_core by the top's two-stage synchronizer, and timed from it in the flat run"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { test_se = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are mapped in synthesis and their chains stitched after placement"

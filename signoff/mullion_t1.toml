@@ -1,0 +1,175 @@
+# ============================================================================
+# mullion_t1.toml
+# Sign-off configuration of the decoder array top
+# ============================================================================
+
+include = "signoff/mullion_t1.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/mullion_t1/synth.v"
+odb   = "build/mullion_t1/final.odb"
+gds   = "build/mullion_t1/final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/mullion_t1.func.sdc"]
+
+[[mode]]
+name = "bist"
+sdc  = ["constraints/mullion_t1.bist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/mullion_t1.shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+# The flow's run-time copy of the LEF gives every input pin a gate area,
+# which the shipped view lacks, so that antenna repair sees these nets.
+[[macro]]
+name  = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef   = "build/sram/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+model = ["tb/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+
+[[macro]]
+name = "mullion_dec"
+lef  = "build/mullion_dec/mullion_dec.lef"
+gds  = "build/mullion_dec/final.gds"
+lib  = { slow = "build/mullion_dec/mullion_dec_slow.lib", typical = "build/mullion_dec/mullion_dec_typical.lib", fast = "build/mullion_dec/mullion_dec_fast.lib" }
+
+# ----------------------------------------------------------------------------
+# Timing
+# ----------------------------------------------------------------------------
+
+# The view limits these SRAM inputs to 0.04 ns, the edge of its own tables,
+# which no driver meets at the slow corner. They are held to the SDC's
+# max transition instead.
+[[timing.macro_pin]]
+name   = ["u_segmem*/addr0*", "u_segmem*/addr1*", "u_segmem*/wmask0*",
+          "u_coefmem*/addr0*", "u_coefmem*/addr1*", "u_coefmem*/wmask0*"]
+reason = "the SRAM view's 40 ps input slew limit lies below what any driver reaches at ss_100C_1v60"
+
+# Ports that the specification gives no budget: clocks, resets and test
+# pins in every mode, the scan pins outside shift, which take half the core
+# period, and the functional ports in shift, which take the scan pins' 20 ns.
+[[timing.port]]
+name      = "clk_*"
+driver    = "sky130_fd_sc_hd__buf_4"
+
+[[timing.port]]
+name      = "rst_*"
+driver    = "sky130_fd_sc_hd__buf_4"
+
+[[timing.port]]
+name      = "test_*"
+driver    = "sky130_fd_sc_hd__buf_4"
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func", "bist"]
+input_ns  = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+driver    = "sky130_fd_sc_hd__buf_4"
+load_ff   = 10
+
+[[timing.port]]
+name      = "seg_*"
+modes     = ["shift"]
+input_ns  = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+driver    = "sky130_fd_sc_hd__buf_4"
+load_ff   = 10
+
+[[timing.port]]
+name      = "coef_*"
+modes     = ["shift"]
+input_ns  = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+driver    = "sky130_fd_sc_hd__buf_4"
+load_ff   = 10
+
+[[timing.port]]
+name      = "reg_*"
+modes     = ["shift"]
+input_ns  = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+driver    = "sky130_fd_sc_hd__buf_4"
+load_ff   = 10
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+# The test mode entry comes first. In shift both reset pins bypass their
+# synchronizers and reach every register.
+[[crossing]]
+scheme = "other"
+modes  = ["shift"]
+from   = ["rst_core_n", "rst_reg_n"]
+reason = "in test mode the reset pins drive every register directly, and the tester changes them only between loads"
+
+# resets
+[[crossing]]
+scheme = "reset"
+modes  = ["func", "bist"]
+from   = ["rst_core_n"]
+to     = ["u_core_reset_sync.stage1_reg", "u_core_reset_sync.stage2_reg"]
+reason = "core reset, asserted asynchronously and released through its two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func", "bist"]
+from   = ["rst_reg_n"]
+to     = ["u_reg_reset_sync.stage1_reg", "u_reg_reset_sync.stage2_reg"]
+reason = "register reset, asserted asynchronously and released through its two-stage synchronizer"
+
+# BIST start handshake
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.start_request_reg"]
+reason = "four-phase start request, a level held until acknowledged, through mullion_sync into the sequencer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_bist.start_acknowledge_reg"]
+reason = "four-phase acknowledge, a level held until the request falls, through mullion_sync into the register block"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_bist.start_completed_reg"]
+to     = ["u_regs.done_reg", "u_regs.refused_reg"]
+reason = "run outcome, changed only while the acknowledge is low and sampled only while the synchronized acknowledge is high"
+
+# status into the register block
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_dispatch.error_flags[*]_reg"]
+reason = "sticky ERROR bits, each through its own synchronizer, each rising at most once until core reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_bist.startup[0]_reg"]
+reason = "core-out-of-reset level for the CORE_RESET status bit, through its own synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_bist.u_collar_*.misr[*]_reg", "u_bist.u_collar_*.pass_reg"]
+to     = ["u_regs.reg_rdata[*]_reg"]
+reason = "collar results, changed only during a run and read only while DONE, which follows the synchronized acknowledge, is set"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { test_se = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are mapped in synthesis and their chains stitched after placement"
