@@ -57,8 +57,11 @@ module mullion_dec_vlc (
     // U-VLC prefix code
     // ========================================================================
 
+    // The functions are automatic because several processes call them. A
+    // static argument is one variable, which synthesis sees as multi-driven.
+
     // {prefix length, suffix length} and prefix value for the next three bits
-    function [4:0] prefix_length;
+    function automatic [4:0] prefix_length;
         input [2:0] head;
         begin
             if (head[0]) begin
@@ -73,7 +76,7 @@ module mullion_dec_vlc (
         end
     endfunction
 
-    function [2:0] prefix_value;
+    function automatic [2:0] prefix_value;
         input [2:0] head;
         begin
             if (head[0]) begin
@@ -89,7 +92,7 @@ module mullion_dec_vlc (
     endfunction
 
     // bits taken by the U-VLC of one quad
-    function [4:0] single_length;
+    function automatic [4:0] single_length;
         input [2:0] head;
         reg   [4:0] code;
         begin
@@ -101,7 +104,7 @@ module mullion_dec_vlc (
     // bits taken by the U-VLC of both quads of a pair. In the initial line
     // pair without a MEL event, a first prefix above 2 leaves one bit for u
     // of the second quad.
-    function [4:0] double_length;
+    function automatic [4:0] double_length;
         input [5:0] head;
         input       short_second;
         reg   [4:0] first_code;
