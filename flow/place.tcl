@@ -1,0 +1,62 @@
+# ============================================================================
+# place.tcl
+# Timing-driven global and detailed placement
+# ============================================================================
+
+source $::env(FLOW_DIR)/load.tcl
+load_design $level_dir/2_pdn.odb
+
+# ----------------------------------------------------------------------------
+# Buffers
+# ----------------------------------------------------------------------------
+
+# The synthesis buffers go, repair_design rebuffers on placed wires. Every
+# port gets a buffer of its own, clocks aside.
+remove_buffers
+buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
+
+# ----------------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------------
+
+set_routing_layers -signal met1-$::env(MAX_LAYER) -clock met3-$::env(MAX_LAYER)
+
+global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+
+# ----------------------------------------------------------------------------
+# Electrical repair
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20
+
+# Sizing and buffering on the worst paths now, while cells can still move
+# freely, leaves less to the repair after the clock tree.
+repair_timing -setup -skip_last_gasp -max_passes 10
+report_stage 3_place_repair
+
+# ----------------------------------------------------------------------------
+# Detailed placement
+# ----------------------------------------------------------------------------
+
+# A tie cell beside some cells breaks npc.2 in the kit's rules, so it gets
+# a site of space on each side.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+
+# Legalizing stretches some of the long wires that repair_design buffered,
+# so their slew is repaired once more on the legal placement.
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20
+detailed_placement
+optimize_mirroring
+check_placement -verbose -report_file_name $report_dir/3_place_check.rpt
+
+global_connect
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+estimate_parasitics -placement
+report_stage 3_place
+write_db $level_dir/3_place.odb
+write_def $level_dir/3_place.def

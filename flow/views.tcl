@@ -1,0 +1,54 @@
+# ============================================================================
+# views.tcl
+# Abstract LEF and one-corner Liberty view of a level
+# ============================================================================
+
+source $::env(FLOW_DIR)/load.tcl
+load_design $level_dir/$::env(STAGE).odb 0
+
+estimate_parasitics -placement
+
+# The model would count the clock port's driving cell into every arc, so
+# the inputs are driven ideally. The source latency is the top's to add.
+set_drive 0 [all_inputs]
+set_clock_latency -source 0 [all_clocks]
+
+if {$::env(VIEW) eq "lef"} {
+    source $::env(FLOW_DIR)/antenna.tcl
+    write_abstract_lef -bloat_occupied_layers $level_dir/$level.abstract.lef
+    add_gate_area $level_dir/$level.abstract.lef $level_dir/$level.lef
+} else {
+    set corner $::env(CORNERS)
+    set view   $level_dir/${level}_$corner.lib
+    write_timing_model -library_name ${level}_$corner -cell_name $level $view
+
+    # Before the tree is built, this OpenSTA still writes the delay of the
+    # unbuffered clock net (about 17 ns at the slow corner) as the block's
+    # clock tree path, which the top would take as insertion delay. Views
+    # of stages before the tree leave those arcs out.
+    if {[scan $::env(STAGE) %d] < 4} {
+        set channel [open $view r]
+        set lines [split [read $channel] "\n"]
+        close $channel
+        set kept {}
+        set group {}
+        set depth 0
+        foreach line $lines {
+            if {$depth == 0 && ![regexp {^\s*timing\(\)\s*\{} $line]} {
+                lappend kept $line
+                continue
+            }
+            lappend group $line
+            incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+            if {$depth == 0} {
+                if {![string match *_clock_tree_path* [join $group]]} {
+                    lappend kept {*}$group
+                }
+                set group {}
+            }
+        }
+        set channel [open $view w]
+        puts -nonewline $channel [join $kept "\n"]
+        close $channel
+    }
+}
