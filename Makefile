@@ -21,6 +21,7 @@ SC_LEF       := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
 SC_LIB_DIR   := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 SLOW_LIB     := $(SC_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
 FAST_LIB     := $(SC_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
+TYPICAL_LIB  := $(SC_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib
 
 SRAM         := sky130_sram_2kbyte_1rw1r_32x512_8
 SRAM_DIR     := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
@@ -55,7 +56,7 @@ COMMON_ENV = FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) SC_
     CORNERS="slow fast" SRAM_HEIGHT=$(SRAM_HEIGHT) COLUMN_GAP=$(COLUMN_GAP)
 
 DEC_ENV = $(COMMON_ENV) LEVEL=mullion_dec LEVEL_DIR=$(DEC) SDC_FILE=$(DEC_SDC) \
-    MACRO_LEFS="" SLOW_LIBS="$(SLOW_LIB)" FAST_LIBS="$(FAST_LIB)" \
+    MACRO_LEFS="" SLOW_LIBS="$(SLOW_LIB)" FAST_LIBS="$(FAST_LIB)" TYPICAL_LIBS="$(TYPICAL_LIB)" \
     MAX_LAYER=met4 PLACE_DENSITY=$(DEC_DENSITY) DEC_UTILIZATION=$(DEC_UTILIZATION)
 
 TOP_ENV = $(COMMON_ENV) LEVEL=mullion_t1 LEVEL_DIR=$(TOP) SDC_FILE=$(TOP_SDC) \
@@ -106,7 +107,8 @@ synth-dec:     $(DEC)/synth.v
 floorplan-dec: $(DEC)/2_floorplan.odb
 pdn-dec:       $(DEC)/2_pdn.odb
 place-dec:     $(DEC)/3_place.odb $(DEC)/3_place.png
-views-dec:     $(DEC)/mullion_dec.lef $(DEC)/mullion_dec_slow.lib $(DEC)/mullion_dec_fast.lib
+views-dec:     $(DEC)/mullion_dec.lef $(DEC)/mullion_dec_slow.lib $(DEC)/mullion_dec_fast.lib \
+               $(DEC)/mullion_dec_typical.lib
 
 DEC_SYNTH_IN := flow/synth.tcl $(DEC_RTL) $(SLOW_LIB) $(SRAM_LIB)
 $(DEC)/synth.stamp: $(DEC_SYNTH_IN) FORCE
@@ -153,6 +155,8 @@ $(DEC)/mullion_dec_slow.lib: $(DEC)/views.stamp
 	env $(DEC_ENV) CORNERS=slow VIEW=lib STAGE=3_place $(call run_openroad,flow/views.tcl,views_slow)
 $(DEC)/mullion_dec_fast.lib: $(DEC)/views.stamp
 	env $(DEC_ENV) CORNERS=fast VIEW=lib STAGE=3_place $(call run_openroad,flow/views.tcl,views_fast)
+$(DEC)/mullion_dec_typical.lib: $(DEC)/views.stamp
+	env $(DEC_ENV) CORNERS=typical VIEW=lib STAGE=3_place $(call run_openroad,flow/views.tcl,views_typical)
 
 # ----------------------------------------------------------------------------
 # Top mullion_t1
@@ -163,7 +167,8 @@ floorplan-top: $(TOP)/2_floorplan.odb
 pdn-top:       $(TOP)/2_pdn.odb
 place-top:     $(TOP)/3_place.odb $(TOP)/3_place.png
 
-DEC_VIEWS := $(DEC)/mullion_dec.lef $(DEC)/mullion_dec_slow.lib $(DEC)/mullion_dec_fast.lib
+DEC_VIEWS := $(DEC)/mullion_dec.lef $(DEC)/mullion_dec_slow.lib $(DEC)/mullion_dec_fast.lib \
+    $(DEC)/mullion_dec_typical.lib
 
 TOP_SYNTH_IN := flow/synth.tcl $(TOP_RTL) $(DEC_PORTS) $(SLOW_LIB) $(SRAM_LIB)
 $(TOP)/synth.stamp: $(TOP_SYNTH_IN) FORCE
@@ -205,3 +210,5 @@ $(TOP)/3_place.png: $(TOP)/3_place_image.stamp
 
 clean:
 	rm -rf $(DEC) $(TOP) build/sram
+
+include test.mk

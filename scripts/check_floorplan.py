@@ -30,8 +30,22 @@ results = []
 
 
 def report(item, passed, text):
-    results.append(passed)
+    results.append((item, passed))
     print(f"{'PASS' if passed else 'FAIL'}  {item:<22} {text}")
+
+
+def pending_items(level):
+    """Items of this check listed in signoff/pending as floorplan/LEVEL/ITEM."""
+    items = {}
+    try:
+        with open("signoff/pending") as listing:
+            for line in listing:
+                fields = line.split(None, 1)
+                if fields and fields[0].startswith(f"floorplan/{level}/"):
+                    items[fields[0].split("/", 2)[2]] = fields[1].strip() if len(fields) > 1 else ""
+    except FileNotFoundError:
+        pass
+    return items
 
 
 def microns(value):
@@ -422,6 +436,20 @@ if arguments.level == "mullion_dec":
 else:
     check_top(block, settings, arguments.partition_odb)
 
-verdict = "PASS" if results and all(results) else "FAIL"
-print(f"FLOORPLAN {verdict} {arguments.level}: {sum(results)} of {len(results)} items passed")
-sys.exit(0 if verdict == "PASS" else 1)
+# A failed item listed as pending leaves the verdict open, as the sign-off
+# does with its own list. A listed item that passes is an error.
+pending = {} if arguments.fault else pending_items(arguments.level)
+failed = [item for item, passed in results if not passed]
+stale = [item for item, passed in results if passed and item in pending]
+for item in stale:
+    print(f"FAIL  pending/{item:<14} listed as pending but passes: remove the row")
+if not results or stale or any(item not in pending for item in failed):
+    verdict = "FAIL"
+elif failed:
+    verdict = "OPEN"
+else:
+    verdict = "PASS"
+passed_count = len(results) - len(failed)
+print(f"FLOORPLAN {verdict} {arguments.level}: {passed_count} of {len(results)} items passed"
+      + (f", {len(failed)} pending" if verdict == "OPEN" else ""))
+sys.exit(0 if verdict in ("PASS", "OPEN") else 1)

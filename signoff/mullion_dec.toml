@@ -6,9 +6,15 @@
 include = "signoff/mullion_dec.limits.toml"
 design  = "designs/mullion_dec.json"
 
+# The layout checks read the final database. A run with -D stage=3_place
+# judges the placed one, which continuous integration does for the
+# partition.
+[vars]
+stage = "final"
+
 [files]
 synth = "build/mullion_dec/synth.v"
-odb   = "build/mullion_dec/final.odb"
+odb   = "build/mullion_dec/$stage.odb"
 gds   = "build/mullion_dec/final.gds"
 
 # ----------------------------------------------------------------------------

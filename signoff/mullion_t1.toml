@@ -6,9 +6,15 @@
 include = "signoff/mullion_t1.limits.toml"
 design  = "design.json"
 
+# The layout checks read the final database. A run with -D stage=3_place
+# judges the placed one, which continuous integration does for the
+# partition.
+[vars]
+stage = "final"
+
 [files]
 synth = "build/mullion_t1/synth.v"
-odb   = "build/mullion_t1/final.odb"
+odb   = "build/mullion_t1/$stage.odb"
 gds   = "build/mullion_t1/final.gds"
 
 # ----------------------------------------------------------------------------

@@ -127,6 +127,7 @@ module mullion_dec_fetch #(
     reg  [1:0]  slot_release;
     integer     stream_index;
     integer     slot_index;
+    integer     update_slot;
 
     always @(*) begin
         for (slot_index = 0; slot_index < 2; slot_index = slot_index + 1) begin
@@ -147,10 +148,10 @@ module mullion_dec_fetch #(
             allocate_slot <= 1'b0;
             allocate_block  <= 2'd0;
         end else begin
-            for (slot_index = 0; slot_index < 2; slot_index = slot_index + 1) begin
-                if (slot_release[slot_index]) begin
-                    slot_valid[slot_index] <= 1'b0;
-                    slot_ready[slot_index] <= 1'b0;
+            for (update_slot = 0; update_slot < 2; update_slot = update_slot + 1) begin
+                if (slot_release[update_slot]) begin
+                    slot_valid[update_slot] <= 1'b0;
+                    slot_ready[update_slot] <= 1'b0;
                 end
             end
             if (setup_done) begin
@@ -642,10 +643,12 @@ module mullion_dec_fetch #(
         end
     end
 
+    integer history;
+
     always @(posedge clk_core) begin
         issue_cycle[1] <= cycle;
-        for (stage = 2; stage <= 4; stage = stage + 1) begin
-            issue_cycle[stage] <= issue_cycle[stage - 1];
+        for (history = 2; history <= 4; history = history + 1) begin
+            issue_cycle[history] <= issue_cycle[history - 1];
         end
     end
 

@@ -1,0 +1,58 @@
+# ============================================================================
+# test.mk
+# Test command of the repository
+# ============================================================================
+
+SIGNOFF      ?= signoff
+SIGNOFF_JOBS := 8
+VENV         := build/venv
+
+.PHONY: test test-model test-function test-flow cases
+
+test: test-model test-function test-flow
+
+# ----------------------------------------------------------------------------
+# Model and vectors
+# ----------------------------------------------------------------------------
+
+# jp15 binds OpenJPH, whose encoder checks the model's cleanup decoder.
+$(VENV)/stamp: test.mk
+	/usr/bin/python3 -m venv --system-site-packages $(VENV)
+	$(VENV)/bin/pip install --quiet jp15==0.2.0
+	touch $@
+
+test-model: $(VENV)/stamp
+	$(VENV)/bin/python -m pytest -q model
+
+cases: $(VENV)/stamp
+	$(VENV)/bin/python model/gen_cases.py
+
+# ----------------------------------------------------------------------------
+# Sign-off function group on the RTL
+# ----------------------------------------------------------------------------
+
+test-function:
+	$(SIGNOFF) run signoff/mullion_t1.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) \
+	    --out build/signoff/test_function_mullion_t1
+	$(SIGNOFF) run signoff/mullion_dec.toml --only lock,design,bench -j $(SIGNOFF_JOBS) \
+	    --out build/signoff/test_function_mullion_dec
+
+# ----------------------------------------------------------------------------
+# Flow through placement of the partition
+# ----------------------------------------------------------------------------
+
+# The early runs hold each level's constraints to the limits: no name that
+# matches nothing, no unconstrained endpoint, a reason for every exception.
+# The placed partition is held to legal placement, taps and a connected
+# grid, and both levels to the floorplan targets.
+test-flow: place-dec views-dec synth-top floorplan-top
+	$(SIGNOFF) run signoff/mullion_dec.toml --early $(DEC)/3_place.odb -j $(SIGNOFF_JOBS) \
+	    --out build/signoff/test_early_mullion_dec
+	$(SIGNOFF) run signoff/mullion_t1.toml --early $(TOP)/synth.v -j $(SIGNOFF_JOBS) \
+	    --out build/signoff/test_early_mullion_t1
+	$(SIGNOFF) run signoff/mullion_dec.toml --only placement,grid -D stage=3_place -j $(SIGNOFF_JOBS) \
+	    --out build/signoff/test_placed_mullion_dec
+	$(OPENROAD) -python -exit scripts/check_floorplan.py mullion_dec
+	$(OPENROAD) -python -exit scripts/check_floorplan.py mullion_t1 --odb $(TOP)/2_floorplan.odb
+	! $(OPENROAD) -python -exit scripts/check_floorplan.py mullion_t1 --odb $(TOP)/2_floorplan.odb \
+	    --fault turn-macro > build/signoff/test_floorplan_fault.log
