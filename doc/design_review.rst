@@ -69,5 +69,25 @@ serve the port, as for the neighbors, so the insertion delay does not
 shorten the path (plan section 9.4). The sign-off's port timing and the
 project's flat timing check it.
 
-The results of the covering tests and runs are in the run records and the
-README.
+3 Results
+=========
+
+The covering runs and their results at commit aadc5b8 are given below.
+
+======================================  =========================================  ===========
+Rows                                    Run                                        Result
+======================================  =========================================  ===========
+DR-1, DR-2, DR-11                       bench runs bist and bist_resets            pass (R4)
+DR-3, DR-13                             bench run malformed, fetch assertion       pass (R4)
+DR-4                                    bench run workload                         7.981 samples per cycle, a miss (R4)
+DR-5                                    bench run workload, dispatcher assertion   pass (R4)
+DR-6                                    fetch assertion, FIGURE read_latency       4 cycles on segment reads;
+                                                                                   coefficient reads not asserted
+DR-7                                    bench run dense                            pass, 740 cycles (R4)
+DR-8                                    floorplan of the top                       capture flops within 65 um of
+                                                                                   their SRAM (R3); sign-off not run
+DR-9                                    top global route                           not run
+DR-10                                   floorplan check                            pass (R3)
+DR-12                                   model tests, every bench run               pass (R4)
+DR-14                                   bench run resets_core                      pass (R4)
+======================================  =========================================  ===========

@@ -1,0 +1,27 @@
+.. ============================================================================
+.. runs.rst
+.. Table of implementation and verification runs
+.. ============================================================================
+
+=====================
+Mullion-T1 Run Table
+=====================
+
+Each row is one run that decided something. Slack is at ss_100C_1v60 with
+5% OCV and the setup uncertainty, and hold at ff_n40C_1v95, both with ideal
+clocks before the tree. Area is the placed standard-cell area. A dash
+means the stage did not produce the figure.
+
+=====  =======  ===========  ===========  =======  =======  ========  ========  =====  ============  ==================================
+Run    Commit   Level        Stage        WNS ns   TNS ns   Hold ns   Overflow  DRC    Area um2      Record
+=====  =======  ===========  ===========  =======  =======  ========  ========  =====  ============  ==================================
+R1     4feff87  mullion_dec  synthesis    --       --       --        --        --     238,555       trial synthesis and sizing
+R1     4feff87  mullion_t1   synthesis    --       --       --        --        --     about 109,000 trial synthesis and sizing
+R2     aadc5b8  mullion_dec  placement    -0.19    -1.67    +0.05     --        --     261,836       partition placement
+R3     aadc5b8  mullion_t1   placement    see R3   see R3   see R3    --        --     see R3        top placement
+R4     aadc5b8  mullion_t1   RTL bench    --       --       --        --        --     --            bench figures and throughput
+R5     2ce9fc1  mullion_t1   RTL mutants  --       --       --        --        --     --            RTL as the sign-off reads it
+=====  =======  ===========  ===========  =======  =======  ========  ========  =====  ============  ==================================
+
+No level has been through the clock tree, routing or a whole sign-off
+run yet, so overflow and DRC counts do not exist.
