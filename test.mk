@@ -9,7 +9,9 @@ VENV         := build/venv
 
 .PHONY: test test-model test-function test-flow cases
 
-test: test-model test-function test-flow
+# The sign-off function group and the flow run side by side.
+test:
+	$(MAKE) -j 3 test-model test-function test-flow
 
 # ----------------------------------------------------------------------------
 # Model and vectors

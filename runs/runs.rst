@@ -18,7 +18,7 @@ Run    Commit   Level        Stage        WNS ns   TNS ns   Hold ns   Overflow  
 R1     4feff87  mullion_dec  synthesis    --       --       --        --        --     238,555       trial synthesis and sizing
 R1     4feff87  mullion_t1   synthesis    --       --       --        --        --     about 109,000 trial synthesis and sizing
 R2     aadc5b8  mullion_dec  placement    -0.19    -1.67    +0.05     --        --     261,836       partition placement
-R3     aadc5b8  mullion_t1   placement    see R3   see R3   see R3    --        --     see R3        top placement
+R3     aadc5b8  mullion_t1   placement    +1.67    0        +0.05     --        --     4,453,992     top placement (with macros)
 R4     aadc5b8  mullion_t1   RTL bench    --       --       --        --        --     --            bench figures and throughput
 R5     2ce9fc1  mullion_t1   RTL mutants  --       --       --        --        --     --            RTL as the sign-off reads it
 =====  =======  ===========  ===========  =======  =======  ========  ========  =====  ============  ==================================

@@ -27,7 +27,7 @@ Each figure names the run record in `runs/` and the commit it was made on.
 | Partition flops | at most 4,400 | 4,265 | R1, aadc5b8 |
 | Partition utilization | 50% at RTL freeze | 50% set, 54.7% placed | R2, aadc5b8 |
 | Partition placed slack, ss_100C_1v60 | goal of this stage -0.6 ns | -0.19 ns | R2, aadc5b8 |
-| Top placed slack, ss_100C_1v60 | goal of this stage -0.6 ns | see R3 | R3, aadc5b8 |
+| Top placed slack, ss_100C_1v60 | goal of this stage -0.6 ns | +1.67 ns | R3, aadc5b8 |
 | Channels between hard objects | at most 80 um | 59.6 to 60.3 um | R3, aadc5b8 |
 | Core clock 12.0 ns, setup and hold in three modes, flat | met after routing | not run | |
 | Clock skew 0.7 ns, insertion 6.0 ns | met | not run | |
