@@ -51,7 +51,8 @@
       "+test=bist_resets",
       "+test=malformed",
       "+test=dense",
-      "+test=registers"
+      "+test=registers",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/plan.rst",

@@ -10,7 +10,7 @@
     "inc": [],
     "data": ["tests/cases"],
     "instance": "dut.u_dec0",
-    "plusargs": ["+test=workload", "+test=stalls +seed=1", "+test=stalls +seed=2", "+test=resets_core +seed=1", "+test=resets_core +seed=2", "+test=resets_reg +seed=1", "+test=bist", "+test=bist_resets", "+test=malformed", "+test=dense", "+test=registers"]
+    "plusargs": ["+test=workload", "+test=stalls +seed=1", "+test=stalls +seed=2", "+test=resets_core +seed=1", "+test=resets_core +seed=2", "+test=resets_reg +seed=1", "+test=bist", "+test=bist_resets", "+test=malformed", "+test=dense", "+test=registers", "+test=test_mode"]
   },
   "spec": "doc/plan.rst",
   "model": "model/mullion.py",

@@ -44,6 +44,14 @@ module mullion_t1_tb;
     localparam int MARCH_MIN_CYCLES = 10 * 512;
     localparam int BIST_LIMIT       = 12000;
 
+    // Throughput bounds. A decoder takes a block every 512 cycles. Filling
+    // the four decoders costs one block period, because their first
+    // segments arrive one after another at one word per cycle and under 128
+    // words each. Half a period more covers the drain of the last block.
+    localparam int BLOCK_CYCLES     = 512;
+    localparam int FILL_CYCLES      = 512;
+    localparam int DRAIN_CYCLES     = 256;
+
     // ========================================================================
     // Ports and instance
     // ========================================================================
@@ -537,7 +545,7 @@ module mullion_t1_tb;
                     fail("seg_ready high during core reset");
                 if (coef_valid)
                     fail("coef_valid high during core reset");
-            end else if (core_edges_since_release <= 2) begin
+            end else if (core_edges_since_release <= 2 && !test_mode) begin
                 if (seg_ready)
                     fail($sformatf("seg_ready high %0d cycles after core reset release", core_edges_since_release));
                 if (coef_valid)
@@ -644,7 +652,7 @@ module mullion_t1_tb;
         if (reg_checks_armed) begin
             if (!rst_reg_n && reg_ack)
                 fail("reg_ack high during register reset");
-            else if (rst_reg_n && reg_edges_since_release <= 2 && reg_ack)
+            else if (rst_reg_n && reg_edges_since_release <= 2 && !test_mode && reg_ack)
                 fail($sformatf("reg_ack high %0d cycles after register reset release", reg_edges_since_release));
             if (reg_ack && !reg_ack_previous && !reg_req_at_edge)
                 fail("reg_ack rose without reg_req");
@@ -925,6 +933,7 @@ module mullion_t1_tb;
     // workload: sustained input and output
     task automatic run_workload();
         longint start;
+        longint limit;
         real    samples_per_cycle;
 
         load_case("workload");
@@ -954,6 +963,12 @@ module mullion_t1_tb;
         $display("FIGURE window_start_ns %0.1f", window_start_ns);
         $display("FIGURE window_end_ns %0.1f", window_end_ns);
         $display("FIGURE cycles %0d", cycle - start);
+
+        // whole run against the specification's rate
+        limit = longint'((segment_count + 3) / 4) * BLOCK_CYCLES + FILL_CYCLES + DRAIN_CYCLES;
+        if (cycle - start > limit)
+            fail($sformatf("workload took %0d core cycles, above %0d for %0d blocks on four decoders",
+                           cycle - start, limit, segment_count));
     endtask
 
     // stalls: gaps on seg_valid, backpressure on coef_ready
@@ -1122,8 +1137,85 @@ module mullion_t1_tb;
         expect_status(5'b11111, none, "at the end", value);
     endtask
 
+    // A START just after DONE meets the end of the handshake with the core.
+    // STARTs are written through a run and after it, and the first one
+    // accepted after DONE must bring a full run of its own.
+    task automatic starts_around_done(input string when);
+        logic [31:0] value;
+        longint      start_cycle;
+        longint      loop_cycle;
+        bit          accepted;
+
+        bist_watch    = 1'b1;
+        bist_low_seen = 1'b0;
+        reg_write(ADDRESS_CONTROL, 32'h1);
+        start_cycle = reg_ack_cycle;
+        expect_status(5'b11111, status_bits(0, 0, 0, 1, 0), {when, ": right after START"}, value);
+
+        // refused at once while the run holds seg_ready low
+        while (!bist_low_seen || cycle - bist_low_start < MARCH_MIN_CYCLES - 200) begin
+            reg_write(ADDRESS_CONTROL, 32'h1);
+            reg_read(ADDRESS_STATUS, value);
+            if (bist_low_seen && value[4:0] != status_bits(0, 0, 1, 1, 0))
+                fail($sformatf("%s: STATUS %h after a START during the run, expected BUSY and REFUSED", when, value));
+            if (cycle - start_cycle > BIST_LIMIT + 2000)
+                fatal($sformatf("%s: run not over after %0d core cycles", when, cycle - start_cycle));
+        end
+        while (bist_watch) begin
+            @(negedge clk_core);
+            if (cycle - start_cycle > BIST_LIMIT + 2000)
+                fatal($sformatf("%s: seg_ready still low %0d core cycles after START", when, cycle - start_cycle));
+        end
+        if (bist_low_cycles < MARCH_MIN_CYCLES)
+            fail($sformatf("%s: seg_ready low for only %0d cycles of a March C- run", when, bist_low_cycles));
+
+        // the first START accepted after the answer
+        bist_watch    = 1'b1;
+        bist_low_seen = 1'b0;
+        accepted      = 1'b0;
+        loop_cycle    = cycle;
+        while (!accepted) begin
+            reg_write(ADDRESS_CONTROL, 32'h1);
+            start_cycle = reg_ack_cycle;
+            reg_read(ADDRESS_STATUS, value);
+            accepted = !value[REFUSED];
+            if (accepted && value[4:0] != status_bits(0, 0, 0, 1, 0))
+                fail($sformatf("%s: STATUS %h right after an accepted START, expected BUSY alone", when, value));
+            else if (!accepted && value[4:0] != status_bits(1, 1, 1, 0, 0) &&
+                     value[4:0] != status_bits(1, 1, 1, 1, 0) &&
+                     (value[4:0] != status_bits(0, 0, 1, 1, 0) || cycle - loop_cycle > 200))
+                fail($sformatf("%s: STATUS %h after a START refused around DONE", when, value));
+            if (cycle - loop_cycle > 1000)
+                fatal($sformatf("%s: no START accepted within 1000 core cycles of the run's end", when));
+        end
+
+        // the last accepted START runs to DONE
+        forever begin
+            reg_read(ADDRESS_STATUS, value);
+            if (value[DONE])
+                break;
+            if (!value[BUSY] || value[PASS] || value[REFUSED] || value[31:5] != 0)
+                fail($sformatf("%s: STATUS %h while the last run is in progress", when, value));
+            if (cycle - start_cycle > BIST_LIMIT + 2000)
+                fatal($sformatf("%s: last run not DONE after %0d core cycles", when, cycle - start_cycle));
+        end
+        poll_status(5'b01000, 5'b00000, 400, {when, ": BUSY after the last DONE"}, value);
+        if (value[4:0] != status_bits(1, 1, 0, 0, 0))
+            fail($sformatf("%s: STATUS %h after the last run, expected DONE and PASS", when, value));
+        start_cycle = cycle;
+        while (bist_watch) begin
+            @(negedge clk_core);
+            if (cycle - start_cycle > 400)
+                fatal({when, ": seg_ready still low after the last DONE"});
+        end
+        if (bist_low_cycles < MARCH_MIN_CYCLES)
+            fail($sformatf("%s: seg_ready low for only %0d cycles of the last run", when, bist_low_cycles));
+        expect_results_pass({when, ": after the last run"});
+    endtask
+
     // bist: full run, reads around START, refusals
     task automatic run_bist();
+        real         nominal_ns;
         logic [31:0] value;
         longint      start_cycle;
         longint      done_cycle;
@@ -1131,7 +1223,7 @@ module mullion_t1_tb;
 
         load_case("small");
         load_signature();
-        start_watchdog(40000);
+        start_watchdog(180000);
         reset_both();
         all = 5'b11111;
 
@@ -1236,9 +1328,18 @@ module mullion_t1_tb;
         if (value[4:0] != status_bits(0, 0, 1, 0, 0))
             fail($sformatf("STATUS %h after START while decoding, expected REFUSED alone", value));
         wait_traffic_done(10000);
-        expect_status(all, status_bits(0, 0, 1, 0, 0), "at the end", value);
-        expect_results_zero("at the end");
-        check_error_register("at the end");
+        expect_status(all, status_bits(0, 0, 1, 0, 0), "after decoding", value);
+        expect_results_zero("after decoding");
+        check_error_register("after decoding");
+
+        // STARTs meeting DONE. The core clock is slowed to a third of the
+        // register clock for this, so that the core's acknowledge falls
+        // several register cycles after the answer, as the clocks are
+        // asynchronous and no ratio is promised.
+        nominal_ns = period_ns;
+        period_ns  = 3.0 * REG_PERIOD_NS;
+        starts_around_done("STARTs around DONE");
+        period_ns  = nominal_ns;
     endtask
 
     // bist_resets: resets of either domain after a completed run
@@ -1420,6 +1521,9 @@ module mullion_t1_tb;
                 longest = cycles;
         end
         $display("FIGURE dense_block_cycles %0d", longest);
+        if (longest > BLOCK_CYCLES + DRAIN_CYCLES)
+            fail($sformatf("a dense block took %0d cycles from its last word to its last beat, above %0d",
+                           longest, BLOCK_CYCLES + DRAIN_CYCLES));
     endtask
 
     // registers: map, reset values, read-only and unmapped addresses
@@ -1452,6 +1556,120 @@ module mullion_t1_tb;
                 reg_write(address, reg_random() & 32'hFFFF_FFFE);
             expect_register(address, address == ADDRESS_ID ? ID_VALUE : 32'h0, "random access");
         end
+    endtask
+
+    // Core reset from an idle or stalled core. Assertion must take effect
+    // within the cycle, and the delay is counted in rising edges from the
+    // release to seg_ready.
+    task automatic core_reset_cycle(input string when, input bit beat_held, output int delay);
+        if (!seg_ready || (beat_held && !coef_valid))
+            fatal($sformatf("%s: seg_ready %b and coef_valid %b before the reset", when, seg_ready, coef_valid));
+        core_reset_assert();
+        #1;
+        if (seg_ready || coef_valid)
+            fail($sformatf("%s: seg_ready %b and coef_valid %b 1 ns after rst_core_n fell",
+                           when, seg_ready, coef_valid));
+        wait_cycles(4);
+        core_reset_release();
+        delay = 0;
+        while (!seg_ready) begin
+            @(posedge clk_core);
+            #1;
+            delay++;
+            if (delay > 20)
+                fatal({when, ": seg_ready still low 20 cycles after core reset"});
+        end
+    endtask
+
+    // Register reset with a read held across it. The delay is counted in
+    // rising edges from the release to reg_ack.
+    task automatic reg_reset_cycle(input string when, output int delay);
+        @(negedge clk_reg);
+        reg_req  = 1'b1;
+        reg_we   = 1'b0;
+        reg_addr = ADDRESS_ID;
+        delay = 0;
+        while (!reg_ack) begin
+            @(negedge clk_reg);
+            delay++;
+            if (delay > 20)
+                fatal({when, ": no reg_ack before register reset"});
+        end
+        reg_reset_assert();
+        #1;
+        if (reg_ack)
+            fail($sformatf("%s: reg_ack high 1 ns after rst_reg_n fell", when));
+        repeat (3) @(posedge clk_reg);
+        reg_reset_release();
+        delay = 0;
+        while (!reg_ack) begin
+            @(posedge clk_reg);
+            #1;
+            delay++;
+            if (delay > 20)
+                fatal({when, ": no reg_ack 20 cycles after register reset"});
+        end
+        if (reg_rdata != ID_VALUE)
+            fail($sformatf("%s: read held across register reset gives %h", when, reg_rdata));
+        @(negedge clk_reg);
+        reg_req = 1'b0;
+        repeat (3) @(negedge clk_reg);
+    endtask
+
+    // test_mode: reset pins reach the registers without the synchronizers
+    task automatic run_test_mode();
+        logic [31:0] value;
+        int          normal_core;
+        int          normal_reg;
+        int          bypass_core;
+        int          bypass_reg;
+        longint      start;
+
+        load_case("small");
+        start_watchdog(30000);
+        reset_both();
+
+        // release delays through the synchronizers
+        core_reset_cycle("functional core reset", 1'b0, normal_core);
+        reg_reset_cycle("functional register reset", normal_reg);
+        $display("INFO release to seg_ready %0d cycles, to reg_ack %0d cycles", normal_core, normal_reg);
+
+        // Scan test mode, with a beat held by coef_ready so that both
+        // core outputs are high when the reset pin falls.
+        @(posedge clk_core);
+        #(period_ns / 4.0);
+        test_mode = 1'b1;
+        schedule_segment(0);
+        ready_low_percent = 100;
+        drive_enable      = 1'b1;
+        start = cycle;
+        while (schedule_position < schedule_length || !coef_valid || !seg_ready) begin
+            @(negedge clk_core);
+            if (cycle - start > 3000)
+                fatal("no beat held with seg_ready high before the test mode reset");
+        end
+        core_reset_cycle("test mode core reset", 1'b1, bypass_core);
+        ready_low_percent = 0;
+        reg_reset_cycle("test mode register reset", bypass_reg);
+        $display("INFO test mode release to seg_ready %0d cycles, to reg_ack %0d cycles", bypass_core, bypass_reg);
+        if (bypass_core != normal_core - 2)
+            fail($sformatf("test mode core reset released in %0d cycles, expected %0d without the synchronizer",
+                           bypass_core, normal_core - 2));
+        if (bypass_reg != normal_reg - 2)
+            fail($sformatf("test mode register reset released in %0d cycles, expected %0d without the synchronizer",
+                           bypass_reg, normal_reg - 2));
+        expect_register(ADDRESS_ID, ID_VALUE, "test mode after register reset");
+
+        // back to functional mode
+        @(posedge clk_core);
+        #(period_ns / 4.0);
+        test_mode = 1'b0;
+        reset_both();
+        schedule_case(1);
+        gap_percent = 0;
+        wait_traffic_done(20000);
+        check_error_register("after test mode");
+        expect_status(5'b11111, 5'b00000, "after test mode", value);
     endtask
 
     // ========================================================================
@@ -1542,6 +1760,8 @@ module mullion_t1_tb;
             run_dense();
         else if (test_name == "registers")
             run_registers();
+        else if (test_name == "test_mode")
+            run_test_mode();
         else
             fatal({"unknown test ", test_name});
 

@@ -22,6 +22,7 @@ module mullion_dec_bitbuf #(
     // consumer
     input  wire [SHIFT_BITS-1:0] amount,
     input  wire                  advance,
+    input  wire                  switch,
     input  wire                  finish,
     input  wire [6:0]            keep,
     output wire [VIEW-1:0]       window,
@@ -72,20 +73,26 @@ module mullion_dec_bitbuf #(
     // ========================================================================
 
     reg  [6:0]       count;
+    reg              early;
     reg              staged_valid;
     reg [31:0]       staged_bits;
     reg [5:0]        staged_count;
     reg [WIDTH-1:0]  bits;
 
     // A word placed in the cycle of a finish lies above keep and is masked
-    // later, so the append does not wait for the finish decision.
+    // later, so the append does not wait for the finish decision. After an
+    // early switch the staged word belongs to the next block and waits for
+    // the finish.
     wire room   = count <= (WIDTH - 32);
-    wire append = staged_valid && room;
+    wire append = staged_valid && room && !early;
     wire want   = !staged_valid || append;
 
-    // next is registered, so the fetch unit sees it early in the cycle. No
-    // word is taken while it is high, because the old block still shows.
-    reg next_pending;
+    // The stream moves on at a switch, once the window holds every bit the
+    // block can still need, or else at the finish. next is registered, so
+    // the fetch unit sees it early in the cycle, and no word is taken while
+    // it is high, because the old block still shows.
+    reg  next_pending;
+    wire move_on = !early && (switch || finish);
 
     assign window      = bits[VIEW-1:0];
     assign stream_take = stream_valid && want && !next_pending;
@@ -94,8 +101,10 @@ module mullion_dec_bitbuf #(
     always @(posedge clk_core or negedge rst_core_n) begin
         if (!rst_core_n) begin
             next_pending <= 1'b0;
+            early        <= 1'b0;
         end else begin
-            next_pending <= finish;
+            next_pending <= move_on;
+            early        <= !finish && (early || switch);
         end
     end
 
@@ -103,7 +112,7 @@ module mullion_dec_bitbuf #(
         if (!rst_core_n) begin
             staged_valid <= 1'b0;
             stuff        <= STUFF_RESET;
-        end else if (finish) begin
+        end else if (move_on) begin
             staged_valid <= 1'b0;
             stuff        <= STUFF_RESET;
         end else if (stream_take) begin

@@ -53,7 +53,7 @@ module mullion_dec_refine (
     // of its word is 19 cycles at full rate, because a patch waits for the
     // patch after next (right neighbours of the SigProp group) and for the
     // group's sign bits.
-    localparam BUFFER_WORDS = 20;
+    localparam BUFFER_WORDS = 24;
 
     // ========================================================================
     // Read issue
@@ -155,8 +155,10 @@ module mullion_dec_refine (
     reg  [2:0] partial_left;
     reg  [2:0] partial_right;
 
-    wire sig_left  = read_data[14:0] != 15'd0;
-    wire sig_right = read_data[30:16] != 15'd0;
+    wire       sig_left      = read_data[14:0] != 15'd0;
+    wire       sig_right     = read_data[30:16] != 15'd0;
+    wire       patch_arrives = arrive && (arrive_row == 2'd3);
+    wire [7:0] patch_sig     = {sig_right, partial_right, sig_left, partial_left};
 
     always @(posedge clk_core or negedge rst_core_n) begin
         if (!rst_core_n) begin
@@ -173,7 +175,7 @@ module mullion_dec_refine (
     always @(posedge clk_core) begin
         if (arrive) begin
             if (arrive_row == 2'd3) begin
-                record_sig[arrived[2:0]]   <= {sig_right, partial_right, sig_left, partial_left};
+                record_sig[arrived[2:0]]   <= patch_sig;
                 record_total[arrived[2:0]] <= {3'd0, sig_right} + {3'd0, partial_right[2]} + {3'd0, partial_right[1]} +
                                               {3'd0, partial_right[0]} + {3'd0, sig_left} + {3'd0, partial_left[2]} +
                                               {3'd0, partial_left[1]} + {3'd0, partial_left[0]};
@@ -244,11 +246,15 @@ module mullion_dec_refine (
     reg  [3:0] refine_total;
 
     // A patch uses at most 8 bits, so 8 bits left after this cycle cover
-    // the patch in the next.
+    // the patch in the next, and 32 cover the last four patches of a block,
+    // during which the stream moves to the next block early.
     reg        refine_enough;
+    reg        refine_deep;
+    reg        refine_early;
 
-    wire       refine_go     = refine_ready && (!refine_active || refine_enough);
+    wire       refine_go     = refine_ready && (!refine_active || refine_enough || refine_early);
     wire       refine_finish = refine_go && (refine_patch[6:0] == 7'd127);
+    wire       refine_switch = (refine_patch[6:2] == 5'd31) && refine_deep && !refine_early;
     wire [7:0] refine_after  = refine_patch + 8'd1;
     wire [7:0] stay_lead     = arrived - refine_patch;
     wire [7:0] after_lead    = arrived - refine_after;
@@ -272,8 +278,12 @@ module mullion_dec_refine (
     always @(posedge clk_core or negedge rst_core_n) begin
         if (!rst_core_n) begin
             refine_enough <= 1'b0;
+            refine_deep   <= 1'b0;
+            refine_early  <= 1'b0;
         end else begin
             refine_enough <= (refine_count_next >= 7'd8) && !refine_finish;
+            refine_deep   <= (refine_count_next >= 7'd32) && !refine_finish;
+            refine_early  <= !refine_finish && (refine_early || refine_switch);
         end
     end
 
@@ -320,6 +330,7 @@ module mullion_dec_refine (
         .stream_next  (magref_next),
         .amount       (refine_total),
         .advance      (refine_go && refine_active),
+        .switch       (refine_switch),
         .finish       (refine_finish),
         .keep         (7'd0),
         .window       (refine_window),
@@ -356,6 +367,8 @@ module mullion_dec_refine (
         .ring_sig      (ring_sig),
         .record_sig    (record_sig_flat),
         .arrived       (arrived),
+        .incoming      (patch_arrives),
+        .incoming_sig  (patch_sig),
         .enable        ({block_passes_store[1][1], block_passes_store[0][1]}),
         .done          (sigprop_done),
         .result_write  (sigprop_write),

@@ -176,9 +176,10 @@ module mullion_dec_unpack (
     reg [4:0] exponent_even [0:15];
     reg [4:0] exponent_odd  [0:15];
 
-    // maximum above the next quad, read while its columns are still old
-    // After a first quad the next one is in the initial line pair, whose
-    // bound ignores the row above, so position_ahead serves both cases.
+    // The maximum above the next quad is read when this quad is taken,
+    // while those columns still hold the row above. After a first quad the
+    // next one is in the initial line pair, whose bound ignores the row
+    // above, so position_ahead serves both cases.
     wire [3:0] ahead_quad   = position_ahead;
     wire [4:0] above_left   = (ahead_quad == 4'd0)  ? 5'd0 : exponent_odd[ahead_quad - 4'd1];
     wire [4:0] above_even   = exponent_even[ahead_quad];
@@ -458,6 +459,7 @@ module mullion_dec_unpack (
         .stream_next  (magsgn_next),
         .amount       (x_take),
         .advance      (advance),
+        .switch       (1'b0),
         .finish       (finish),
         .keep         (finish_keep),
         .window       (window),
