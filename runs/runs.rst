@@ -21,6 +21,7 @@ R2     aadc5b8  mullion_dec  placement    -0.19    -1.67    +0.05     --        
 R3     aadc5b8  mullion_t1   placement    +1.67    0        +0.05     --        --     4,453,992     top placement (with macros)
 R4     aadc5b8  mullion_t1   RTL bench    --       --       --        --        --     --            bench figures and throughput
 R5     2ce9fc1  mullion_t1   RTL mutants  --       --       --        --        --     --            RTL as the sign-off reads it
+R6     b6ac1ff  mullion_t1   RTL bench    --       --       --        --        --     --            refinement stream hand-over
 =====  =======  ===========  ===========  =======  =======  ========  ========  =====  ============  ==================================
 
 No level has been through the clock tree, routing or a whole sign-off

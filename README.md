@@ -19,9 +19,9 @@ Each figure names the run record in `runs/` and the commit it was made on.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Array throughput | at least 8.0 samples per cycle | 7.981 (miss) | R4, aadc5b8 |
-| Read request to input register | at most 4 cycles | 4, held by assertion | R4, aadc5b8 |
-| BIST run | at most 12,000 cycles | 5,150 | R4, aadc5b8 |
+| Array throughput | at least 8.0 samples per cycle | 7.997 (miss) | R6, b6ac1ff |
+| Read request to input register | at most 4 cycles | 4, held by assertion | R6, b6ac1ff |
+| BIST run | at most 12,000 cycles | 5,150 | R6, b6ac1ff |
 | Partition cells | about 17,000 (ceiling 34,000) | 30,306 | R1, aadc5b8 |
 | Top cells of its own | about 12,000 (ceiling 24,000) | 9,969 | R1, 4feff87 |
 | Partition flops | at most 4,400 | 4,265 | R1, aadc5b8 |
@@ -40,8 +40,8 @@ The die is 5,572.44 x 1,079.84 um (6.02 mm2, 5.16:1) and the partition
 
 ## Open items
 
-- Throughput is 0.24% short, from a few cycles lost at block hand-over
-  after three-pass blocks (R4).
+- Throughput is 0.04% short (R6). The hand-over after three-pass blocks,
+  which cost 0.24% (R4), is mended; the last four lost slots are not traced.
 - The partition is 1.8 times its estimated size at the floor of the
   prefetch depth (R1).
 - The mutant run on the RTL misses its bar (R5 and `signoff/pending`).
