@@ -72,14 +72,14 @@ project's flat timing check it.
 3 Results
 =========
 
-The covering runs and their results at commit aadc5b8 are given below.
+The covering runs and their results at commits aadc5b8 and b6ac1ff are given below.
 
 ======================================  =========================================  ===========
 Rows                                    Run                                        Result
 ======================================  =========================================  ===========
 DR-1, DR-2, DR-11                       bench runs bist and bist_resets            pass (R4)
 DR-3, DR-13                             bench run malformed, fetch assertion       pass (R4)
-DR-4                                    bench run workload                         7.981 samples per cycle, a miss (R4)
+DR-4                                    bench run workload                         7.997 samples per cycle, a miss (R6)
 DR-5                                    bench run workload, dispatcher assertion   pass (R4)
 DR-6                                    fetch assertion, FIGURE read_latency       4 cycles on segment reads;
                                                                                    coefficient reads not asserted

@@ -14,12 +14,18 @@ delay at ss_100C_1v60.
 
 The counts are given below against the plan.
 
-===========  ========  ==========  ==========  ===========  ===============
-Level        Cells     Plan        Ceiling     Scan flops   Clock gates
-===========  ========  ==========  ==========  ===========  ===============
-mullion_dec  30,306    17,000      34,000      4,265        60
-mullion_t1   9,969     12,000      24,000      2,715        57
-===========  ========  ==========  ==========  ===========  ===============
+=====================  ========  ==========  ==========  ===========  ===============
+Level, commit          Cells     Plan        Ceiling     Scan flops   Clock gates
+=====================  ========  ==========  ==========  ===========  ===============
+mullion_dec, aadc5b8   30,306    17,000      34,000      4,265        60
+mullion_dec, b6ac1ff   30,975    17,000      34,000      4,409        64
+mullion_t1, aadc5b8    9,969     12,000      24,000      2,715        57
+=====================  ========  ==========  ==========  ===========  ===============
+
+The b6ac1ff row comes from the test command's run of that commit, after
+the refinement buffer grew from 20 to 28 words (R6). Its 4,409 flops
+exceed the 4,400 that two chains of 2,200 allow by nine, which is a miss
+to be recovered in the back end's buffers.
 
 The partition is 1.8 times its planned size. By unit, from a synthesis of
 each on its own, the fetch unit is about 6,150 cells (its five streams about

@@ -30,5 +30,9 @@ dense_block_cycles         740          739
 bench items                15 of 15     16 of 16
 =========================  ===========  ===========
 
+The longer buffer costs flops: the partition's synthesis at b6ac1ff gives
+4,409 scan flops, nine more than two chains of 2,200 hold (R1), and its
+placed WNS is -0.24 ns (TNS -1.61 ns) against -0.19 ns before.
+
 The target of 8.0 is still missed by 0.04%, which is about four beat slots
 in the window. Where they are lost was not traced in this run.

@@ -22,6 +22,8 @@ R3     aadc5b8  mullion_t1   placement    +1.67    0        +0.05     --        
 R4     aadc5b8  mullion_t1   RTL bench    --       --       --        --        --     --            bench figures and throughput
 R5     2ce9fc1  mullion_t1   RTL mutants  --       --       --        --        --     --            RTL as the sign-off reads it
 R6     b6ac1ff  mullion_t1   RTL bench    --       --       --        --        --     --            refinement stream hand-over
+R6     b6ac1ff  mullion_dec  placement    -0.24    -1.61    +0.05     --        --     267,732       refinement stream hand-over
+R7     b6ac1ff  mullion_t1   RTL mutants  --       --       --        --        --     --            mutant runs
 =====  =======  ===========  ===========  =======  =======  ========  ========  =====  ============  ==================================
 
 No level has been through the clock tree, routing or a whole sign-off

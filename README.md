@@ -22,11 +22,11 @@ Each figure names the run record in `runs/` and the commit it was made on.
 | Array throughput | at least 8.0 samples per cycle | 7.997 (miss) | R6, b6ac1ff |
 | Read request to input register | at most 4 cycles | 4, held by assertion | R6, b6ac1ff |
 | BIST run | at most 12,000 cycles | 5,150 | R6, b6ac1ff |
-| Partition cells | about 17,000 (ceiling 34,000) | 30,306 | R1, aadc5b8 |
+| Partition cells | about 17,000 (ceiling 34,000) | 30,975 | R1, b6ac1ff |
 | Top cells of its own | about 12,000 (ceiling 24,000) | 9,969 | R1, 4feff87 |
-| Partition flops | at most 4,400 | 4,265 | R1, aadc5b8 |
+| Partition flops | at most 4,400 | 4,409 (miss) | R1, b6ac1ff |
 | Partition utilization | 50% at RTL freeze | 50% set, 54.7% placed | R2, aadc5b8 |
-| Partition placed slack, ss_100C_1v60 | goal of this stage -0.6 ns | -0.19 ns | R2, aadc5b8 |
+| Partition placed slack, ss_100C_1v60 | goal of this stage -0.6 ns | -0.24 ns | R6, b6ac1ff |
 | Top placed slack, ss_100C_1v60 | goal of this stage -0.6 ns | +1.67 ns | R3, aadc5b8 |
 | Channels between hard objects | at most 80 um | 59.6 to 60.3 um | R3, aadc5b8 |
 | Core clock 12.0 ns, setup and hold in three modes, flat | met after routing | not run | |
@@ -34,6 +34,7 @@ Each figure names the run record in `runs/` and the commit it was made on.
 | Static IR drop | 3% per rail | not run | |
 | DRC, LVS, antennas | clean | not run | |
 | Scan | ten chains of at most 2,200 flops | not stitched | |
+| Mutants caught by the bench | 85% of all, 70% of control | 83.3% (miss), control passes | R7, b6ac1ff |
 
 The die is 5,572.44 x 1,079.84 um (6.02 mm2, 5.16:1) and the partition
 540.96 x 897.60 um, both from R2 and R3.
@@ -43,7 +44,8 @@ The die is 5,572.44 x 1,079.84 um (6.02 mm2, 5.16:1) and the partition
 - Throughput is 0.04% short (R6). The hand-over after three-pass blocks,
   which cost 0.24% (R4), is mended; the last four lost slots are not traced.
 - The partition is 1.8 times its estimated size at the floor of the
-  prefetch depth (R1).
+  prefetch depth, and its 4,409 flops are nine over what two chains of
+  2,200 hold since the refinement buffer grew (R1, R6).
 - The mutant run on the RTL misses its bar (R5 and `signoff/pending`).
 - Scan chains are not stitched, and no clock tree, routing or GDS exists.
 - The read-latency and arbitration figures rest on assertions, and no
