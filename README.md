@@ -36,8 +36,10 @@ Each figure names the run record in `runs/` and the commit it was made on.
 | Scan | ten chains of at most 2,200 flops | not stitched | |
 | Mutants caught by the bench | 85% of all, 70% of control | 83.3% (miss), control passes | R7, b6ac1ff |
 
-The die is 5,572.44 x 1,079.84 um (6.02 mm2, 5.16:1) and the partition
-540.96 x 897.60 um, both from R2 and R3.
+At commit aadc5b8 the die is 5,572.44 x 1,079.84 um (6.02 mm2, 5.16:1) and
+the partition 540.96 x 897.60 um (R2, R3). The partition's outline follows
+its synthesized area, which grew at b6ac1ff (a core of 490,831 um2 against
+478,519 um2), so the strip will widen by a few micrometres.
 
 ## Open items
 
@@ -46,7 +48,8 @@ The die is 5,572.44 x 1,079.84 um (6.02 mm2, 5.16:1) and the partition
 - The partition is 1.8 times its estimated size at the floor of the
   prefetch depth, and its 4,409 flops are nine over what two chains of
   2,200 hold since the refinement buffer grew (R1, R6).
-- The mutant run on the RTL misses its bar (R5 and `signoff/pending`).
+- The mutant run on the RTL misses its bar for the draw over all modules
+  (R7 and `signoff/pending`).
 - Scan chains are not stitched, and no clock tree, routing or GDS exists.
 - The read-latency and arbitration figures rest on assertions, and no
   assertion yet covers coefficient reads or the arbitration wait.
