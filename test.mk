@@ -58,3 +58,4 @@ test-flow: place-dec views-dec synth-top floorplan-top
 	$(OPENROAD) -python -exit scripts/check_floorplan.py mullion_t1 --odb $(TOP)/2_floorplan.odb
 	! $(OPENROAD) -python -exit scripts/check_floorplan.py mullion_t1 --odb $(TOP)/2_floorplan.odb \
 	    --fault turn-macro > build/signoff/test_floorplan_fault.log
+	grep -q "^FAIL  macros/u_.*R180" build/signoff/test_floorplan_fault.log

@@ -36,13 +36,13 @@ def report(item, passed, text):
 
 def pending_items(level):
     """Items of this check listed in signoff/pending as floorplan/LEVEL/ITEM."""
-    items = {}
+    items = set()
     try:
         with open("signoff/pending") as listing:
             for line in listing:
                 fields = line.split(None, 1)
                 if fields and fields[0].startswith(f"floorplan/{level}/"):
-                    items[fields[0].split("/", 2)[2]] = fields[1].strip() if len(fields) > 1 else ""
+                    items.add(fields[0].split("/", 2)[2])
     except FileNotFoundError:
         pass
     return items
@@ -438,11 +438,12 @@ else:
 
 # A failed item listed as pending leaves the verdict open, as the sign-off
 # does with its own list. A listed item that passes is an error.
-pending = {} if arguments.fault else pending_items(arguments.level)
+pending = set() if arguments.fault else pending_items(arguments.level)
 failed = [item for item, passed in results if not passed]
 stale = [item for item, passed in results if passed and item in pending]
+stale += sorted(pending - {item for item, passed in results})
 for item in stale:
-    print(f"FAIL  pending/{item:<14} listed as pending but passes: remove the row")
+    print(f"FAIL  pending/{item:<14} listed as pending but passes or names no item: remove the row")
 if not results or stale or any(item not in pending for item in failed):
     verdict = "FAIL"
 elif failed:
