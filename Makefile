@@ -29,6 +29,8 @@ SRAM_KIT_LIB := $(SRAM_DIR)/lib/$(SRAM)_TT_1p8V_25C.lib
 SRAM_KIT_LEF := $(SRAM_DIR)/lef/$(SRAM).lef
 SRAM_KIT_GDS := $(SRAM_DIR)/gds/$(SRAM).gds
 SC_GDS       := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+RCX_RULES_DIR := $(PDK_ROOT)/sky130A/libs.tech/openlane
+RCX_RULES    := $(RCX_RULES_DIR)/rules.openrcx.sky130A.max.calibre $(RCX_RULES_DIR)/rules.openrcx.sky130A.min.calibre
 KLAYOUT_TECH := $(PLATFORM_DIR)/sky130hd.lyt
 SRAM_LIB     := build/sram/$(SRAM).lib
 SRAM_LEF     := build/sram/$(SRAM).lef
@@ -179,18 +181,19 @@ $(DEC)/5_2_route.odb: $(DEC)/5_2_route.stamp
 # parasitics folder of a sign-off run of the level, else on the flow's own.
 ECO_SPEF_DIR ?=
 
-DEC_ECO_IN := $(DEC_COMMON) flow/routing.tcl flow/extract.tcl flow/eco.tcl $(DEC)/5_2_route.odb
+DEC_ECO_IN := $(DEC_COMMON) flow/routing.tcl flow/extract.tcl $(RCX_RULES) flow/eco.tcl $(DEC)/5_2_route.odb
 $(DEC)/5_3_eco.stamp: $(DEC_ECO_IN) FORCE
 	$(call stamp,$(DEC_ECO_IN),$(DEC_ENV) $(ECO_SPEF_DIR))
 $(DEC)/5_3_eco.odb: $(DEC)/5_3_eco.stamp
-	env $(DEC_ENV) STAGE=5_2_route $(call run_openroad,flow/extract.tcl,5_2_extract)
+	env $(DEC_ENV) RCX_RULES_DIR=$(RCX_RULES_DIR) STAGE=5_2_route $(call run_openroad,flow/extract.tcl,5_2_extract)
 	env $(DEC_ENV) ECO_SPEF_DIR=$(ECO_SPEF_DIR) $(call run_openroad,flow/eco.tcl,5_3_eco)
 
-DEC_FINAL_IN := $(DEC_COMMON) flow/final.tcl $(DEC)/5_3_eco.odb
+DEC_FINAL_IN := $(DEC_COMMON) flow/final.tcl flow/extract.tcl $(RCX_RULES) $(DEC)/5_3_eco.odb
 $(DEC)/final.stamp: $(DEC_FINAL_IN) FORCE
 	$(call stamp,$(DEC_FINAL_IN),$(DEC_ENV))
-$(DEC)/final.odb $(DEC)/final.def $(DEC)/final.v $(DEC)/final.spef &: $(DEC)/final.stamp
+$(DEC)/final.odb $(DEC)/final.def $(DEC)/final.v $(DEC)/final.spef $(DEC)/final_slow.spef $(DEC)/final_fast.spef &: $(DEC)/final.stamp
 	env $(DEC_ENV) $(call run_openroad,flow/final.tcl,6_final)
+	env $(DEC_ENV) RCX_RULES_DIR=$(RCX_RULES_DIR) STAGE=final $(call run_openroad,flow/extract.tcl,6_extract)
 
 DEC_GDS_IN := flow/gds.py $(DEC)/final.def $(TECH_LEF) $(SC_LEF) $(SC_GDS)
 $(DEC)/gds.stamp: $(DEC_GDS_IN) FORCE
@@ -205,7 +208,7 @@ $(DEC)/final.gds: $(DEC)/gds.stamp
 # with both loaded the fast view gets the slow clock-to-output delays.
 VIEW_STAGE ?= final
 DEC_VIEWS_IN := $(DEC_COMMON) flow/views.tcl flow/antenna.tcl $(DEC)/$(VIEW_STAGE).odb \
-    $(if $(filter final,$(VIEW_STAGE)),$(DEC)/final.spef)
+    $(if $(filter final,$(VIEW_STAGE)),$(DEC)/final.spef $(DEC)/final_slow.spef $(DEC)/final_fast.spef)
 $(DEC)/views.stamp: $(DEC_VIEWS_IN) FORCE
 	$(call stamp,$(DEC_VIEWS_IN),$(DEC_ENV) $(VIEW_STAGE))
 $(DEC)/mullion_dec.lef: $(DEC)/views.stamp
@@ -281,18 +284,19 @@ $(TOP)/5_2_route.stamp: $(TOP_ROUTE_IN) FORCE
 $(TOP)/5_2_route.odb: $(TOP)/5_2_route.stamp
 	env $(TOP_ENV) $(call run_openroad,flow/detail_route.tcl,5_2_route)
 
-TOP_ECO_IN := $(TOP_COMMON) flow/routing.tcl flow/extract.tcl flow/eco.tcl $(TOP)/5_2_route.odb
+TOP_ECO_IN := $(TOP_COMMON) flow/routing.tcl flow/extract.tcl $(RCX_RULES) flow/eco.tcl $(TOP)/5_2_route.odb
 $(TOP)/5_3_eco.stamp: $(TOP_ECO_IN) FORCE
 	$(call stamp,$(TOP_ECO_IN),$(TOP_ENV) $(ECO_SPEF_DIR))
 $(TOP)/5_3_eco.odb: $(TOP)/5_3_eco.stamp
-	env $(TOP_ENV) STAGE=5_2_route $(call run_openroad,flow/extract.tcl,5_2_extract)
+	env $(TOP_ENV) RCX_RULES_DIR=$(RCX_RULES_DIR) STAGE=5_2_route $(call run_openroad,flow/extract.tcl,5_2_extract)
 	env $(TOP_ENV) ECO_SPEF_DIR=$(ECO_SPEF_DIR) $(call run_openroad,flow/eco.tcl,5_3_eco)
 
-TOP_FINAL_IN := $(TOP_COMMON) flow/final.tcl $(TOP)/5_3_eco.odb
+TOP_FINAL_IN := $(TOP_COMMON) flow/final.tcl flow/extract.tcl $(RCX_RULES) $(TOP)/5_3_eco.odb
 $(TOP)/final.stamp: $(TOP_FINAL_IN) FORCE
 	$(call stamp,$(TOP_FINAL_IN),$(TOP_ENV))
-$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef &: $(TOP)/final.stamp
+$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef $(TOP)/final_slow.spef $(TOP)/final_fast.spef &: $(TOP)/final.stamp
 	env $(TOP_ENV) $(call run_openroad,flow/final.tcl,6_final)
+	env $(TOP_ENV) RCX_RULES_DIR=$(RCX_RULES_DIR) STAGE=final $(call run_openroad,flow/extract.tcl,6_extract)
 
 TOP_GDS_IN := flow/gds.py $(TOP)/final.def $(TECH_LEF) $(SC_LEF) $(SC_GDS) $(SRAM_LEF) $(SRAM_KIT_GDS) \
     $(DEC)/mullion_dec.lef $(DEC)/final.gds

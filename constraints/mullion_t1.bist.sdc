@@ -96,17 +96,18 @@ set_output_delay {*}$register_clock -min 0.0  [get_ports {reg_ack reg_rdata[*]}]
 # Scan pins
 # ----------------------------------------------------------------------------
 
-# The scan pins carry no data outside shift. They are timed at half the core
-# period, on the clock of the chain's first and last flops, so that nothing
-# at the pins is left unbounded. Chain 8 starts on clk_reg flops.
+# The scan pins carry no data outside shift. They are bounded on the clock
+# of the chain's first and last flops, with 1 ns outside the strip, since
+# the chains of the east partitions run from the west pins across the whole
+# strip. Chain 8 starts on clk_reg flops.
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]
                               scan_in[5] scan_in[6] scan_in[7] scan_in[9]}]
 
-set_input_delay  {*}$core_clock     -max 6.0 $core_scan_in
+set_input_delay  {*}$core_clock     -max 1.0 $core_scan_in
 set_input_delay  {*}$core_clock     -min 0.0 $core_scan_in
-set_input_delay  {*}$register_clock -max 6.0 [get_ports scan_in[8]]
+set_input_delay  {*}$register_clock -max 1.0 [get_ports scan_in[8]]
 set_input_delay  {*}$register_clock -min 0.0 [get_ports scan_in[8]]
-set_output_delay {*}$core_clock     -max 6.0 [get_ports scan_out[*]]
+set_output_delay {*}$core_clock     -max 1.0 [get_ports scan_out[*]]
 set_output_delay {*}$core_clock     -min 0.0 [get_ports scan_out[*]]
 
 # ----------------------------------------------------------------------------

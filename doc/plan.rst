@@ -477,7 +477,9 @@ A partition holds at most 4,400 flops, so its two chains hold at most 2,200
 each. The top's own flops are limited the same way. Shift runs at 20 MHz, so
 hold between flops far apart on the long clock tree is the binding check,
 and lock-up latches are placed wherever a chain changes clock or trunk
-branch.
+branch. Outside shift the scan pins carry no data. There they are bounded
+with 1 ns outside the strip, since the chains of ``u_dec2`` and ``u_dec3``
+run from the west pins across most of the strip's 5.7 mm.
 
 9.6 Partition outline
 ---------------------
@@ -488,3 +490,20 @@ so about 885 um. Its width is then twice the cell area divided by the
 height. The strip's width follows from the west region (about 250 um), four
 SRAM columns of 683.1 um, eight channels of 40 to 80 um and four partition
 widths. The figures of each run are in the run records.
+
+9.7 Top margins, channels and pins
+----------------------------------
+
+Global routing of the top sets these sizes, because the macros and the
+partitions obstruct met1 to met4 and met5 runs east and west only, so no
+wire can cross a column or a partition from north to south. With the
+margins of about 75 and 105 um the margins' buses did not fit and were
+sent across the hard objects. Margins of 150 um hold them. Each channel
+carries, upright, the partition's descriptor and sample buses, the
+coefficient SRAM's write data and the port 0 read data of both SRAMs on
+their way to the collar in the gap, an estimated 130 wires in its southern
+half. At 60 um the channels overflowed, so they are 78 um, within the
+limit of 80 um. The 154 coefficient pins and the 35 segment pins stand 5.52 um
+(12 met2 tracks) apart, because packed at the minimum distance they
+overflowed the GCells above them. The die is then 5,727.00 x 1,204.96 um
+(4.75:1).

@@ -14,15 +14,14 @@ set_routing_layers -signal met1-$::env(MAX_LAYER) -clock met3-$::env(MAX_LAYER)
 # Slack on the real wires
 # ----------------------------------------------------------------------------
 
-# The sign-off's parasitics of each corner, when ECO_SPEF_DIR names the
-# folder of a sign-off run, else the flow's own nominal extraction. The
-# sign-off extracts the slow corner with the kit's maximum RC, which the
-# nominal rules read about 0.3 ns more optimistic on the partition.
+# Each corner's own extraction, or the sign-off's parasitics when
+# ECO_SPEF_DIR names the folder of a sign-off run of the level.
 if {[info exists ::env(ECO_SPEF_DIR)] && $::env(ECO_SPEF_DIR) ne ""} {
     read_spef -corner slow $::env(ECO_SPEF_DIR)/ss_100C_1v60.spef
     read_spef -corner fast $::env(ECO_SPEF_DIR)/ff_n40C_1v95.spef
 } else {
-    read_spef $level_dir/5_2_route.spef
+    read_spef -corner slow $level_dir/5_2_route_slow.spef
+    read_spef -corner fast $level_dir/5_2_route_fast.spef
 }
 report_stage 5_3_eco_before
 
@@ -51,9 +50,71 @@ source $::env(FLOW_DIR)/routing.tcl
 # every net that the earlier repairs added.
 global_route -congestion_iterations 10 {*}$congestion_flags
 global_route -start_incremental
+
+# Useful skew. The quad context loop of the partition closes in one cycle
+# and ends in registers whose own outputs have over a nanosecond to spare.
+# Each such register whose setup fails, with hold to spare at its data
+# input, is moved behind two clock buffers on its leaf clock net, which
+# shifts the loop's deficit onto the paths that it starts. Registers on a
+# port path stay, because the port budgets count from the mean clock
+# arrival there. A delay cell (clkdlybuf4s15_2) broke the clock slew limit
+# at the typical corner (196 ps against 150), so plain clock buffers are
+# used. Hold on the scan input is repaired after.
+set skew_cell     sky130_fd_sc_hd__clkbuf_2
+set skew_stages   2
+set skew_outgoing 1.0
+set skew_hold     0.2
+
+proc slack_ns {paths} {
+    if {[llength $paths] == 0} {
+        return 1e9
+    }
+    return [expr {1e9 * [[lindex $paths 0] slack]}]
+}
+
+proc on_port_path {register} {
+    set from_port [sta::find_timing_paths -from [all_inputs] -to [get_pins $register/D] -path_delay max]
+    set to_port   [sta::find_timing_paths -from [get_pins $register/Q] -to [all_outputs] -path_delay max]
+    return [expr {[llength $from_port] + [llength $to_port] > 0}]
+}
+
+set late_registers {}
+foreach path [sta::find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.0] {
+    set pin_name [get_full_name [$path pin]]
+    if {[regsub {/D$} $pin_name {} register]} {
+        lappend late_registers $register
+    }
+}
+
+set delayed [dict create]
+foreach register $late_registers {
+    set outgoing [slack_ns [sta::find_timing_paths -from [get_pins $register/Q] -path_delay max]]
+    set hold     [slack_ns [sta::find_timing_paths -to [get_pins $register/D] -path_delay min]]
+    if {$outgoing < $skew_outgoing || $hold < $skew_hold || [on_port_path $register]} {
+        puts [format "useful skew: %s kept (outgoing %.3f ns, hold %.3f ns)" $register $outgoing $hold]
+        continue
+    }
+    set clock_pin [get_pins $register/CLK]
+    dict lappend delayed [get_full_name [get_nets -of_objects $clock_pin]] $clock_pin
+}
+
+# The command appends a number to the names that it is given, so each new
+# net is found from the registers' clock pins.
+set index 0
+dict for {clock_net clock_pins} $delayed {
+    set net [get_nets $clock_net]
+    for {set stage 0} {$stage < $skew_stages} {incr stage} {
+        insert_buffer -buffer_cell $skew_cell -net $net -load_pins $clock_pins \
+            -buffer_name useful_skew_$index -net_name useful_skew_$index
+        set net [get_nets -of_objects [lindex $clock_pins 0]]
+    }
+    puts "useful skew: [llength $clock_pins] registers of $clock_net delayed"
+    incr index
+}
+
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -max_passes 20 -skip_pin_swap
-repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
+repair_timing -setup -setup_margin 0.1 -max_passes 20 -skip_pin_swap
+repair_timing -hold -hold_margin 0.1 -max_buffer_percent 5
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 

@@ -29,11 +29,12 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # Global route
 # ----------------------------------------------------------------------------
 
-# The top goes on with the overflow at its macro pins (routing.tcl). Fifty
-# rounds of rerouting took about a minute each there and could not remove
-# it, so ten are run.
+# The top goes on with the overflow at its macro pins (routing.tcl). There
+# forty rounds of rerouting, about 20 s each, took the overflow from 818
+# edges after ten rounds to 385, and moved most nets that crossed a macro
+# into the channels.
 source $::env(FLOW_DIR)/routing.tcl
-set congestion_iterations [expr {$level eq "mullion_t1" ? 10 : 50}]
+set congestion_iterations [expr {$level eq "mullion_t1" ? 40 : 50}]
 
 global_route -guide_file $level_dir/route.guide \
     -congestion_iterations $congestion_iterations \
@@ -47,13 +48,21 @@ report_stage 5_1_grt_before_repair
 # Repair on routed estimates
 # ----------------------------------------------------------------------------
 
-global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -skip_last_gasp -max_passes 10
-repair_timing -hold -hold_margin 0.10 -max_buffer_percent 20
-detailed_placement
-global_route -end_incremental -guide_file $level_dir/route.guide \
-    -congestion_report_file $report_dir/5_1_congestion_repair.rpt {*}$congestion_flags
+# At the top, repair under incremental global routing routes the congested
+# strip again after every buffer, and repair_design ran there for over 35
+# minutes without finishing. The top is repaired on its extracted wires in
+# the ECO stage instead.
+set repair_on_routes [expr {$level ne "mullion_t1"}]
+
+if {$repair_on_routes} {
+    global_route -start_incremental
+    repair_design -slew_margin 20 -cap_margin 20
+    repair_timing -setup -skip_last_gasp -max_passes 10
+    repair_timing -hold -hold_margin 0.10 -max_buffer_percent 20
+    detailed_placement
+    global_route -end_incremental -guide_file $level_dir/route.guide \
+        -congestion_report_file $report_dir/5_1_congestion_repair.rpt {*}$congestion_flags
+}
 
 # ----------------------------------------------------------------------------
 # Antennas
@@ -66,13 +75,17 @@ repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
 # The diodes load the long nets that they protect. On the partition they
 # left drivers 1.1 ns over the slew limit, so those nets are repaired once
 # more and the moved wires checked again.
-global_route -start_incremental
-estimate_parasitics -global_routing
-repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -skip_last_gasp -max_passes 10
-detailed_placement
-global_route -end_incremental -guide_file $level_dir/route.guide \
-    -congestion_report_file $report_dir/5_1_congestion_antenna.rpt {*}$congestion_flags
+if {$repair_on_routes} {
+    global_route -start_incremental
+    estimate_parasitics -global_routing
+    repair_design -slew_margin 20 -cap_margin 20
+    repair_timing -setup -skip_last_gasp -max_passes 10
+    detailed_placement
+    global_route -end_incremental -guide_file $level_dir/route.guide \
+        -congestion_report_file $report_dir/5_1_congestion_antenna.rpt {*}$congestion_flags
+} else {
+    write_guides $level_dir/route.guide
+}
 check_antennas -report_file $report_dir/5_1_antenna.rpt
 check_placement -verbose -report_file_name $report_dir/5_1_check.rpt
 

@@ -6,10 +6,11 @@
 source $::env(FLOW_DIR)/load.tcl
 load_design $level_dir/$::env(STAGE).odb 0
 
-# The routed partition is timed with its extracted wires, a placed one with
-# estimates.
+# The routed partition is timed with the wires extracted for the view's
+# corner, a placed one with estimates.
 if {$::env(STAGE) eq "final"} {
-    read_spef $level_dir/final.spef
+    set spef [dict get {slow final_slow.spef fast final_fast.spef typical final.spef} $::env(CORNERS)]
+    read_spef $level_dir/$spef
 } else {
     estimate_parasitics -placement
 }

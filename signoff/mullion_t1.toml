@@ -63,8 +63,9 @@ name   = ["u_segmem*/addr0*", "u_segmem*/addr1*", "u_segmem*/wmask0*",
 reason = "the SRAM view's 40 ps input slew limit lies below what any driver reaches at ss_100C_1v60"
 
 # Ports that the specification gives no budget: clocks, resets and test
-# pins in every mode, the scan pins outside shift, which take half the core
-# period, and the functional ports in shift, which take the scan pins' 20 ns.
+# pins in every mode, the scan pins outside shift, which are bounded with
+# 1 ns outside the strip, and the functional ports in shift, which take the
+# scan pins' 20 ns.
 [[timing.port]]
 name      = "clk_*"
 driver    = "sky130_fd_sc_hd__buf_4"
@@ -80,8 +81,8 @@ driver    = "sky130_fd_sc_hd__buf_4"
 [[timing.port]]
 name      = "scan_*"
 modes     = ["func", "bist"]
-input_ns  = [0.0, 6.0]
-output_ns = [0.0, 6.0]
+input_ns  = [0.0, 1.0]
+output_ns = [0.0, 1.0]
 driver    = "sky130_fd_sc_hd__buf_4"
 load_ff   = 10
 

@@ -55,7 +55,11 @@ set site_width    0.46
 set margin_x      [expr {6 * $site_width}]
 set margin_y      $row_height
 set west_region   250.0
-set channel       60.0
+# Each channel carries the partition's descriptor and sample buses, the
+# coefficient SRAM's write data and the port 0 read data of both SRAMs to
+# the collar in the gap, all upright. At 60 um they overflowed global
+# routing, and wires were sent across the macros.
+set channel       78.0
 # Margins of 75 and 105 um overflowed global routing by 44,496 edges, with
 # the margins' buses sent across the SRAMs and partitions. At 150 um each
 # the overflow fell to 1,819 edges.
@@ -156,15 +160,29 @@ proc pin_group {names edge from to} {
     set_io_pin_constraint -pin_names $names -region [format "%s:%.2f-%.2f" $edge $from $to] -group -order
 }
 
-# Segment input on the north edge, in the east part of the west half. The
+# Segment input on the north edge, ending at the middle of the strip. The
 # dispatcher stands by these pins in the north margin, from where its write
-# bus reaches the first and the last segment SRAM alike.
-pin_group [concat [port_bits seg_valid] [port_bits seg_last] [port_bits seg_data*] [port_bits seg_ready]] \
-    top $column_x(1) [expr {$die_width / 2 - 20}]
+# bus reaches the first and the last segment SRAM alike. Packed at the
+# minimum distance, the 154 coefficient pins overflowed global routing
+# above them, so both groups are spread 12 met2 tracks apart.
+set pin_pitch [expr {12 * 0.46}]
+set seg_pins  [concat [port_bits seg_valid] [port_bits seg_last] [port_bits seg_data*] [port_bits seg_ready]]
+set coef_pins [concat [port_bits coef_ready] [port_bits coef_valid] [port_bits coef_tag*] [port_bits coef_data*]]
 
-# Coefficient output on the south edge, east half.
-pin_group [concat [port_bits coef_ready] [port_bits coef_valid] [port_bits coef_tag*] [port_bits coef_data*]] \
-    bottom [expr {$die_width / 2 + 20}] [expr {$die_width - 40}]
+proc spread_pins {names y first pitch} {
+    set x [expr {floor($first / 0.46) * 0.46 + 0.23}]
+    foreach name $names {
+        place_pin -pin_name $name -layer met2 -location [list $x $y] -pin_size {0.14 0.49} \
+            -force_to_die_boundary
+        set x [expr {$x + $pitch}]
+    }
+}
+
+spread_pins $seg_pins $die_height \
+    [expr {$die_width / 2 - 20 - [llength $seg_pins] * $pin_pitch}] $pin_pitch
+
+# Coefficient output on the south edge, from the middle of the strip east.
+spread_pins $coef_pins 0 [expr {$die_width / 2 + 20}] $pin_pitch
 
 # West edge: clk_core in the middle, where the clock trunk starts, the
 # register port above it and the test pins below.
