@@ -99,17 +99,17 @@ foreach register $late_registers {
 }
 
 # The command appends a number to the names that it is given, so each new
-# net is found from the registers' clock pins.
-set index 0
+# net is found from the registers' clock pins. Buffers and nets take
+# different names, because a netlist cannot hold a cell and a net of one
+# name, and the appended numbers of the two can meet.
 dict for {clock_net clock_pins} $delayed {
     set net [get_nets $clock_net]
     for {set stage 0} {$stage < $skew_stages} {incr stage} {
         insert_buffer -buffer_cell $skew_cell -net $net -load_pins $clock_pins \
-            -buffer_name useful_skew_$index -net_name useful_skew_$index
+            -buffer_name useful_skew -net_name useful_skew_net
         set net [get_nets -of_objects [lindex $clock_pins 0]]
     }
     puts "useful skew: [llength $clock_pins] registers of $clock_net delayed"
-    incr index
 }
 
 repair_design -slew_margin 10 -cap_margin 10

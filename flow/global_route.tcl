@@ -69,8 +69,13 @@ if {$repair_on_routes} {
 # ----------------------------------------------------------------------------
 
 # Diodes on the long nets, with a margin because detailed routing lengthens
-# some of them and the macros' pins carry only an estimated gate area.
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+# some of them and the macros' pins carry only an estimated gate area. At
+# the top this repair too routes the strip again after each diode, and it
+# ran for over 20 minutes without finishing, so the top takes its diodes
+# in the detailed router's antenna pass only.
+if {$repair_on_routes} {
+    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+}
 
 # The diodes load the long nets that they protect. On the partition they
 # left drivers 1.1 ns over the slew limit, so those nets are repaired once

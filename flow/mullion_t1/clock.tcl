@@ -510,7 +510,7 @@ proc match_clock_taps {{delay_cell sky130_fd_sc_hd__clkbuf_2} {rounds 8}} {
                 set location [[sta::sta_to_db_inst [get_cells -of_objects $load]] getLocation]
                 insert_buffer -load_pins $load -buffer_cell $delay_cell \
                     -location [list [microns [lindex $location 0]] [microns [lindex $location 1]]] \
-                    -buffer_name clock_delay -net_name clock_delay
+                    -buffer_name clock_delay -net_name clock_delay_net
 
                 # The command appends a number to the names that it is given,
                 # so the new buffer is found as the driver of the load.
