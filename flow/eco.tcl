@@ -57,11 +57,11 @@ global_route -start_incremental
 # input, is moved behind two clock buffers on its leaf clock net, which
 # shifts the loop's deficit onto the paths that it starts. Registers on a
 # port path stay, because the port budgets count from the mean clock
-# arrival there. A delay cell (clkdlybuf4s15_2) broke the clock slew limit
-# at the typical corner (196 ps against 150), so plain clock buffers are
-# used. Hold on the scan input is repaired after.
-set skew_cell     sky130_fd_sc_hd__clkbuf_2
-set skew_stages   2
+# arrival there. A delay cell, and a clkbuf_2 as the last stage, left up to
+# eight registers' clock pins at 196 ps at the typical corner, against
+# 150 ps, so the last stage drives with strength 4. Hold on the scan input
+# is repaired after.
+set skew_cells    {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4}
 set skew_outgoing 1.0
 set skew_hold     0.2
 
@@ -104,7 +104,7 @@ foreach register $late_registers {
 # name, and the appended numbers of the two can meet.
 dict for {clock_net clock_pins} $delayed {
     set net [get_nets $clock_net]
-    for {set stage 0} {$stage < $skew_stages} {incr stage} {
+    foreach skew_cell $skew_cells {
         insert_buffer -buffer_cell $skew_cell -net $net -load_pins $clock_pins \
             -buffer_name useful_skew -net_name useful_skew_net
         set net [get_nets -of_objects [lindex $clock_pins 0]]
