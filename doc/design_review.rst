@@ -93,7 +93,8 @@ DR-8                                    floorplan of the top, sign-off          
                                                                                    not been made
 DR-9                                    top global route                           fails: 44,496 edges over with margins
                                                                                    of 75 and 105 um, 1,819 at 150 um
-                                                                                   each (R11); margins now 150 um
+                                                                                   each (R11); 1,599 with 78 um channels
+                                                                                   and spread pins, over column 1 (R16)
 DR-10                                   floorplan check                            pass (R3, and in CI)
 DR-12                                   model tests, every bench run               pass (R10, ea350e9)
 DR-14                                   bench run resets_core                      pass (R10, ea350e9)

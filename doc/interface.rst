@@ -359,5 +359,9 @@ seg_*                   func, bist     clk_core  4.8          4.8
 coef_*                  func, bist     clk_core  5.4          5.4
 reg_*                   func, bist     clk_reg   22.0         22.0
 scan_in, scan_out       shift          clk_core  20.0         20.0
+scan_in, scan_out       func, bist     clk_core  1.0          1.0
 rst_core_n, rst_reg_n   all            async     --           --
 ======================  =============  ========  ===========  =============
+
+Outside shift the scan pins carry no data, and they are only bounded.
+``scan_in[8]`` starts a chain of clk_reg flops and is timed on clk_reg.

@@ -10,8 +10,9 @@ Mullion-T1 Run Table
 Each row is one run that decided something. Slack is at ss_100C_1v60 with
 5% OCV and the setup uncertainty, and hold at ff_n40C_1v95, with ideal
 clocks before the tree and propagated clocks from the tree on. The flow's
-own figures use estimated wires up to global routing and the platform's
-nominal extraction once routed. Rows of the stage sign-off are the sign-off
+own figures use estimated wires up to global routing, the platform's
+nominal extraction once routed up to R13, and from R14 on the kit's
+maximum and minimum extraction, as the sign-off does. Rows of the stage sign-off are the sign-off
 command's, with its slow corner at maximum RC. Area is the standard-cell
 area of the stage. DRC is the detailed router's count, or the kit's deck
 in a sign-off row. A dash means the stage did not produce the figure.
@@ -45,7 +46,18 @@ R12    ea350e9  mullion_dec  routed       -0.02    -0.04    +0.09     --        
 R12    ea350e9  mullion_dec  sign-off     -0.325   -14.49   +0.09     --        0      292,118       (whole run, slow corner max RC)
 R13    ea350e9  mullion_dec  ECO, routed  +0.09    0        +0.08     --        0      292,543       ECO on sign-off parasitics
 R13    ea350e9  mullion_dec  sign-off     -0.222   -2.06    +0.089    --        --     292,543       (slack, antenna, routing, LVS only)
+R14    e2807b0  mullion_dec  routed       -0.32    -14.49   +0.09     --        0      292,118       partition ECO, corner extraction
+R14    e2807b0  mullion_dec  sign-off     -0.190   -1.10    +0.050    --        0      292,792       (whole run after a first skew ECO)
+R15    38a3eb1  mullion_dec  routed       -0.09    -0.32    +0.01     --        0      292,770       partition ECO, second skew step
+R15    38a3eb1  mullion_dec  sign-off     -0.090   -0.32    +0.008    --        0      292,770       (whole run)
+R17    7e743b9  mullion_dec  routed       -0.20    -1.11    +0.07     --        0      292,820       partition ECO, skew buffer drive
+R17    7e743b9  mullion_dec  sign-off     -0.202   -1.12    +0.070    --        0      292,820       (whole run; one antenna net)
+R16    e2807b0  mullion_t1   placement    +1.13    0        -1.00     --        --     4,491,910     top pins, channels and crossings
+R16    e2807b0  mullion_t1   clock tree   +0.15    0        +0.07     --        --     4,514,332     (slack on placement estimates)
+R16    e2807b0  mullion_t1   global rte   -4.12    -15.03   -0.42     1,599     --     4,514,332     (forty rounds, no repair at the top)
+R16    38a3eb1  mullion_t1   global rte   --       --       --        2,049     --     4,514,332     (the same route again)
+R16    38a3eb1  mullion_t1   detail rte   --       --       --        --        182    --            (64 iterations; 943 antenna nets)
 =====  =======  ===========  ===========  =======  =======  ========  ========  =====  ============  ==================================
 
-Rows of R3 and R11 count the SRAMs and the partitions in the area. The placed top's hold figure is
+Rows of R3, R11 and R16 count the SRAMs and the partitions in the area. The placed top's hold figure is
 with ideal clocks, which the clock tree replaces.
