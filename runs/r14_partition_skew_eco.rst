@@ -32,9 +32,10 @@ Changes
   committed; commit e2807b0 holds the version that R15 ran, made after the
   sign-off run below.
 
-The route itself was made again with the scripts of this commit. Its
-detailed router counts matched R12 step by step (21,448 violations after
-the first iteration, 0 at the end).
+The route itself was made again from the clock-tree database with the
+routing scripts of commit 4a41376, whose commands for the partition are
+those of later commits. Its detailed router counts matched R12 step by
+step (21,448 violations after the first iteration, 0 at the end).
 
 Extraction
 ==========
