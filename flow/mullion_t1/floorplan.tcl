@@ -165,12 +165,14 @@ proc pin_group {names edge from to} {
 # bus reaches the first and the last segment SRAM alike. Packed at the
 # minimum distance, the 154 coefficient pins overflowed global routing
 # above them, so both groups are spread 12 met2 tracks apart.
-set pin_pitch [expr {12 * 0.46}]
-set seg_pins  [concat [port_bits seg_valid] [port_bits seg_last] [port_bits seg_data*] [port_bits seg_ready]]
-set coef_pins [concat [port_bits coef_ready] [port_bits coef_valid] [port_bits coef_tag*] [port_bits coef_data*]]
+set met2_pitch  0.46
+set pin_pitch   [expr {12 * $met2_pitch}]
+set seg_pins    [concat [port_bits seg_valid] [port_bits seg_last] [port_bits seg_data*] [port_bits seg_ready]]
+set coef_pins   [concat [port_bits coef_ready] [port_bits coef_valid] [port_bits coef_tag*] [port_bits coef_data*]]
 
 proc spread_pins {names y first pitch} {
-    set x [expr {floor($first / 0.46) * 0.46 + 0.23}]
+    set track $::met2_pitch
+    set x [expr {(floor($first / $track) + 0.5) * $track}]
     foreach name $names {
         place_pin -pin_name $name -layer met2 -location [list $x $y] -pin_size {0.14 0.49} \
             -force_to_die_boundary
