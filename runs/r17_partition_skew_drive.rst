@@ -78,6 +78,11 @@ clock skew            --            0.984 ns      0.975 ns
 antenna nets          0             0             1
 ====================  ============  ============  ============
 
+The picture shows the final partition with its fill, met4 wires in
+orange.
+
+.. image:: img/r17_mullion_dec_final.png
+
 The scan shift simulation passes through both chains of this final
 netlist. The antenna net and the slack stand in the pending list. The
 flow keeps this version, whose clock check passes.
