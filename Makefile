@@ -119,7 +119,7 @@ place-dec:     $(DEC)/3_place.odb $(DEC)/3_place.png
 cts-dec:       $(DEC)/4_cts.odb
 grt-dec:       $(DEC)/5_1_grt.odb
 route-dec:     $(DEC)/5_2_route.odb
-eco-dec:       $(DEC)/5_3_eco.odb
+eco-dec:       $(DEC)/5_4_eco.odb
 final-dec:     $(DEC)/final.odb
 gds-dec:       $(DEC)/final.gds
 views-dec:     $(DEC)/mullion_dec.lef $(DEC)/mullion_dec_slow.lib $(DEC)/mullion_dec_fast.lib \
@@ -177,8 +177,11 @@ $(DEC)/5_2_route.stamp: $(DEC_ROUTE_IN) FORCE
 $(DEC)/5_2_route.odb: $(DEC)/5_2_route.stamp
 	env $(DEC_ENV) $(call run_openroad,flow/detail_route.tcl,5_2_route)
 
-# The ECO repairs on the sign-off's parasitics when ECO_SPEF_DIR names the
-# parasitics folder of a sign-off run of the level, else on the flow's own.
+# The ECO runs in two rounds, the second on the first one's extracted
+# routes, which moved the partition's slack by up to 0.2 ns (R17). The
+# first round repairs on the sign-off's parasitics when ECO_SPEF_DIR names
+# the parasitics folder of a sign-off run of the level, else on the flow's
+# own.
 ECO_SPEF_DIR ?=
 
 DEC_ECO_IN := $(DEC_COMMON) flow/routing.tcl flow/extract.tcl $(RCX_RULES) flow/eco.tcl $(DEC)/5_2_route.odb
@@ -186,9 +189,17 @@ $(DEC)/5_3_eco.stamp: $(DEC_ECO_IN) FORCE
 	$(call stamp,$(DEC_ECO_IN),$(DEC_ENV) $(ECO_SPEF_DIR))
 $(DEC)/5_3_eco.odb: $(DEC)/5_3_eco.stamp
 	env $(DEC_ENV) RCX_RULES_DIR=$(RCX_RULES_DIR) STAGE=5_2_route $(call run_openroad,flow/extract.tcl,5_2_extract)
-	env $(DEC_ENV) ECO_SPEF_DIR=$(ECO_SPEF_DIR) $(call run_openroad,flow/eco.tcl,5_3_eco)
+	env $(DEC_ENV) ECO_SPEF_DIR=$(ECO_SPEF_DIR) ECO_INPUT=5_2_route ECO_STAGE=5_3_eco \
+	    $(call run_openroad,flow/eco.tcl,5_3_eco)
 
-DEC_FINAL_IN := $(DEC_COMMON) flow/final.tcl flow/extract.tcl $(RCX_RULES) $(DEC)/5_3_eco.odb
+DEC_ECO2_IN := $(DEC_COMMON) flow/routing.tcl flow/extract.tcl $(RCX_RULES) flow/eco.tcl $(DEC)/5_3_eco.odb
+$(DEC)/5_4_eco.stamp: $(DEC_ECO2_IN) FORCE
+	$(call stamp,$(DEC_ECO2_IN),$(DEC_ENV))
+$(DEC)/5_4_eco.odb: $(DEC)/5_4_eco.stamp
+	env $(DEC_ENV) RCX_RULES_DIR=$(RCX_RULES_DIR) STAGE=5_3_eco $(call run_openroad,flow/extract.tcl,5_3_extract)
+	env $(DEC_ENV) ECO_SPEF_DIR= ECO_INPUT=5_3_eco ECO_STAGE=5_4_eco $(call run_openroad,flow/eco.tcl,5_4_eco)
+
+DEC_FINAL_IN := $(DEC_COMMON) flow/final.tcl flow/extract.tcl $(RCX_RULES) $(DEC)/5_4_eco.odb
 $(DEC)/final.stamp: $(DEC_FINAL_IN) FORCE
 	$(call stamp,$(DEC_FINAL_IN),$(DEC_ENV))
 $(DEC)/final.odb $(DEC)/final.def $(DEC)/final.v $(DEC)/final.spef $(DEC)/final_slow.spef $(DEC)/final_fast.spef &: $(DEC)/final.stamp
@@ -231,7 +242,7 @@ place-top:     $(TOP)/3_place.odb $(TOP)/3_place.png
 cts-top:       $(TOP)/4_cts.odb
 grt-top:       $(TOP)/5_1_grt.odb
 route-top:     $(TOP)/5_2_route.odb
-eco-top:       $(TOP)/5_3_eco.odb
+eco-top:       $(TOP)/5_4_eco.odb
 final-top:     $(TOP)/final.odb
 gds-top:       $(TOP)/final.gds
 
@@ -260,7 +271,7 @@ $(TOP)/2_pdn.stamp: $(TOP_PDN_IN) FORCE
 $(TOP)/2_pdn.odb: $(TOP)/2_pdn.stamp
 	env $(TOP_ENV) $(call run_openroad,flow/mullion_t1/pdn.tcl,2_pdn)
 
-TOP_PLACE_IN := $(TOP_COMMON) flow/place.tcl flow/scan.tcl $(TOP)/2_pdn.odb
+TOP_PLACE_IN := $(TOP_COMMON) flow/place.tcl flow/mullion_t1/capture.tcl flow/scan.tcl $(TOP)/2_pdn.odb
 $(TOP)/3_place.stamp: $(TOP_PLACE_IN) FORCE
 	$(call stamp,$(TOP_PLACE_IN),$(TOP_ENV))
 $(TOP)/3_place.odb $(TOP)/3_place.def &: $(TOP)/3_place.stamp
@@ -289,9 +300,17 @@ $(TOP)/5_3_eco.stamp: $(TOP_ECO_IN) FORCE
 	$(call stamp,$(TOP_ECO_IN),$(TOP_ENV) $(ECO_SPEF_DIR))
 $(TOP)/5_3_eco.odb: $(TOP)/5_3_eco.stamp
 	env $(TOP_ENV) RCX_RULES_DIR=$(RCX_RULES_DIR) STAGE=5_2_route $(call run_openroad,flow/extract.tcl,5_2_extract)
-	env $(TOP_ENV) ECO_SPEF_DIR=$(ECO_SPEF_DIR) $(call run_openroad,flow/eco.tcl,5_3_eco)
+	env $(TOP_ENV) ECO_SPEF_DIR=$(ECO_SPEF_DIR) ECO_INPUT=5_2_route ECO_STAGE=5_3_eco \
+	    $(call run_openroad,flow/eco.tcl,5_3_eco)
 
-TOP_FINAL_IN := $(TOP_COMMON) flow/final.tcl flow/extract.tcl $(RCX_RULES) $(TOP)/5_3_eco.odb
+TOP_ECO2_IN := $(TOP_COMMON) flow/routing.tcl flow/extract.tcl $(RCX_RULES) flow/eco.tcl $(TOP)/5_3_eco.odb
+$(TOP)/5_4_eco.stamp: $(TOP_ECO2_IN) FORCE
+	$(call stamp,$(TOP_ECO2_IN),$(TOP_ENV))
+$(TOP)/5_4_eco.odb: $(TOP)/5_4_eco.stamp
+	env $(TOP_ENV) RCX_RULES_DIR=$(RCX_RULES_DIR) STAGE=5_3_eco $(call run_openroad,flow/extract.tcl,5_3_extract)
+	env $(TOP_ENV) ECO_SPEF_DIR= ECO_INPUT=5_3_eco ECO_STAGE=5_4_eco $(call run_openroad,flow/eco.tcl,5_4_eco)
+
+TOP_FINAL_IN := $(TOP_COMMON) flow/final.tcl flow/extract.tcl $(RCX_RULES) $(TOP)/5_4_eco.odb
 $(TOP)/final.stamp: $(TOP_FINAL_IN) FORCE
 	$(call stamp,$(TOP_FINAL_IN),$(TOP_ENV))
 $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef $(TOP)/final_slow.spef $(TOP)/final_fast.spef &: $(TOP)/final.stamp

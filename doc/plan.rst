@@ -386,8 +386,12 @@ the slices run west to east in decoder order.
    south edge                          coef_* pins (east half)
 
 Each SRAM column holds segmem N, placed MX, in the north and coefmem N,
-placed MY, in the south, with a gap of about 50 um that holds the capture
-flops. Decoder N sits east of its column. Every channel between hard
+placed MY, in the south, with a gap of about 50 um that holds the port 1
+capture flops. Port 0 capture flops stand in the margins, by the port 0
+data pins. Before global placement every capture flop is put in the
+nearest free row outside its pin's edge and fixed there, because left to
+the placer some landed across the macro from their pins, with their clock
+buffers. Decoder N sits east of its column. Every channel between hard
 objects is 40 to 80 um wide. The north margin carries the dispatcher's
 write bus and the descriptors, and the dispatcher sits in it near the
 segment pins. The south margin carries the merger's collection bus and the

@@ -3,8 +3,12 @@
 # Timing repair on the routed database with extracted wires
 # ============================================================================
 
+# A round reads ECO_INPUT and writes ECO_STAGE: the first from the detailed
+# route, the second from the first.
 source $::env(FLOW_DIR)/load.tcl
-load_design $level_dir/5_2_route.odb
+set eco_input $::env(ECO_INPUT)
+set eco_stage $::env(ECO_STAGE)
+load_design $level_dir/$eco_input.odb
 set_thread_count 8
 
 set block [ord::get_db_block]
@@ -15,15 +19,19 @@ set_routing_layers -signal met1-$::env(MAX_LAYER) -clock met3-$::env(MAX_LAYER)
 # ----------------------------------------------------------------------------
 
 # Each corner's own extraction, or the sign-off's parasitics when
-# ECO_SPEF_DIR names the folder of a sign-off run of the level.
+# ECO_SPEF_DIR names the folder of a sign-off run of the level. The
+# placement estimate comes first, so that the nets which the repair adds
+# or changes are estimated too, while every other net keeps its extracted
+# wire.
+estimate_parasitics -placement
 if {[info exists ::env(ECO_SPEF_DIR)] && $::env(ECO_SPEF_DIR) ne ""} {
     read_spef -corner slow $::env(ECO_SPEF_DIR)/ss_100C_1v60.spef
     read_spef -corner fast $::env(ECO_SPEF_DIR)/ff_n40C_1v95.spef
 } else {
-    read_spef -corner slow $level_dir/5_2_route_slow.spef
-    read_spef -corner fast $level_dir/5_2_route_fast.spef
+    read_spef -corner slow $level_dir/${eco_input}_slow.spef
+    read_spef -corner fast $level_dir/${eco_input}_fast.spef
 }
-report_stage 5_3_eco_before
+report_stage ${eco_stage}_before
 
 # Each cell's master, place and the net on each of its pins before the
 # repair, so that every net whose pins the repair adds, resizes, moves or
@@ -53,14 +61,14 @@ global_route -start_incremental
 
 # Useful skew. The quad context loop of the partition closes in one cycle
 # and ends in registers whose own outputs have over a nanosecond to spare.
-# Each such register whose setup fails, with hold to spare at its data
-# input, is moved behind two clock buffers on its leaf clock net, which
-# shifts the loop's deficit onto the paths that it starts. Registers on a
-# port path stay, because the port budgets count from the mean clock
-# arrival there. A delay cell, and a clkbuf_2 as the last stage, left up to
-# eight registers' clock pins at 196 ps at the typical corner, against
-# 150 ps, so the last stage drives with strength 4. Hold on the scan input
-# is repaired after.
+# Each such register whose setup fails or nearly fails, with hold to spare
+# at its data input, is moved behind two clock buffers on its leaf clock
+# net, which shifts the loop's deficit onto the paths that it starts.
+# Registers on a port path stay, because the port budgets count from the
+# mean clock arrival there. A delay cell, and a clkbuf_2 as the last stage,
+# left up to eight registers' clock pins at 196 ps at the typical corner,
+# against 150 ps, so the last stage drives with strength 4. Hold on the
+# scan input is repaired after.
 set skew_cells    {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4}
 set skew_outgoing 1.0
 set skew_hold     0.2
@@ -78,8 +86,14 @@ proc on_port_path {register} {
     return [expr {[llength $from_port] + [llength $to_port] > 0}]
 }
 
+# Registers that pass by a little are chosen too. The context unit's row
+# registers passed by 0.00 to 0.03 ns before the ECO of R17 and missed by
+# up to 0.20 ns after it, once the repair and the new routes had moved
+# their neighbours.
+set skew_margin 0.25
+
 set late_registers {}
-foreach path [sta::find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.0] {
+foreach path [sta::find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $skew_margin] {
     set pin_name [get_full_name [$path pin]]
     if {[regsub {/D$} $pin_name {} register]} {
         lappend late_registers $register
@@ -116,7 +130,26 @@ repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.1 -max_passes 20 -skip_pin_swap
 repair_timing -hold -hold_margin 0.1 -max_buffer_percent 5
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# Cells that the repair left as they were stay locked while the new and
+# resized ones are legalized, so that no settled cell moves and no net is
+# routed again for a neighbour's sake. In R17 the legalizer moved enough
+# of them that 746 nets were routed again.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} {
+        continue
+    }
+    if {[lrange [dict get $before $name] 0 3] eq [lrange [cell_state $inst] 0 3]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
 detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
 
 set touched [dict create]
 foreach inst [$block getInsts] {
@@ -139,14 +172,16 @@ dict for {name net} $touched {
 }
 puts "eco: [dict size $touched] nets routed again"
 
-global_route -end_incremental -guide_file $level_dir/route_eco.guide {*}$congestion_flags
+global_route -end_incremental -guide_file $level_dir/route_$eco_stage.guide {*}$congestion_flags
 
 # ----------------------------------------------------------------------------
 # Routing of the changed nets
 # ----------------------------------------------------------------------------
 
-route_with_antenna_pass 5_3_eco
+# An ECO's route may be the last, so it gets up to three antenna passes.
+# After one pass a net of the partition still broke the rule (R17).
+route_with_antenna_pass $eco_stage 3
 
 global_connect
-check_placement -verbose -report_file_name $report_dir/5_3_eco_check.rpt
-write_db $level_dir/5_3_eco.odb
+check_placement -verbose -report_file_name $report_dir/${eco_stage}_check.rpt
+write_db $level_dir/$eco_stage.odb

@@ -19,6 +19,10 @@ buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
 # Global placement
 # ----------------------------------------------------------------------------
 
+if {$level eq "mullion_t1"} {
+    source $::env(FLOW_DIR)/mullion_t1/capture.tcl
+}
+
 set_routing_layers -signal met1-$::env(MAX_LAYER) -clock met3-$::env(MAX_LAYER)
 
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)

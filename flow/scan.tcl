@@ -289,23 +289,37 @@ foreach chain [dict keys $chains] {
 
     # The last flop drives scan_out in functional mode too, so it must have
     # a reset, to keep that output known after reset. A synchronizer pair
-    # is never split to find one.
+    # is never split to find one. When the last segment has none, as where
+    # it holds only capture and signature flops, the nearest one of an
+    # earlier segment is moved to the end behind a lock-up latch.
     if {!$flop_reset([lindex $order end])} {
         set position [llength $order]
+        set crossed 0
         while {[incr position -1] >= 0} {
             set name [lindex $order $position]
             if {$name eq "latch"} {
-                set position -1
-                break
+                set crossed 1
+                continue
             }
             if {$flop_reset($name) && ![string match *_sync.stage*_reg $name]} {
-                set order [concat [lreplace $order $position $position] [list $name]]
+                set order [lreplace $order $position $position]
+                if {$crossed} {
+                    lappend order latch
+                }
+                lappend order $name
                 break
             }
         }
         if {$position < 0} {
-            error "scan: chain $chain has no flop with a reset in its last segment to end on"
+            error "scan: chain $chain has no flop with a reset to end on"
         }
+        set joined {}
+        foreach name $order {
+            if {$name ne "latch" || [lindex $joined end] ne "latch"} {
+                lappend joined $name
+            }
+        }
+        set order $joined
     }
     dict set orders $chain $order
 }

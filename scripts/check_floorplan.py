@@ -318,6 +318,48 @@ def check_macros(block):
                "" if orient == want["orient"] else f" (expected {want['orient']})"))
 
 
+# A dout pin drives at most 27.6 fF, which a route of about 150 um reaches
+# (plan section 9.1). Each capture flop is held within 25 um of its pin,
+# a few rows and pin pitches, so that its route stays well short of that.
+CAPTURE_REACH = 25.0
+
+
+def capture_flops(inst):
+    """(pin name, pin box, flop) for every dout pin of an SRAM that drives a flop's D input."""
+    found = []
+    for iterm in inst.getITerms():
+        name = iterm.getMTerm().getName()
+        if not re.match(r"dout[01]\[\d+\]$", name) or iterm.getNet() is None:
+            continue
+        flops = [sink.getInst() for sink in iterm.getNet().getITerms() if sink.getMTerm().getName() == "D"]
+        found.append((name, box_of(iterm), flops[0] if flops else None))
+    return found
+
+
+def check_capture(block):
+    srams = [inst for inst in block.getInsts() if inst.getMaster().getName() == SRAM]
+    for inst in sorted(srams, key=lambda inst: inst.getName()):
+        macro = box_of(inst)
+        far = []
+        worst = 0.0
+        pins = capture_flops(inst)
+        for name, pin, flop in pins:
+            if flop is None:
+                far.append(f"{name} drives no flop")
+                continue
+            cell = box_of(flop)
+            dx = max(0.0, cell[0] - pin[2], pin[0] - cell[2])
+            dy = max(0.0, cell[1] - pin[3], pin[1] - cell[3])
+            outside = cell[1] >= macro[3] or cell[3] <= macro[1]
+            worst = max(worst, dx + dy)
+            if dx + dy > CAPTURE_REACH or not outside:
+                far.append(f"{flop.getName()} {dx + dy:.1f} um from {name}")
+        passed = len(pins) == 64 and not far
+        report(f"capture/{inst.getName().split('.')[0]}", passed,
+               f"{len(pins)} capture flops, farthest {worst:.1f} um from its pin (at most {CAPTURE_REACH:.0f})"
+               if passed else f"{len(pins)} capture flops; " + ", ".join(far[:3]))
+
+
 def hard_objects(block):
     return [(inst.getName(), box_of(inst)) for inst in block.getInsts()
             if inst.getMaster().getName() in (SRAM, PARTITION)]
@@ -380,6 +422,10 @@ def check_top(block, settings, partition_odb):
     check_no_east_pins(block, die)
 
     check_macros(block)
+    if FLOORPLAN_ONLY:
+        print("note: capture flops are placed at placement and are not judged on a floorplan database")
+    else:
+        check_capture(block)
     check_channels(block)
     check_layers("mullion_t1", block, settings)
 
@@ -409,8 +455,9 @@ parser = argparse.ArgumentParser(description="floorplan and scan targets of a pl
 parser.add_argument("level", choices=sorted(TOP_LAYER))
 parser.add_argument("--odb", help="placed database (default build/LEVEL/3_place.odb)")
 parser.add_argument("--partition-odb", default="build/mullion_dec/3_place.odb", help="the partition's, for its chain lengths")
-parser.add_argument("--fault", choices=["turn-macro", "east-pin"],
-                    help="damage the database in memory, which must fail: turn the first SRAM by 180 degrees, or move a pin to the east edge")
+parser.add_argument("--fault", choices=["turn-macro", "east-pin", "move-capture"],
+                    help="damage the database in memory, which must fail: turn the first SRAM by 180 degrees, "
+                         "move a pin to the east edge, or move a capture flop 100 um from its pin")
 arguments = parser.parse_args()
 
 database = odb.dbDatabase.create()
@@ -440,6 +487,13 @@ elif arguments.fault == "east-pin":
     odb.dbBox_create(pin, box.getTechLayer(), die.xMax() - width, box.yMin(), die.xMax(), box.yMax())
     odb.dbBox_destroy(box)
     print(f"note: {term.getName()} moved to the east edge, so this run must fail")
+
+elif arguments.fault == "move-capture":
+    macro = next(inst for inst in block.getInsts() if inst.getMaster().getName() == SRAM)
+    flop = next(flop for _, _, flop in capture_flops(macro) if flop is not None)
+    x, y = flop.getLocation()
+    flop.setLocation(x + 100 * DBU, y)
+    print(f"note: {flop.getName()} moved 100 um east, so this run must fail")
 
 settings = flow_settings(arguments.level)
 if arguments.level == "mullion_dec":
