@@ -60,6 +60,15 @@ TOP_DENSITY     := 0.35
 SRAM_HEIGHT     := 416.54
 COLUMN_GAP      := 59.56
 
+# The top's gaps between the SRAMs of a column carry the collars' traffic
+# and the port 1 read data east and west. At 59.56 um they overflowed, and
+# global routing sent 60 or so nets across the macros (3,092 edges over,
+# R20). At 73.36 um, the next height that keeps the SRAMs on their 6.9 um
+# grid below the 80 um channel limit, 764 edges were left. The partition
+# keeps the outline of the 59.56 um column and stands 4.4 um clear of the
+# taller column at each end.
+TOP_COLUMN_GAP  := 73.36
+
 COMMON_ENV = FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) \
     CORNERS="slow fast" SRAM_HEIGHT=$(SRAM_HEIGHT) COLUMN_GAP=$(COLUMN_GAP)
 
@@ -71,7 +80,7 @@ TOP_ENV = $(COMMON_ENV) LEVEL=mullion_t1 LEVEL_DIR=$(TOP) SDC_FILE=$(TOP_SDC) \
     MACRO_LEFS="$(SRAM_LEF) $(DEC)/mullion_dec.lef" \
     SLOW_LIBS="$(SLOW_LIB) $(SRAM_LIB) $(DEC)/mullion_dec_slow.lib" \
     FAST_LIBS="$(FAST_LIB) $(SRAM_LIB) $(DEC)/mullion_dec_fast.lib" \
-    MAX_LAYER=met5 PLACE_DENSITY=$(TOP_DENSITY)
+    MAX_LAYER=met5 PLACE_DENSITY=$(TOP_DENSITY) TOP_COLUMN_GAP=$(TOP_COLUMN_GAP)
 
 # ----------------------------------------------------------------------------
 # Content stamps

@@ -32,10 +32,10 @@ DR-2   DONE stayed set for two register cycles after   serious   DONE cleared by
                                                                  completion event; results read zero until DONE
 DR-3   a segment past 256 words or with lengths over   serious   half is the top address bit of every access,     bench run malformed, fetch assertion on
        1,024 bytes reached the other half                        excess words dropped, lengths clamped, flagged   the half bit
-DR-4   the header cycle makes 129 input cycles per     serious   bound counts the header, next header in the     bench run workload, FIGURE
-       128-word block, 7.94 samples per cycle                    cycle after seg_last, workload of at most 112   samples_per_cycle
+DR-4   the header cycle makes 129 input cycles per     serious   bound counts the header, next header in the      bench run workload, FIGURE
+       128-word block, 7.94 samples per cycle                    cycle after seg_last, workload of at most 112    samples_per_cycle
                                                                  words on average
-DR-5   the half was released when MagRef read its      serious   release when the block's last sample leaves     bench run workload (three-pass and
+DR-5   the half was released when MagRef read its      serious   release when the block's last sample leaves      bench run workload (three-pass and
        first word, while MagSgn still read the half,             the refinement, for every pass count             cleanup-only mix), dispatcher assertion
        and never for a cleanup-only block
 DR-6   five streams starting together wait up to 8     moderate  4-cycle bound from the issued request, the       fetch assertion, FIGURE
@@ -88,13 +88,15 @@ DR-6                                    fetch assertion, FIGURE read_latency    
                                                                                    asserted
 DR-7                                    bench run dense                            pass, slowest dense block 800 cycles
                                                                                    (rows 24 to 31, R10, ea350e9)
-DR-8                                    floorplan of the top, sign-off             capture flops within 65 um of their
-                                                                                   SRAM (R3); the top's sign-off run has
-                                                                                   not been made
+DR-8                                    floorplan check (capture items), sign-off  capture flops placed by script within
+                                                                                   13.1 um of their pins, check passes
+                                                                                   (R20 trial); the top's sign-off run
+                                                                                   has not been made
 DR-9                                    top global route                           fails: 44,496 edges over with margins
                                                                                    of 75 and 105 um, 1,819 at 150 um
                                                                                    each (R11); 1,599 with 78 um channels
-                                                                                   and spread pins, over column 1 (R16)
+                                                                                   and spread pins (R16); 764 with a
+                                                                                   73.36 um column gap (R20 trial)
 DR-10                                   floorplan check                            pass (R3, and in CI)
 DR-12                                   model tests, every bench run               pass (R10, ea350e9)
 DR-14                                   bench run resets_core                      pass (R10, ea350e9)

@@ -386,7 +386,7 @@ the slices run west to east in decoder order.
    south edge                          coef_* pins (east half)
 
 Each SRAM column holds segmem N, placed MX, in the north and coefmem N,
-placed MY, in the south, with a gap of about 50 um that holds the port 1
+placed MY, in the south, with a gap of 73.36 um that holds the port 1
 capture flops. Port 0 capture flops stand in the margins, by the port 0
 data pins. Before global placement every capture flop is put in the
 nearest free row outside its pin's edge and fixed there, because left to
@@ -509,5 +509,13 @@ their way to the collar in the gap, an estimated 130 wires in its southern
 half. At 60 um the channels overflowed, so they are 78 um, within the
 limit of 80 um. The 154 coefficient pins and the 35 segment pins stand 5.52 um
 (12 met2 tracks) apart, because packed at the minimum distance they
-overflowed the GCells above them. The die is then 5,727.00 x 1,204.96 um
-(4.75:1).
+overflowed the GCells above them.
+
+The gaps between the SRAMs of a column carry, east and west, the collars'
+logic and the port 1 read data on their way to the channels. At 59.56 um
+they ran out of horizontal capacity, and the router sent about 60 nets
+across the SRAMs instead. The top's gap is therefore 73.36 um, the next
+height that keeps the SRAMs' top edges 0.8 um above a multiple of 6.9 um
+within the 80 um limit. The partition keeps the outline that follows from
+the 59.56 um column and stands 4.4 um clear of the column at each end. The
+die is then 5,727.00 x 1,218.56 um (4.70:1).

@@ -54,26 +54,26 @@ and ended ``SIGNOFF FAIL``, with 24 checks passed and these failed:
 structure, antenna, slack and record. Frozen, macros, rebuilt, levels,
 goals and faults had nothing to judge. Its main figures are below.
 
-==============================  =====================================
-Figure                          Value
-==============================  =====================================
-setup slack, func, ss / tt / ff -0.325 / +3.966 / +4.956 ns
-hold slack, func, ss / tt / ff  +0.433 / +0.184 / +0.090 ns
-setup and hold slack, shift     +4.347 ns, +0.090 ns
-clock latency, ss               2.62 ns (0.96 ns at ff)
-clock skew                      0.665 ns
-port skew                       0.263 ns
-clock slew at typical           101 ps
-DRC markers                     0 (density not checked)
-LVS                             9 of 9 items
-power, workload at tt           24.85 mW (clock 8.15 mW)
-static IR drop                  0.008% (0.14 mV)
-placed cells, logic cells       33,878 and 28,795
-utilization of the core         60.3%
-wire length, vias               1,325,690 um, 272,511
-gate-level bench                24 of 24 items
-mutants, coverage, equivalence  pass
-==============================  =====================================
+===============================  =====================================
+Figure                           Value
+===============================  =====================================
+setup slack, func, ss / tt / ff  -0.325 / +3.966 / +4.956 ns
+hold slack, func, ss / tt / ff   +0.433 / +0.184 / +0.090 ns
+setup and hold slack, shift      +4.347 ns, +0.090 ns
+clock latency, ss                2.62 ns (0.96 ns at ff)
+clock skew                       0.665 ns
+port skew                        0.263 ns
+clock slew at typical            101 ps
+DRC markers                      0 (density not checked)
+LVS                              9 of 9 items
+power, workload at tt            24.85 mW (clock 8.15 mW)
+static IR drop                   0.008% (0.14 mV)
+placed cells, logic cells        33,878 and 28,795
+utilization of the core          60.3%
+wire length, vias                1,325,690 um, 272,511
+gate-level bench                 24 of 24 items
+mutants, coverage, equivalence   pass
+===============================  =====================================
 
 On the routed database the floorplan check passed all ten items
 (utilization 60.3%, pins, layers and both chains), and the scan shift

@@ -18,9 +18,10 @@ extraction (``5_2_route``), they stood at:
    u_context.bottom_row[13]_reg/D (sky130_fd_sc_hd__sdfxtp_1)   13.71   13.71    0.00 (MET)
    u_context.bottom_row[25]_reg/D (sky130_fd_sc_hd__sdfxtp_1)   13.71   13.68    0.03 (MET)
 
-The ECO stage (commit of this record) now chooses every register whose
-setup slack is below +0.25 ns, and routes with up to three antenna passes
-instead of one. The partition was run from its ECO on with the same
+The ECO stage now chooses every register whose setup slack is below
++0.25 ns, and routes with up to three antenna passes instead of one. These
+two changes are part of commit be8e2ce, which also holds the changes that
+R19 made after this run. The partition was run from its ECO on with the same
 routed database.
 
 ECO

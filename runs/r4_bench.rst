@@ -3,9 +3,9 @@
 .. Testbench figures on the RTL
 .. ============================================================================
 
-==============================
+===============================
 R4 Bench Figures and Throughput
-==============================
+===============================
 
 ``signoff run signoff/mullion_t1.toml --only lock,design,bench`` (commit
 aadc5b8) passed every item: the eleven runs of the bench pass on the RTL.

@@ -21,7 +21,7 @@ in a sign-off row. A dash means the stage did not produce the figure.
 Run    Commit   Level        Stage        WNS ns   TNS ns   Hold ns   Overflow  DRC    Area um2      Record
 =====  =======  ===========  ===========  =======  =======  ========  ========  =====  ============  ==================================
 R1     4feff87  mullion_dec  synthesis    --       --       --        --        --     238,555       trial synthesis and sizing
-R1     4feff87  mullion_t1   synthesis    --       --       --        --        --     about 109,000 trial synthesis and sizing
+R1     4feff87  mullion_t1   synthesis    --       --       --        --        --     109,000 est.  trial synthesis and sizing
 R2     aadc5b8  mullion_dec  placement    -0.19    -1.67    +0.05     --        --     261,836       partition placement
 R3     aadc5b8  mullion_t1   placement    +1.67    0        +0.05     --        --     4,453,992     top placement (with macros)
 R4     aadc5b8  mullion_t1   RTL bench    --       --       --        --        --     --            bench figures and throughput
@@ -57,6 +57,16 @@ R16    e2807b0  mullion_t1   clock tree   +0.15    0        +0.07     --        
 R16    e2807b0  mullion_t1   global rte   -4.12    -15.03   -0.42     1,599     --     4,514,332     (forty rounds, no repair at the top)
 R16    38a3eb1  mullion_t1   global rte   --       --       --        2,049     --     4,514,332     (the same route again)
 R16    38a3eb1  mullion_t1   detail rte   --       --       --        --        182    --            (64 iterations; 943 antenna nets)
+R18    be8e2ce  mullion_dec  routed       -0.03    -0.03    +0.08     --        0      --            partition ECO, skew step margin
+R18    be8e2ce  mullion_dec  sign-off     -0.032   -0.03    +0.077    --        0      284,758       (whole run; stale antenna row)
+R19    be8e2ce  mullion_dec  ECO round 1  -0.01    -0.01    +0.10     --        0      --            partition ECO in two rounds
+R19    be8e2ce  mullion_dec  routed       +0.10    0        +0.10     --        0      293,175       (after the second round)
+R19    be8e2ce  mullion_dec  sign-off     +0.104   0        +0.104    --        0      285,123       (whole run: SIGNOFF PASS)
+R20    be8e2ce  mullion_t1   placement    +1.67    0        -1.00     --        --     --            top capture flops and column gap
+R20    be8e2ce  mullion_t1   clock tree   +0.11    0        +0.06     --        --     --            (slack on placement estimates)
+R20    be8e2ce  mullion_t1   global rte   -5.10    -21.76   -0.77     3,092     --     --            (59.56 um gap, before repair)
+R20    be8e2ce  mullion_t1   detail rte   --       --       --        --        1,841  --            (stopped after 24 iterations)
+R20    be8e2ce  mullion_t1   global rte   -4.52    -31.62   -1.79     764       --     --            (trial with a 73.36 um gap)
 =====  =======  ===========  ===========  =======  =======  ========  ========  =====  ============  ==================================
 
 Rows of R3, R11 and R16 count the SRAMs and the partitions in the area. The placed top's hold figure is

@@ -492,6 +492,7 @@ elif arguments.fault == "move-capture":
     macro = next(inst for inst in block.getInsts() if inst.getMaster().getName() == SRAM)
     flop = next(flop for _, _, flop in capture_flops(macro) if flop is not None)
     x, y = flop.getLocation()
+    flop.setPlacementStatus("PLACED")
     flop.setLocation(x + 100 * DBU, y)
     print(f"note: {flop.getName()} moved 100 um east, so this run must fail")
 

@@ -65,7 +65,7 @@ set channel       78.0
 # the overflow fell to 1,819 edges.
 set north_margin  150.0
 set south_margin  150.0
-set column_gap    $::env(COLUMN_GAP)
+set column_gap    $::env(TOP_COLUMN_GAP)
 
 # SRAM top edges lie 0.8 um above a multiple of 6.9 um. Other offsets
 # overflowed in global routing over the macro's pins.
