@@ -13,7 +13,7 @@ TCLSH      ?= tclsh
 PYTHON_EXE ?= /opt/eda/bin/python3
 PDK_ROOT   ?= /opt/pdk
 FLOW_HOME  ?= /opt/orfs/flow
-THREADS    := 4
+THREADS    := 8
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
 TECH_LEF     := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
