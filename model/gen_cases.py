@@ -400,6 +400,79 @@ def refine_case():
     write_case("refine", segments, "three passes, short refinement segments")
 
 
+def sigprop_tail_block(rng, first, length_bytes):
+    """A two-pass block whose cleanup segment starts the SigProp range at
+    first mod 4 and whose SigProp segment is cut to length_bytes mod 4, so
+    that the pass reads on into the padding of the range's last word. None
+    when no cut of this block lets those padding bytes change the samples."""
+    block = typical_block(rng, rng.randrange(40, 90), 2)
+    lcup = len(block.cleanup)
+    if lcup % 4 != first:
+        block.cleanup = htj2k.pad_cleanup(block.cleanup, lcup + (first - lcup) % 4)
+    sigprop = block.refinement
+    cuts = [cut for cut in range(len(sigprop) // 3, len(sigprop)) if cut % 4 == length_bytes]
+    rng.shuffle(cuts)
+    spare = bytes([0xFF] * (4 - length_bytes))
+    for cut in cuts:
+        plain = htj2k.decode_segments(block.cleanup, sigprop[:cut], block.planes, 2)
+        ones = htj2k.decode_segments(block.cleanup, sigprop[:cut] + spare, block.planes, 2)
+        if plain.error or ones.error:
+            continue
+        if htj2k.sample_values(plain, block.planes, 2) != htj2k.sample_values(ones, block.planes, 2):
+            block.refinement = sigprop[:cut]
+            return block
+    return None
+
+
+def split_suffix(cleanup, planes, passes, refinement, gap):
+    """Open a gap of unused bytes between the MEL and VLC data of a cleanup
+    segment, which raises Scup by the gap. The gap goes at the first point
+    where the block still decodes to its own samples."""
+    lcup = len(cleanup)
+    scup = htj2k.suffix_length(cleanup, lcup)
+    wanted = htj2k.sample_values(htj2k.decode_segments(cleanup, refinement, planes, passes), planes, passes)
+    grown = scup + gap
+    for split in range(lcup - scup, lcup - 1):
+        body = bytearray(cleanup[:split] + bytes(gap) + cleanup[split:lcup - 1])
+        body[-1] = (body[-1] & 0xF0) | (grown & 15)
+        candidate = bytes(body) + bytes([grown >> 4])
+        result = htj2k.decode_segments(candidate, refinement, planes, passes)
+        if not result.error and htj2k.sample_values(result, planes, passes) == wanted:
+            return candidate
+    raise SystemExit("no split of the suffix keeps the samples")
+
+
+def corners_case():
+    rng = random.Random(3117)
+    blocks = []
+
+    # SigProp read past LREF, at every start and length mod 4
+    for first in range(4):
+        for length_bytes in (1, 2, 3):
+            for _ in range(50):
+                block = sigprop_tail_block(rng, first, length_bytes)
+                if block:
+                    blocks.append(block)
+                    break
+            else:
+                raise SystemExit(f"no SigProp tail at start {first} and length {length_bytes} mod 4")
+
+    # Scup of 512 and more
+    for passes, suffix in ((1, 515), (3, 650), (2, 780)):
+        block = typical_block(rng, 60, passes)
+        gap = suffix - htj2k.suffix_length(block.cleanup, len(block.cleanup))
+        block.cleanup = split_suffix(block.cleanup, block.planes, passes, block.refinement, gap)
+        blocks.append(block)
+
+    # significant everywhere
+    full_rng = random.Random(3118)
+    blocks += [full_block(full_rng) for _ in range(2)]
+    write_case("corners", [block_segment(block) for block in blocks], "SigProp past LREF, Scup of 512 and more")
+    suffixes = [htj2k.suffix_length(block.cleanup, len(block.cleanup)) for block in blocks]
+    print(f"corners: Scup {', '.join(str(value) for value in suffixes if value >= 512)}; "
+          f"SigProp lengths {', '.join(str(len(block.refinement)) for block in blocks[:12])}")
+
+
 def bist_case():
     folder = os.path.join(CASES, "bist")
     os.makedirs(folder, exist_ok=True)
@@ -466,6 +539,10 @@ small      8 short typical segments
 sparse     blocks of few samples whose MEL and MagRef data reach the last word of
            their ranges, at many byte offsets, and blocks significant everywhere
 refine     17 blocks of three passes with refinement segments of 8 to 30 bytes
+corners    two-pass blocks whose SigProp pass reads past LREF into the padding,
+           at every start and length mod 4, blocks with Scup of 512 to 780
+           (unused bytes between the MEL and VLC data), and blocks significant
+           everywhere
 bist       expected BIST signature
 =========  =====================================================================
 """
@@ -479,6 +556,7 @@ def main():
     small_case()
     sparse_case()
     refine_case()
+    corners_case()
     bist_case()
     with open(os.path.join(CASES, "README.rst"), "w") as handle:
         handle.write(README)

@@ -172,7 +172,7 @@ def read_hex(path):
 
 def test_committed_vectors_match_model():
     committed = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
-    for name in ("workload", "dense", "malformed", "small", "sparse", "refine"):
+    for name in ("workload", "dense", "malformed", "small", "sparse", "refine", "corners"):
         folder = os.path.join(committed, name)
         lines = read_hex(os.path.join(folder, "segments.hex"))
         assert all(line >> 33 == 0 for line in lines)
@@ -184,3 +184,40 @@ def test_committed_vectors_match_model():
         for number, model in enumerate(models):
             expected += [data if model.checked else 0 for data, _ in mullion.block_beats(model.samples, number)]
         assert read_hex(os.path.join(folder, "expect.hex")) == expected, name
+
+
+def corner_reach(name):
+    """Return the SigProp (start, length) pairs mod 4 of a committed case
+    whose padding in the range's last word changes the samples, and the
+    count of its blocks with Scup of 512 or more whose samples change when
+    bit 9 of Scup is cleared."""
+    committed = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
+    lines = read_hex(os.path.join(committed, name, "segments.hex"))
+    segments = mullion.split_segments([(line & 0xFFFFFFFF, line >> 32) for line in lines])
+    tails = set()
+    long_suffixes = 0
+    for model in (mullion.Segment(words) for words in segments):
+        if not model.checked or model.passes == 0:
+            continue
+        cleanup = model.half[:model.lcup]
+        refinement = model.half[model.lcup:model.lcup + model.lref]
+
+        if model.passes == 2 and model.lref % 4 != 0:
+            padding = bytes([0xFF] * (4 - model.lref % 4))
+            ones = htj2k.decode_segments(cleanup, refinement + padding, model.planes, 2)
+            if ones.error or htj2k.sample_values(ones, model.planes, 2) != model.samples:
+                tails.add((model.lcup % 4, model.lref % 4))
+
+        if model.result.scup >= 512:
+            shortened = bytearray(cleanup)
+            shortened[-1] &= 0xDF
+            result = htj2k.decode_segments(bytes(shortened), refinement, model.planes, model.passes)
+            if result.error or htj2k.sample_values(result, model.planes, model.passes) != model.samples:
+                long_suffixes += 1
+    return tails, long_suffixes
+
+
+def test_corner_vectors_reach_their_corners():
+    tails, long_suffixes = corner_reach("corners")
+    assert tails == {(first, length) for first in range(4) for length in (1, 2, 3)}
+    assert long_suffixes >= 3

@@ -1552,9 +1552,12 @@ module mullion_t1_tb;
         // end within a word (Mullion-T1 Design Specification, section 2.4).
         // The sparse case reads MEL and MagRef data up to the last bytes of
         // their ranges, and the refine case sends three-pass blocks with
-        // refinement segments of a few words back to back.
+        // refinement segments of a few words back to back. The corners case
+        // has SigProp passes that read on past LREF into the padding, at
+        // every start and length mod 4, and suffixes of 512 bytes and more.
         run_case_from_reset("sparse", 4);
         run_case_from_reset("refine", 4);
+        run_case_from_reset("corners", 4);
     endtask
 
     // registers: map, reset values, read-only and unmapped addresses
