@@ -13,7 +13,7 @@ TCLSH      ?= tclsh
 PYTHON_EXE ?= /opt/eda/bin/python3
 PDK_ROOT   ?= /opt/pdk
 FLOW_HOME  ?= /opt/orfs/flow
-THREADS    := 8
+THREADS    := 4
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
 TECH_LEF     := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
@@ -76,10 +76,11 @@ DEC_ENV = $(COMMON_ENV) LEVEL=mullion_dec LEVEL_DIR=$(DEC) SDC_FILE=$(DEC_SDC) \
     MACRO_LEFS="" SLOW_LIBS="$(SLOW_LIB)" FAST_LIBS="$(FAST_LIB)" TYPICAL_LIBS="$(TYPICAL_LIB)" \
     MAX_LAYER=met4 PLACE_DENSITY=$(DEC_DENSITY) DEC_UTILIZATION=$(DEC_UTILIZATION)
 
-TOP_ENV = $(COMMON_ENV) LEVEL=mullion_t1 LEVEL_DIR=$(TOP) SDC_FILE=$(TOP_SDC) \
-    MACRO_LEFS="$(SRAM_LEF) $(DEC)/mullion_dec.lef" \
-    SLOW_LIBS="$(SLOW_LIB) $(SRAM_LIB) $(DEC)/mullion_dec_slow.lib" \
-    FAST_LIBS="$(FAST_LIB) $(SRAM_LIB) $(DEC)/mullion_dec_fast.lib" \
+# The top reads the partition's views from the folder given.
+top_env = $(COMMON_ENV) LEVEL=mullion_t1 LEVEL_DIR=$(TOP) SDC_FILE=$(TOP_SDC) \
+    MACRO_LEFS="$(SRAM_LEF) $(1)/mullion_dec.lef" \
+    SLOW_LIBS="$(SLOW_LIB) $(SRAM_LIB) $(1)/mullion_dec_slow.lib" \
+    FAST_LIBS="$(FAST_LIB) $(SRAM_LIB) $(1)/mullion_dec_fast.lib" \
     MAX_LAYER=met5 PLACE_DENSITY=$(TOP_DENSITY) TOP_COLUMN_GAP=$(TOP_COLUMN_GAP)
 
 # ----------------------------------------------------------------------------
@@ -222,8 +223,9 @@ $(DEC)/final.gds: $(DEC)/gds.stamp
 	$(PYTHON_EXE) flow/gds.py $(DEC)/final.def mullion_dec $@ --tech $(KLAYOUT_TECH) \
 	    --lef $(TECH_LEF) $(SC_LEF) --gds $(SC_GDS) > $(DEC)/logs/gds.log
 
-# The top reads the partition's views from the routed partition. Continuous
-# integration takes them from the placed one (VIEW_STAGE=3_place).
+# The top's sign-off, ECO rounds and final stage read the partition's views
+# from the routed partition. Continuous integration takes them from the
+# placed one (VIEW_STAGE=3_place).
 # Each timing view is written in a session with its corner alone, because
 # with both loaded the fast view gets the slow clock-to-output delays.
 VIEW_STAGE ?= final
@@ -239,6 +241,29 @@ $(DEC)/mullion_dec_fast.lib: $(DEC)/views.stamp
 	env $(DEC_ENV) CORNERS=fast VIEW=lib STAGE=$(VIEW_STAGE) $(call run_openroad,flow/views.tcl,views_fast)
 $(DEC)/mullion_dec_typical.lib: $(DEC)/views.stamp
 	env $(DEC_ENV) CORNERS=typical VIEW=lib STAGE=$(VIEW_STAGE) $(call run_openroad,flow/views.tcl,views_typical)
+
+# The top's flow through detailed routing reads views of the partition
+# with its clock tree built, so that the top can be laid out while the
+# partition is routed. Their pins and outline are those of the routed
+# partition, and their clock insertion differs from it by the useful skew
+# of the partition's ECO rounds, which the top's own ECO rounds meet with
+# the routed views. Continuous integration takes them from the placed
+# partition (DEC_EARLY_STAGE=3_place).
+DEC_EARLY_STAGE ?= 4_cts
+DEC_EARLY := $(DEC)/views_$(DEC_EARLY_STAGE)
+DEC_EARLY_VIEWS := $(DEC_EARLY)/mullion_dec.lef $(DEC_EARLY)/mullion_dec_slow.lib $(DEC_EARLY)/mullion_dec_fast.lib
+DEC_EARLY_IN := $(DEC_COMMON) flow/views.tcl flow/antenna.tcl $(DEC)/$(DEC_EARLY_STAGE).odb
+$(DEC_EARLY)/views.stamp: $(DEC_EARLY_IN) FORCE
+	$(call stamp,$(DEC_EARLY_IN),$(DEC_ENV) $(DEC_EARLY_STAGE))
+$(DEC_EARLY)/mullion_dec.lef: $(DEC_EARLY)/views.stamp
+	env $(DEC_ENV) CORNERS=slow VIEW=lef STAGE=$(DEC_EARLY_STAGE) VIEW_DIR=$(DEC_EARLY) \
+	    $(call run_openroad,flow/views.tcl,views_$(DEC_EARLY_STAGE)_lef)
+$(DEC_EARLY)/mullion_dec_slow.lib: $(DEC_EARLY)/views.stamp
+	env $(DEC_ENV) CORNERS=slow VIEW=lib STAGE=$(DEC_EARLY_STAGE) VIEW_DIR=$(DEC_EARLY) \
+	    $(call run_openroad,flow/views.tcl,views_$(DEC_EARLY_STAGE)_slow)
+$(DEC_EARLY)/mullion_dec_fast.lib: $(DEC_EARLY)/views.stamp
+	env $(DEC_ENV) CORNERS=fast VIEW=lib STAGE=$(DEC_EARLY_STAGE) VIEW_DIR=$(DEC_EARLY) \
+	    $(call run_openroad,flow/views.tcl,views_$(DEC_EARLY_STAGE)_fast)
 
 # ----------------------------------------------------------------------------
 # Top mullion_t1
@@ -265,44 +290,49 @@ $(TOP)/synth.v: $(TOP)/synth.stamp
 	env LEVEL=mullion_t1 LEVEL_DIR=$(TOP) SYNTH_LIB=$(SLOW_LIB) SRAM_LIB=$(SRAM_LIB) \
 	    RTL_FILES="$(TOP_RTL)" BLACKBOX_FILES="$(DEC_PORTS)" $(run_yosys)
 
+TOP_ENV_EARLY := $(call top_env,$(DEC_EARLY))
+TOP_ENV       := $(call top_env,$(DEC))
+
+TOP_COMMON_EARLY := flow/load.tcl $(TOP_SDC) $(TECH_LEF) $(SC_LEF) $(SLOW_LIB) $(FAST_LIB) \
+    $(SRAM_LEF) $(SRAM_LIB) $(DEC_EARLY_VIEWS)
 TOP_COMMON := flow/load.tcl $(TOP_SDC) $(TECH_LEF) $(SC_LEF) $(SLOW_LIB) $(FAST_LIB) \
     $(SRAM_LEF) $(SRAM_LIB) $(DEC_VIEWS)
 
-TOP_FLOORPLAN_IN := $(TOP_COMMON) flow/mullion_t1/floorplan.tcl $(TOP)/synth.v
+TOP_FLOORPLAN_IN := $(TOP_COMMON_EARLY) flow/mullion_t1/floorplan.tcl $(TOP)/synth.v
 $(TOP)/2_floorplan.stamp: $(TOP_FLOORPLAN_IN) FORCE
-	$(call stamp,$(TOP_FLOORPLAN_IN),$(TOP_ENV))
+	$(call stamp,$(TOP_FLOORPLAN_IN),$(TOP_ENV_EARLY))
 $(TOP)/2_floorplan.odb: $(TOP)/2_floorplan.stamp
-	env $(TOP_ENV) $(call run_openroad,flow/mullion_t1/floorplan.tcl,2_floorplan)
+	env $(TOP_ENV_EARLY) $(call run_openroad,flow/mullion_t1/floorplan.tcl,2_floorplan)
 
-TOP_PDN_IN := $(TOP_COMMON) flow/mullion_t1/pdn.tcl $(TOP)/2_floorplan.odb
+TOP_PDN_IN := $(TOP_COMMON_EARLY) flow/mullion_t1/pdn.tcl $(TOP)/2_floorplan.odb
 $(TOP)/2_pdn.stamp: $(TOP_PDN_IN) FORCE
-	$(call stamp,$(TOP_PDN_IN),$(TOP_ENV))
+	$(call stamp,$(TOP_PDN_IN),$(TOP_ENV_EARLY))
 $(TOP)/2_pdn.odb: $(TOP)/2_pdn.stamp
-	env $(TOP_ENV) $(call run_openroad,flow/mullion_t1/pdn.tcl,2_pdn)
+	env $(TOP_ENV_EARLY) $(call run_openroad,flow/mullion_t1/pdn.tcl,2_pdn)
 
-TOP_PLACE_IN := $(TOP_COMMON) flow/place.tcl flow/mullion_t1/capture.tcl flow/scan.tcl $(TOP)/2_pdn.odb
+TOP_PLACE_IN := $(TOP_COMMON_EARLY) flow/place.tcl flow/mullion_t1/capture.tcl flow/scan.tcl $(TOP)/2_pdn.odb
 $(TOP)/3_place.stamp: $(TOP_PLACE_IN) FORCE
-	$(call stamp,$(TOP_PLACE_IN),$(TOP_ENV))
+	$(call stamp,$(TOP_PLACE_IN),$(TOP_ENV_EARLY))
 $(TOP)/3_place.odb $(TOP)/3_place.def &: $(TOP)/3_place.stamp
-	env $(TOP_ENV) $(call run_openroad,flow/place.tcl,3_place)
+	env $(TOP_ENV_EARLY) $(call run_openroad,flow/place.tcl,3_place)
 
-TOP_CTS_IN := $(TOP_COMMON) flow/cts.tcl flow/mullion_t1/clock.tcl $(TOP)/3_place.odb
+TOP_CTS_IN := $(TOP_COMMON_EARLY) flow/cts.tcl flow/mullion_t1/clock.tcl $(TOP)/3_place.odb
 $(TOP)/4_cts.stamp: $(TOP_CTS_IN) FORCE
-	$(call stamp,$(TOP_CTS_IN),$(TOP_ENV))
+	$(call stamp,$(TOP_CTS_IN),$(TOP_ENV_EARLY))
 $(TOP)/4_cts.odb: $(TOP)/4_cts.stamp
-	env $(TOP_ENV) $(call run_openroad,flow/cts.tcl,4_cts)
+	env $(TOP_ENV_EARLY) $(call run_openroad,flow/cts.tcl,4_cts)
 
-TOP_GRT_IN := $(TOP_COMMON) flow/routing.tcl flow/global_route.tcl $(TOP)/4_cts.odb
+TOP_GRT_IN := $(TOP_COMMON_EARLY) flow/routing.tcl flow/global_route.tcl $(TOP)/4_cts.odb
 $(TOP)/5_1_grt.stamp: $(TOP_GRT_IN) FORCE
-	$(call stamp,$(TOP_GRT_IN),$(TOP_ENV))
+	$(call stamp,$(TOP_GRT_IN),$(TOP_ENV_EARLY))
 $(TOP)/5_1_grt.odb: $(TOP)/5_1_grt.stamp
-	env $(TOP_ENV) $(call run_openroad,flow/global_route.tcl,5_1_grt)
+	env $(TOP_ENV_EARLY) $(call run_openroad,flow/global_route.tcl,5_1_grt)
 
-TOP_ROUTE_IN := $(TOP_COMMON) flow/routing.tcl flow/detail_route.tcl $(TOP)/5_1_grt.odb
+TOP_ROUTE_IN := $(TOP_COMMON_EARLY) flow/routing.tcl flow/detail_route.tcl $(TOP)/5_1_grt.odb
 $(TOP)/5_2_route.stamp: $(TOP_ROUTE_IN) FORCE
-	$(call stamp,$(TOP_ROUTE_IN),$(TOP_ENV))
+	$(call stamp,$(TOP_ROUTE_IN),$(TOP_ENV_EARLY))
 $(TOP)/5_2_route.odb: $(TOP)/5_2_route.stamp
-	env $(TOP_ENV) $(call run_openroad,flow/detail_route.tcl,5_2_route)
+	env $(TOP_ENV_EARLY) $(call run_openroad,flow/detail_route.tcl,5_2_route)
 
 TOP_ECO_IN := $(TOP_COMMON) flow/routing.tcl flow/extract.tcl $(RCX_RULES) flow/eco.tcl $(TOP)/5_2_route.odb
 $(TOP)/5_3_eco.stamp: $(TOP_ECO_IN) FORCE
@@ -335,11 +365,11 @@ $(TOP)/final.gds: $(TOP)/gds.stamp
 	    --lef $(TECH_LEF) $(SC_LEF) $(SRAM_LEF) $(DEC)/mullion_dec.lef \
 	    --gds $(SC_GDS) $(SRAM_KIT_GDS) $(DEC)/final.gds > $(TOP)/logs/gds.log
 
-TOP_IMAGE_IN := flow/image.py $(TOP)/3_place.def $(SRAM_LEF) $(DEC)/mullion_dec.lef
+TOP_IMAGE_IN := flow/image.py $(TOP)/3_place.def $(SRAM_LEF) $(DEC_EARLY)/mullion_dec.lef
 $(TOP)/3_place_image.stamp: $(TOP_IMAGE_IN) FORCE
 	$(call stamp,$(TOP_IMAGE_IN))
 $(TOP)/3_place.png: $(TOP)/3_place_image.stamp
-	$(PYTHON_EXE) flow/image.py $(TOP)/3_place.def $@ $(TECH_LEF) $(SC_LEF) $(SRAM_LEF) $(DEC)/mullion_dec.lef
+	$(PYTHON_EXE) flow/image.py $(TOP)/3_place.def $@ $(TECH_LEF) $(SC_LEF) $(SRAM_LEF) $(DEC_EARLY)/mullion_dec.lef
 
 # ----------------------------------------------------------------------------
 # Hand-off views

@@ -49,7 +49,7 @@ test-function:
 # The placed partition is held to legal placement, taps and a connected
 # grid, and both levels to the floorplan targets.
 test-flow:
-	$(MAKE) VIEW_STAGE=3_place place-dec views-dec synth-top floorplan-top
+	$(MAKE) VIEW_STAGE=3_place DEC_EARLY_STAGE=3_place place-dec views-dec synth-top floorplan-top
 	$(SIGNOFF) run signoff/mullion_dec.toml --early $(DEC)/3_place.odb -j $(SIGNOFF_JOBS) \
 	    --out build/signoff/test_early_mullion_dec
 	$(SIGNOFF) run signoff/mullion_t1.toml --early $(TOP)/synth.v -j $(SIGNOFF_JOBS) \

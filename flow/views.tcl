@@ -5,6 +5,11 @@
 
 source $::env(FLOW_DIR)/load.tcl
 load_design $level_dir/$::env(STAGE).odb 0
+set view_dir $level_dir
+if {[info exists ::env(VIEW_DIR)]} {
+    set view_dir $::env(VIEW_DIR)
+}
+file mkdir $view_dir
 
 # The routed partition is timed with the wires extracted for the view's
 # corner, a placed one with estimates.
@@ -22,11 +27,11 @@ set_clock_latency -source 0 [all_clocks]
 
 if {$::env(VIEW) eq "lef"} {
     source $::env(FLOW_DIR)/antenna.tcl
-    write_abstract_lef -bloat_occupied_layers $level_dir/$level.abstract.lef
-    add_gate_area $level_dir/$level.abstract.lef $level_dir/$level.lef
+    write_abstract_lef -bloat_occupied_layers $view_dir/$level.abstract.lef
+    add_gate_area $view_dir/$level.abstract.lef $view_dir/$level.lef
 } else {
     set corner $::env(CORNERS)
-    set view   $level_dir/${level}_$corner.lib
+    set view   $view_dir/${level}_$corner.lib
     write_timing_model -library_name ${level}_$corner -cell_name $level $view
 
     # Before the tree is built, this OpenSTA still writes the delay of the
