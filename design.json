@@ -48,7 +48,7 @@
       "+test=resets_core +seed=2",
       "+test=resets_reg +seed=1",
       "+test=bist",
-      "+test=bist_resets",
+      "+test=bist_resets +sram_fault_instance=u_segmem3 +sram_fault_address=423 +sram_fault_bit=21 +sram_fault_value=1",
       "+test=malformed",
       "+test=dense",
       "+test=registers",

@@ -10,7 +10,7 @@
     "inc": [],
     "data": ["tests/cases"],
     "instance": "dut.u_dec0",
-    "plusargs": ["+test=workload", "+test=stalls +seed=1", "+test=stalls +seed=2", "+test=resets_core +seed=1", "+test=resets_core +seed=2", "+test=resets_reg +seed=1", "+test=bist", "+test=bist_resets", "+test=malformed", "+test=dense", "+test=registers", "+test=test_mode"]
+    "plusargs": ["+test=workload", "+test=stalls +seed=1", "+test=stalls +seed=2", "+test=resets_core +seed=1", "+test=resets_core +seed=2", "+test=resets_reg +seed=1", "+test=bist", "+test=bist_resets +sram_fault_instance=u_segmem3 +sram_fault_address=423 +sram_fault_bit=21 +sram_fault_value=1", "+test=malformed", "+test=dense", "+test=registers", "+test=test_mode"]
   },
   "spec": "doc/plan.rst",
   "model": "model/mullion.py",

@@ -227,6 +227,18 @@ operations and data and folds the same reads. The test vector
 ``tests/cases/bist/signature.hex`` holds it, and the RTL bench compares
 every SIGNATURE register with it.
 
+The bench run bist_resets sets one cell of the SRAM simulation model stuck
+for both ports, and expects STATUS with DONE and without PASS, BIST_PASS
+0xF7, the reference model's signature for SRAM 3 from
+``tests/cases/bist/fault.hex`` and the value above for the other seven. The
+fault and its result are given below.
+
+=======  ===========  =============================  =========  ==================
+SRAM n   Instance     Fault                          Pass flag  SIGNATURE n
+=======  ===========  =============================  =========  ==================
+3        u_segmem3    bit 21 of word 423 stuck at 1  0          0xBAA6089F
+=======  ===========  =============================  =========  ==================
+
 6 Verification
 ==============
 

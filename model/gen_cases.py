@@ -473,6 +473,15 @@ def corners_case():
           f"SigProp lengths {', '.join(str(len(block.refinement)) for block in blocks[:12])}")
 
 
+# The faulty cell lies in the upper half of decoder 3's segment SRAM, at a
+# word beyond the payload of every segment that the BIST runs send, so the
+# blocks decoded in the same run keep their samples.
+FAULT_SRAM = 3
+FAULT_ADDRESS = 0x1A7
+FAULT_BIT = 21
+FAULT_VALUE = 1
+
+
 def bist_case():
     folder = os.path.join(CASES, "bist")
     os.makedirs(folder, exist_ok=True)
@@ -482,6 +491,17 @@ def bist_case():
     with open(os.path.join(folder, "signature.hex"), "w") as handle:
         handle.write(f"{signature:08x}\n")
     print(f"bist: {reads} reads per SRAM, signature {signature:08x}")
+
+    # one stuck-at cell seen by both ports
+    sram = mullion.SramModel((FAULT_ADDRESS, FAULT_BIT, FAULT_VALUE, (0, 1)))
+    fault_passed, fault_signature, _ = mullion.run_bist(sram)
+    if fault_passed or fault_signature == signature:
+        raise SystemExit("March C- misses the stuck-at cell of the fault case")
+    lines = [FAULT_SRAM, FAULT_ADDRESS, FAULT_BIT, FAULT_VALUE, int(fault_passed), fault_signature]
+    with open(os.path.join(folder, "fault.hex"), "w") as handle:
+        handle.write("".join(f"{value:08x}\n" for value in lines))
+    print(f"bist: SRAM {FAULT_SRAM} with bit {FAULT_BIT} of word {FAULT_ADDRESS} stuck at {FAULT_VALUE} "
+          f"fails, signature {fault_signature:08x}")
 
 
 README = """\
@@ -520,7 +540,9 @@ meta.hex       line 0 number of segments, line 1 number of lines in segments.hex
 =============  ==================================================================
 
 The folder ``bist`` holds ``signature.hex``, the MISR of a fault-free SRAM
-after March C-.
+after March C-, and ``fault.hex``, the BIST result of one SRAM with a
+stuck-at cell. Its lines are the SRAM number, the word, the bit, the stuck
+value, the pass flag and the MISR.
 
 3 Cases
 =======
@@ -543,7 +565,7 @@ corners    two-pass blocks whose SigProp pass reads past LREF into the padding,
            at every start and length mod 4, blocks with Scup of 512 to 780
            (unused bytes between the MEL and VLC data), and blocks significant
            everywhere
-bist       expected BIST signature
+bist       expected BIST results, fault-free and with one stuck-at cell
 =========  =====================================================================
 """
 

@@ -161,7 +161,8 @@ def test_vectors_are_current(tmp_path, monkeypatch):
     gen_cases.small_case()
     gen_cases.bist_case()
     committed = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
-    for name in ("small/segments.hex", "small/expect.hex", "small/blocks.hex", "small/meta.hex", "bist/signature.hex"):
+    for name in ("small/segments.hex", "small/expect.hex", "small/blocks.hex", "small/meta.hex", "bist/signature.hex",
+                 "bist/fault.hex"):
         assert filecmp.cmp(os.path.join(tmp_path, name), os.path.join(committed, name), shallow=False), name
 
 
@@ -184,6 +185,21 @@ def test_committed_vectors_match_model():
         for number, model in enumerate(models):
             expected += [data if model.checked else 0 for data, _ in mullion.block_beats(model.samples, number)]
         assert read_hex(os.path.join(folder, "expect.hex")) == expected, name
+
+
+def test_bist_fault_case():
+    committed = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
+    sram, address, bit, value, passed, signature = read_hex(os.path.join(committed, "bist", "fault.hex"))
+    assert not passed
+    assert signature != read_hex(os.path.join(committed, "bist", "signature.hex"))[0]
+    assert (passed, signature) == mullion.run_bist(mullion.SramModel((address, bit, value, (0, 1))))[:2]
+
+    # The BIST runs also decode the small case, so the faulty word must be
+    # a segment SRAM word beyond every payload of that case.
+    assert sram < 4
+    lines = read_hex(os.path.join(committed, "small", "segments.hex"))
+    segments = mullion.split_segments([(line & 0xFFFFFFFF, line >> 32) for line in lines])
+    assert max(len(words) - 1 for words in segments) <= address % 256
 
 
 def corner_reach(name):

@@ -28,6 +28,10 @@ module mullion_t1_tb;
 
     localparam logic [31:0] ID_VALUE = 32'h4D54_3101;
 
+    // SRAM n of BIST_PASS and SIGNATURE n
+    localparam string SRAM_NAMES [8] = '{"u_segmem0", "u_segmem1", "u_segmem2", "u_segmem3",
+                                         "u_coefmem0", "u_coefmem1", "u_coefmem2", "u_coefmem3"};
+
     localparam int DONE       = 0;
     localparam int PASS       = 1;
     localparam int REFUSED    = 2;
@@ -135,12 +139,16 @@ module mullion_t1_tb;
     logic [7:0]   block_flags      [MAX_SEGMENTS];
     logic [31:0]  meta_memory      [2];
     logic [35:0]  signature_memory [1];
+    logic [35:0]  fault_memory     [6];
     int           segment_start    [MAX_SEGMENTS];
     int           segment_words    [MAX_SEGMENTS];
     int           segment_count;
     int           case_segments;
     int           word_count;
     logic [31:0]  expected_signature;
+    logic [31:0]  expected_signatures [8];
+    logic [7:0]   expected_pass_flags;
+    bit           expected_pass;
 
     // segment driver
     int           schedule [MAX_SCHEDULE];
@@ -360,29 +368,95 @@ module mullion_t1_tb;
         return {misr[30:0], 1'b0} ^ (misr[31] ? 32'h04C1_1DB7 : 32'h0) ^ data;
     endfunction
 
-    // Both ports of a fault-free SRAM read the expected data at every read
-    // of March C- (elements M1 to M5).
-    function automatic logic [31:0] march_signature();
+    // Both ports of an SRAM read the written data at every read of March C-
+    // (elements M1 to M5), apart from the one stuck cell if there is one.
+    function automatic logic [31:0] march_signature(input bit faulty, input int fault_address,
+                                                    input int fault_bit, input bit fault_value,
+                                                    output bit passed);
         logic [31:0] misr;
         logic [31:0] data;
-        misr = 32'h0;
+        logic [31:0] read;
+        int          address;
+        misr   = 32'h0;
+        passed = 1'b1;
         for (int element = 1; element <= 5; element++) begin
             data = (element == 2 || element == 4) ? 32'hFFFF_FFFF : 32'h0;
-            for (int address = 0; address < 512; address++)
-                misr = misr_fold(misr_fold(misr, data), data);
+            for (int step = 0; step < 512; step++) begin
+                address = (element == 3 || element == 4) ? 511 - step : step;
+                read    = data;
+                if (faulty && address == fault_address)
+                    read[fault_bit] = fault_value;
+                if (read != data)
+                    passed = 1'b0;
+                misr = misr_fold(misr_fold(misr, read), read);
+            end
         end
         return misr;
     endfunction
 
     task automatic load_signature();
+        logic [31:0] computed;
+        bit          passed;
+        string       fault_instance;
+
         signature_memory[0] = 36'h8_0000_0000;
         $readmemh("tests/cases/bist/signature.hex", signature_memory);
         if (signature_memory[0][35:32] != 4'h0)
             fatal("no tests/cases/bist/signature.hex");
         expected_signature = signature_memory[0][31:0];
-        if (expected_signature != march_signature())
+        computed = march_signature(1'b0, 0, 0, 1'b0, passed);
+        if (expected_signature != computed)
             fail($sformatf("signature.hex holds %h, March C- with the specified MISR gives %h",
-                           expected_signature, march_signature()));
+                           expected_signature, computed));
+        for (int n = 0; n < 8; n++)
+            expected_signatures[n] = expected_signature;
+        expected_pass_flags = 8'hFF;
+        if ($value$plusargs("sram_fault_instance=%s", fault_instance))
+            load_fault(fault_instance);
+        expected_pass = expected_pass_flags == 8'hFF;
+    endtask
+
+    // The fault plusargs go to the SRAM model, and they must name the
+    // cell for which fault.hex gives the result.
+    task automatic load_fault(input string fault_instance);
+        int          sram;
+        int          address;
+        int          bit_index;
+        int          value;
+        logic [31:0] computed;
+        bit          passed;
+
+        for (int i = 0; i < 6; i++)
+            fault_memory[i] = 36'h8_0000_0000;
+        $readmemh("tests/cases/bist/fault.hex", fault_memory);
+        for (int i = 0; i < 6; i++)
+            if (fault_memory[i][35:32] != 4'h0) begin
+                fatal("tests/cases/bist/fault.hex missing or short");
+                return;
+            end
+        sram = int'(fault_memory[0][31:0]);
+        if (sram > 7) begin
+            fatal($sformatf("fault.hex names SRAM %0d", sram));
+            return;
+        end
+        if (!$value$plusargs("sram_fault_address=%d", address) ||
+            !$value$plusargs("sram_fault_bit=%d", bit_index) ||
+            !$value$plusargs("sram_fault_value=%d", value) ||
+            fault_instance != SRAM_NAMES[sram] || address != int'(fault_memory[1][31:0]) ||
+            bit_index != int'(fault_memory[2][31:0]) || value != int'(fault_memory[3][31:0])) begin
+            fatal($sformatf("fault plusargs differ from fault.hex: %s, bit %0d of word %0d stuck at %0d",
+                            SRAM_NAMES[sram], fault_memory[2][31:0], fault_memory[1][31:0], fault_memory[3][31:0]));
+            return;
+        end
+
+        expected_pass_flags[sram] = fault_memory[4][0];
+        expected_signatures[sram] = fault_memory[5][31:0];
+        computed = march_signature(1'b1, address, bit_index, value[0], passed);
+        if (expected_signatures[sram] != computed || expected_pass_flags[sram] != passed)
+            fail($sformatf("fault.hex gives pass %0d and signature %h, March C- with the stuck cell gives %0d and %h",
+                           expected_pass_flags[sram], expected_signatures[sram], passed, computed));
+        $display("INFO SRAM %0d (%s) with bit %0d of word %0d stuck at %0d: BIST_PASS %h, SIGNATURE %0d %h expected",
+                 sram, fault_instance, bit_index, address, value, expected_pass_flags, sram, expected_signatures[sram]);
     endtask
 
     // ========================================================================
@@ -759,11 +833,22 @@ module mullion_t1_tb;
             expect_register(ADDRESS_SIGNATURE + 8'(n), 32'h0, when);
     endtask
 
-    task automatic expect_results_pass(input string when);
-        expect_register(ADDRESS_BIST_PASS, 32'h0000_00FF, when);
-        for (int n = 0; n < 8; n++)
-            expect_register(ADDRESS_SIGNATURE + 8'(n), expected_signature, when);
+    task automatic expect_results_done(input string when);
+        logic [31:0] value;
+        reg_read(ADDRESS_BIST_PASS, value);
+        if (value != {24'h0, expected_pass_flags})
+            fail($sformatf("%s: BIST_PASS reads %h, expected %h", when, value, expected_pass_flags));
+        for (int n = 0; n < 8; n++) begin
+            reg_read(ADDRESS_SIGNATURE + 8'(n), value);
+            if (value != expected_signatures[n])
+                fail($sformatf("%s: SIGNATURE %0d (%s) reads %h, expected %h",
+                               when, n, SRAM_NAMES[n], value, expected_signatures[n]));
+        end
     endtask
+
+    function automatic string done_text();
+        return expected_pass ? "DONE and PASS" : "DONE without PASS";
+    endfunction
 
     // Right after core reset the results may still be those of the last run,
     // but once one read gives zero every later read must.
@@ -773,10 +858,10 @@ module mullion_t1_tb;
         for (int n = -1; n < 8; n++) begin
             if (n < 0) begin
                 reg_read(ADDRESS_BIST_PASS, value);
-                expected = 32'h0000_00FF;
+                expected = {24'h0, expected_pass_flags};
             end else begin
                 reg_read(ADDRESS_SIGNATURE + 8'(n), value);
-                expected = expected_signature;
+                expected = expected_signatures[n];
             end
             if (value != 32'h0 && (cleared || value != expected))
                 fail($sformatf("%s: result register %0d reads %h, expected zero or %h",
@@ -855,13 +940,22 @@ module mullion_t1_tb;
         reg_edges_since_release = 0;
     endtask
 
+    // At the start of a run both resets fall before the first clock edge,
+    // so that no edge meets the random start state that some runs have.
+    // Later each falls a quarter period after a rising edge of its own clock.
     task automatic reset_both();
-        #1;
-        rst_core_n               = 1'b0;
-        rst_reg_n                = 1'b0;
-        core_edges_since_release = 0;
-        reg_edges_since_release  = 0;
-        clear_after_core_reset();
+        if ($realtime == 0.0) begin
+            #1;
+            rst_core_n               = 1'b0;
+            rst_reg_n                = 1'b0;
+            core_edges_since_release = 0;
+            reg_edges_since_release  = 0;
+            clear_after_core_reset();
+        end else
+            fork
+                core_reset_assert();
+                reg_reset_assert();
+            join
         repeat (4) @(posedge clk_reg);
         core_checks_armed = 1'b1;
         reg_checks_armed  = 1'b1;
@@ -1187,8 +1281,8 @@ module mullion_t1_tb;
             accepted = !value[REFUSED];
             if (accepted && value[4:0] != status_bits(0, 0, 0, 1, 0))
                 fail($sformatf("%s: STATUS %h right after an accepted START, expected BUSY alone", when, value));
-            else if (!accepted && value[4:0] != status_bits(1, 1, 1, 0, 0) &&
-                     value[4:0] != status_bits(1, 1, 1, 1, 0) &&
+            else if (!accepted && value[4:0] != status_bits(1, expected_pass, 1, 0, 0) &&
+                     value[4:0] != status_bits(1, expected_pass, 1, 1, 0) &&
                      (value[4:0] != status_bits(0, 0, 1, 1, 0) || cycle - loop_cycle > 200))
                 fail($sformatf("%s: STATUS %h after a START refused around DONE", when, value));
             if (cycle - loop_cycle > 1000)
@@ -1206,8 +1300,8 @@ module mullion_t1_tb;
                 fatal($sformatf("%s: last run not DONE after %0d core cycles", when, cycle - start_cycle));
         end
         poll_status(5'b01000, 5'b00000, 400, {when, ": BUSY after the last DONE"}, value);
-        if (value[4:0] != status_bits(1, 1, 0, 0, 0))
-            fail($sformatf("%s: STATUS %h after the last run, expected DONE and PASS", when, value));
+        if (value[4:0] != status_bits(1, expected_pass, 0, 0, 0))
+            fail($sformatf("%s: STATUS %h after the last run, expected %s", when, value, done_text()));
         start_cycle = cycle;
         while (bist_watch) begin
             @(negedge clk_core);
@@ -1216,7 +1310,7 @@ module mullion_t1_tb;
         end
         if (bist_low_cycles < MARCH_MIN_CYCLES)
             fail($sformatf("%s: seg_ready low for only %0d cycles of the last run", when, bist_low_cycles));
-        expect_results_pass({when, ": after the last run"});
+        expect_results_done({when, ": after the last run"});
     endtask
 
     // bist: full run, reads around START, refusals
@@ -1269,9 +1363,9 @@ module mullion_t1_tb;
         if (done_cycle - start_cycle > BIST_LIMIT)
             fail($sformatf("BIST took %0d core cycles, above %0d", done_cycle - start_cycle, BIST_LIMIT));
         poll_status(5'b01000, 5'b00000, 400, "BUSY after DONE", value);
-        if (value[4:0] != status_bits(1, 1, 0, 0, 0))
-            fail($sformatf("STATUS %h after the run, expected DONE and PASS", value));
-        expect_results_pass("after the run");
+        if (value[4:0] != status_bits(1, expected_pass, 0, 0, 0))
+            fail($sformatf("STATUS %h after the run, expected %s", value, done_text()));
+        expect_results_done("after the run");
 
         // the held segment goes in after the run
         while (bist_watch) begin
@@ -1282,8 +1376,8 @@ module mullion_t1_tb;
         if (bist_low_cycles < MARCH_MIN_CYCLES)
             fail($sformatf("seg_ready low for only %0d cycles of a March C- run", bist_low_cycles));
         wait_traffic_done(10000);
-        expect_status(all, status_bits(1, 1, 0, 0, 0), "after decoding", value);
-        expect_results_pass("after decoding");
+        expect_status(all, status_bits(1, expected_pass, 0, 0, 0), "after decoding", value);
+        expect_results_done("after decoding");
 
         // second START while DONE is set: DONE and results read zero at once
         bist_watch    = 1'b1;
@@ -1363,14 +1457,14 @@ module mullion_t1_tb;
         reset_both();
         all = 5'b11111;
 
-        // completed run
+        // completed run, failing where the fault plusargs set a stuck cell
         reg_write(ADDRESS_CONTROL, 32'h1);
         start_cycle = reg_ack_cycle;
         poll_status(5'b00001, 5'b00001, BIST_LIMIT + 2000, "DONE of the first run", value);
         poll_status(5'b01000, 5'b00000, 400, "BUSY after DONE", value);
-        if (value[4:0] != status_bits(1, 1, 0, 0, 0))
-            fail($sformatf("STATUS %h after the run, expected DONE and PASS", value));
-        expect_results_pass("after the run");
+        if (value[4:0] != status_bits(1, expected_pass, 0, 0, 0))
+            fail($sformatf("STATUS %h after the run, expected %s", value, done_text()));
+        expect_results_done("after the run");
         wait_cycles(50);
 
         // core reset alone, header held valid across it
@@ -1389,7 +1483,7 @@ module mullion_t1_tb;
         for (int i = 0; i < 8 && !reset_seen; i++) begin
             reg_read(ADDRESS_STATUS, value);
             reset_seen = value[CORE_RESET];
-            if (value[DONE] && (cleared || !value[PASS]))
+            if (value[DONE] && (cleared || value[PASS] != expected_pass))
                 fail($sformatf("STATUS %h right after core reset", value));
             if (!value[DONE])
                 cleared = 1'b1;

@@ -34,8 +34,55 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
     wire [31:0] write_mask;
     wire [31:0] write_word;
 
+    reg        fault_armed;
+    reg [8:0]  fault_address;
+    reg [4:0]  fault_bit;
+    reg        fault_value;
+    string     fault_instance;
+    integer    requested_address;
+    integer    requested_bit;
+    integer    requested_value;
+
     assign write_mask = {{8{wmask0_reg[3]}}, {8{wmask0_reg[2]}}, {8{wmask0_reg[1]}}, {8{wmask0_reg[0]}}};
     assign write_word = (memory[addr0_reg] & ~write_mask) | (din0_reg & write_mask);
+
+    // Optional stuck-at cell. It is armed in the instance whose name holds
+    // +sram_fault_instance, and it is seen by the reads of both ports,
+    // while the cell itself keeps what was written.
+    function automatic bit name_holds(input string name, input string part);
+        for (int i = 0; i + part.len() <= name.len(); i++)
+            if (name.substr(i, i + part.len() - 1) == part)
+                return 1'b1;
+        return 1'b0;
+    endfunction
+
+    initial begin
+        fault_armed   = 1'b0;
+        fault_address = 9'd0;
+        fault_bit     = 5'd0;
+        fault_value   = 1'b0;
+        if ($value$plusargs("sram_fault_instance=%s", fault_instance) &&
+            name_holds($sformatf("%m"), fault_instance)) begin
+            if (!$value$plusargs("sram_fault_address=%d", requested_address) ||
+                !$value$plusargs("sram_fault_bit=%d", requested_bit) ||
+                !$value$plusargs("sram_fault_value=%d", requested_value) ||
+                requested_address < 0 || requested_address > 511 ||
+                requested_bit < 0 || requested_bit > 31 ||
+                requested_value < 0 || requested_value > 1)
+                $fatal(1, "%m: +sram_fault_instance needs +sram_fault_address=0..511, +sram_fault_bit=0..31 and +sram_fault_value=0..1");
+            fault_armed   = 1'b1;
+            fault_address = requested_address[8:0];
+            fault_bit     = requested_bit[4:0];
+            fault_value   = requested_value[0];
+            $display("INFO %m: bit %0d of word %0d stuck at %0d", fault_bit, fault_address, fault_value);
+        end
+    end
+
+    function [31:0] cell_read(input [8:0] address);
+        cell_read = memory[address];
+        if (fault_armed && address == fault_address)
+            cell_read[fault_bit] = fault_value;
+    endfunction
 
     // Inputs are registered at the rising edge, and the write and the reads
     // take place at the falling edge. A port that does not read in a cycle
@@ -55,7 +102,7 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
             memory[addr0_reg] <= write_word;
         end
         if (!csb0_reg && web0_reg) begin
-            dout0 <= memory[addr0_reg];
+            dout0 <= cell_read(addr0_reg);
         end else begin
             dout0 <= 32'bx;
         end
@@ -68,7 +115,7 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
 
     always @(negedge clk1) begin
         if (!csb1_reg) begin
-            dout1 <= memory[addr1_reg];
+            dout1 <= cell_read(addr1_reg);
         end else begin
             dout1 <= 32'bx;
         end
