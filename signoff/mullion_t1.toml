@@ -6,6 +6,10 @@
 include = "signoff/mullion_t1.limits.toml"
 design  = "design.json"
 
+# The strip is read flat with four partitions and eight SRAMs, about five
+# times the partition's layout, so every tool gets four times its time.
+patience = 4
+
 # The layout checks read the final database. A run with -D stage=3_place
 # judges the placed one, which continuous integration does for the
 # partition.
