@@ -209,7 +209,15 @@ $(DEC)/5_4_eco.odb: $(DEC)/5_4_eco.stamp
 	env $(DEC_ENV) RCX_RULES_DIR=$(RCX_RULES_DIR) STAGE=5_3_eco $(call run_openroad,flow/extract.tcl,5_3_extract)
 	env $(DEC_ENV) ECO_SPEF_DIR= ECO_INPUT=5_3_eco ECO_STAGE=5_4_eco $(call run_openroad,flow/eco.tcl,5_4_eco)
 
-DEC_FINAL_IN := $(DEC_COMMON) flow/final.tcl flow/extract.tcl $(RCX_RULES) $(DEC)/5_4_eco.odb
+# Abutting cell pairs that the kit's deck reports under npc.2 are pulled
+# apart on the routed database, and their nets routed again.
+DEC_ABUT_IN := $(DEC_COMMON) flow/routing.tcl flow/abutment.tcl $(DEC)/5_4_eco.odb
+$(DEC)/5_5_abutment.stamp: $(DEC_ABUT_IN) FORCE
+	$(call stamp,$(DEC_ABUT_IN),$(DEC_ENV))
+$(DEC)/5_5_abutment.odb: $(DEC)/5_5_abutment.stamp
+	env $(DEC_ENV) $(call run_openroad,flow/abutment.tcl,5_5_abutment)
+
+DEC_FINAL_IN := $(DEC_COMMON) flow/final.tcl flow/extract.tcl $(RCX_RULES) $(DEC)/5_5_abutment.odb
 $(DEC)/final.stamp: $(DEC_FINAL_IN) FORCE
 	$(call stamp,$(DEC_FINAL_IN),$(DEC_ENV))
 $(DEC)/final.odb $(DEC)/final.def $(DEC)/final.v $(DEC)/final.spef $(DEC)/final_slow.spef $(DEC)/final_fast.spef &: $(DEC)/final.stamp
@@ -349,7 +357,13 @@ $(TOP)/5_4_eco.odb: $(TOP)/5_4_eco.stamp
 	env $(TOP_ENV) RCX_RULES_DIR=$(RCX_RULES_DIR) STAGE=5_3_eco $(call run_openroad,flow/extract.tcl,5_3_extract)
 	env $(TOP_ENV) ECO_SPEF_DIR= ECO_INPUT=5_3_eco ECO_STAGE=5_4_eco $(call run_openroad,flow/eco.tcl,5_4_eco)
 
-TOP_FINAL_IN := $(TOP_COMMON) flow/final.tcl flow/extract.tcl $(RCX_RULES) $(TOP)/5_4_eco.odb
+TOP_ABUT_IN := $(TOP_COMMON) flow/routing.tcl flow/abutment.tcl $(TOP)/5_4_eco.odb
+$(TOP)/5_5_abutment.stamp: $(TOP_ABUT_IN) FORCE
+	$(call stamp,$(TOP_ABUT_IN),$(TOP_ENV))
+$(TOP)/5_5_abutment.odb: $(TOP)/5_5_abutment.stamp
+	env $(TOP_ENV) $(call run_openroad,flow/abutment.tcl,5_5_abutment)
+
+TOP_FINAL_IN := $(TOP_COMMON) flow/final.tcl flow/extract.tcl $(RCX_RULES) $(TOP)/5_5_abutment.odb
 $(TOP)/final.stamp: $(TOP_FINAL_IN) FORCE
 	$(call stamp,$(TOP_FINAL_IN),$(TOP_ENV))
 $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef $(TOP)/final_slow.spef $(TOP)/final_fast.spef &: $(TOP)/final.stamp

@@ -67,11 +67,14 @@ global_route -start_incremental
 # Registers on a port path stay, because the port budgets count from the
 # mean clock arrival there. A delay cell, and a clkbuf_2 as the last stage,
 # left up to eight registers' clock pins at 196 ps at the typical corner,
-# against 150 ps, so the last stage drives with strength 4. Hold on the
-# scan input is repaired after.
-set skew_cells    {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4}
-set skew_outgoing 1.0
-set skew_hold     0.2
+# against 150 ps, so the last stage drives with strength 4, and with
+# strength 8 above eight registers, where a clkbuf_4 gave nine pins 151 ps
+# (R21). Hold on the scan input is repaired after.
+set skew_cells       {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4}
+set skew_strong_cell sky130_fd_sc_hd__clkbuf_8
+set skew_light_loads 8
+set skew_outgoing    1.0
+set skew_hold        0.2
 
 proc slack_ns {paths} {
     if {[llength $paths] == 0} {
@@ -118,7 +121,11 @@ foreach register $late_registers {
 # name, and the appended numbers of the two can meet.
 dict for {clock_net clock_pins} $delayed {
     set net [get_nets $clock_net]
-    foreach skew_cell $skew_cells {
+    set cells $skew_cells
+    if {[llength $clock_pins] > $skew_light_loads} {
+        lset cells end $skew_strong_cell
+    }
+    foreach skew_cell $cells {
         insert_buffer -buffer_cell $skew_cell -net $net -load_pins $clock_pins \
             -buffer_name useful_skew -net_name useful_skew_net
         set net [get_nets -of_objects [lindex $clock_pins 0]]
@@ -180,7 +187,23 @@ global_route -end_incremental -guide_file $level_dir/route_$eco_stage.guide {*}$
 
 # An ECO's route may be the last, so it gets up to three antenna passes.
 # After one pass a net of the partition still broke the rule (R17).
-route_with_antenna_pass $eco_stage 3
+#
+# The top's detailed route ended with 240 shorts on the nets that global
+# routing sent across coefmem2, which the last 20 of its 64 iterations did
+# not reduce (R21). Its ECO rounds route the changed nets with 16
+# iterations and one antenna pass, so that they do not spend hours on
+# those shorts.
+if {$level eq "mullion_t1"} {
+    detailed_route -output_drc $report_dir/${eco_stage}_drc.rpt -droute_end_iter 16 -or_seed 42 -verbose 1
+    check_antennas -report_file $report_dir/${eco_stage}_antenna.rpt
+    if {[ant::antenna_violation_count] > 0} {
+        repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10
+        detailed_route -output_drc $report_dir/${eco_stage}_drc.rpt -droute_end_iter 16 -or_seed 42 -verbose 1
+        check_antennas -report_file $report_dir/${eco_stage}_antenna.rpt
+    }
+} else {
+    route_with_antenna_pass $eco_stage 3
+}
 
 global_connect
 check_placement -verbose -report_file_name $report_dir/${eco_stage}_check.rpt
