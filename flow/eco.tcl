@@ -187,23 +187,7 @@ global_route -end_incremental -guide_file $level_dir/route_$eco_stage.guide {*}$
 
 # An ECO's route may be the last, so it gets up to three antenna passes.
 # After one pass a net of the partition still broke the rule (R17).
-#
-# The top's detailed route ended with 240 shorts on the nets that global
-# routing sent across coefmem2, which the last 20 of its 64 iterations did
-# not reduce (R21). Its ECO rounds route the changed nets with 16
-# iterations and one antenna pass, so that they do not spend hours on
-# those shorts.
-if {$level eq "mullion_t1"} {
-    detailed_route -output_drc $report_dir/${eco_stage}_drc.rpt -droute_end_iter 16 -or_seed 42 -verbose 1
-    check_antennas -report_file $report_dir/${eco_stage}_antenna.rpt
-    if {[ant::antenna_violation_count] > 0} {
-        repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10
-        detailed_route -output_drc $report_dir/${eco_stage}_drc.rpt -droute_end_iter 16 -or_seed 42 -verbose 1
-        check_antennas -report_file $report_dir/${eco_stage}_antenna.rpt
-    }
-} else {
-    route_with_antenna_pass $eco_stage 3
-}
+route_with_antenna_pass $eco_stage 3
 
 global_connect
 check_placement -verbose -report_file_name $report_dir/${eco_stage}_check.rpt
