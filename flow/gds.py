@@ -6,6 +6,7 @@
 # $PYTHON_EXE flow/gds.py DEF TOP OUT.gds --tech LYT --lef FILE... --gds FILE...
 
 import argparse
+import os
 import sys
 
 import klayout.db as db
@@ -26,7 +27,7 @@ args = parser.parse_args()
 technology = db.Technology()
 technology.load(args.tech)
 options = technology.load_layout_options
-options.lefdef_config.lef_files = args.lef
+options.lefdef_config.lef_files = [os.path.abspath(path) for path in args.lef]
 options.lefdef_config.read_lef_with_def = False
 
 layout = db.Layout()

@@ -28,6 +28,27 @@ set_clock_latency -source 0 [all_clocks]
 if {$::env(VIEW) eq "lef"} {
     source $::env(FLOW_DIR)/antenna.tcl
     write_abstract_lef -bloat_occupied_layers $view_dir/$level.abstract.lef
+
+    # The obstructions end where the stage's shapes end, 545.56 um wide on
+    # the clock tree and 548.05 um once filled, and sign-off compares the
+    # top's abstract with the one it was laid out on (R21). Each is widened
+    # to the whole outline, so that the abstract is the same at every stage.
+    set channel [open $view_dir/$level.abstract.lef r]
+    set text [read $channel]
+    close $channel
+    if {![regexp {SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)\s*;} $text -> width height]} {
+        error "views: no SIZE in $view_dir/$level.abstract.lef"
+    }
+    set start [string first "  OBS" $text]
+    if {$start < 0} {
+        error "views: no OBS in $view_dir/$level.abstract.lef"
+    }
+    set obstructions [regsub -all {RECT\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s*;} \
+                          [string range $text $start end] "RECT  0 0 $width $height ;"]
+    set channel [open $view_dir/$level.abstract.lef w]
+    puts -nonewline $channel "[string range $text 0 [expr {$start - 1}]]$obstructions"
+    close $channel
+
     add_gate_area $view_dir/$level.abstract.lef $view_dir/$level.lef
 } else {
     set corner $::env(CORNERS)

@@ -195,6 +195,12 @@ reason = "generated CxtVLC table: one case item per entry of the standard's tabl
 # A chain that passes from one clock or trunk branch to the next does so
 # through a latch that opens while the first clock is low, so that the
 # shift hold across the strip does not rest on the clock skew.
+# The one writable field of the register map is START, bit 0 of CONTROL.
+[[allow]]
+what   = "unread_input"
+names  = ["reg_wdata*"]
+reason = "the register map's only writable field is CONTROL bit 0 (START); the write port keeps the plan's 32 bits, and bits 31 to 1 are ignored on every write"
+
 [[allow]]
 what   = "latch"
 names  = ["scan_lockup_*"]
