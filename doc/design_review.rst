@@ -88,15 +88,19 @@ DR-6                                    fetch assertion, FIGURE read_latency    
                                                                                    asserted
 DR-7                                    bench run dense                            pass, slowest dense block 800 cycles
                                                                                    (rows 24 to 31, R10, ea350e9)
-DR-8                                    floorplan check (capture items), sign-off  capture flops placed by script within
-                                                                                   13.1 um of their pins, check passes
-                                                                                   (R20 trial); the top's sign-off run
-                                                                                   has not been made
+DR-8                                    floorplan check (capture items), sign-off  capture flops within 13.1 um of their
+                                                                                   pins on the final top, check passes; in
+                                                                                   the top's sign-off the capture flops
+                                                                                   pass, setup +4.87 ns at ss (estimate,
+                                                                                   typical SRAM view) and hold +0.07 ns
+                                                                                   at ff, while other paths fail (R21,
+                                                                                   63748c4)
 DR-9                                    top global route                           fails: 44,496 edges over with margins
                                                                                    of 75 and 105 um, 1,819 at 150 um
                                                                                    each (R11); 1,599 with 78 um channels
-                                                                                   and spread pins (R16); 764 with a
-                                                                                   73.36 um column gap (R20 trial)
+                                                                                   and spread pins (R16); 1,717 with a
+                                                                                   73.36 um column gap, 828 of them over
+                                                                                   coefmem2 (R21, 9626f16)
 DR-10                                   floorplan check                            pass (R3, and in CI)
 DR-12                                   model tests, every bench run               pass (R10, ea350e9)
 DR-14                                   bench run resets_core                      pass (R10, ea350e9)

@@ -67,6 +67,19 @@ R20    be8e2ce  mullion_t1   clock tree   +0.11    0        +0.06     --        
 R20    be8e2ce  mullion_t1   global rte   -5.10    -21.76   -0.77     3,092     --     --            (59.56 um gap, before repair)
 R20    be8e2ce  mullion_t1   detail rte   --       --       --        --        1,841  --            (stopped after 24 iterations)
 R20    be8e2ce  mullion_t1   global rte   -4.52    -31.62   -1.79     764       --     --            (trial with a 73.36 um gap)
+R21    9626f16  mullion_dec  placement    -0.17    -3.62    +0.05     --        --     267,121       rebuild and first routed top
+R21    9626f16  mullion_dec  clock tree   -0.08    -0.09    +0.09     --        --     284,977       (slack on placement estimates)
+R21    9626f16  mullion_dec  global rte   -0.67    -24.02   +0.10     0         --     291,522       (slack on routing estimates)
+R21    9626f16  mullion_dec  routed       -0.80    -30.65   +0.10     --        0      291,572       (corner extraction, before the ECO)
+R21    9626f16  mullion_dec  sign-off     +0.115   0        +0.102    --        1      284,639       (whole run: clock slew, npc.2)
+R21    8fce7ba  mullion_dec  routed       +0.12    0        +0.10     --        0      292,666       (skew drive and abutment stage)
+R21    8fce7ba  mullion_dec  sign-off     +0.121   0        +0.102    --        0      284,614       (whole run: SIGNOFF PASS)
+R21    9626f16  mullion_t1   placement    +1.51    0        -1.07     --        --     4,492,515     (on the partition's clock-tree views)
+R21    9626f16  mullion_t1   clock tree   +0.69    0        +0.08     --        --     4,511,684     (slack on placement estimates)
+R21    9626f16  mullion_t1   global rte   -3.14    -10.80   -1.13     1,717     --     4,511,684     (forty rounds; 1,600 with a hundred)
+R21    9626f16  mullion_t1   detail rte   -3.39    -28.94   -0.05     --        242    4,519,882     (two routes around the diodes; extracted)
+R21    63748c4  mullion_t1   sign-off     -3.388   -28.8    -4.836    --        --     4,519,882     (whole run on the route, no ECO round)
+R21    63748c4  strip        flat timing  -3.388   -75.82   -4.836    --        --     --            (all three modes, both levels flat)
 =====  =======  ===========  ===========  =======  =======  ========  ========  =====  ============  ==================================
 
 Rows of R3, R11 and R16 count the SRAMs and the partitions in the area. The placed top's hold figure is

@@ -7,18 +7,19 @@ code-block every 512 cycles, so the array delivers 8 samples per cycle
 (667 Msample/s). The top (`mullion_t1`) holds the dispatcher, the output
 merger, the memory BIST, the register block and eight 512x32 1RW+1R SRAMs.
 
-![Placed top level, run R16](runs/img/r16_mullion_t1_place.png)
+![Routed top level with its four partitions and eight SRAMs, run R21](runs/img/r21_mullion_t1_final.png)
 
 The design is **not signed off**. The RTL is frozen. The partition
-`mullion_dec` is signed off: after two ECO rounds with useful skew on its
-own corner extraction, the whole sign-off run gives SIGNOFF PASS, with
-setup +0.104 ns at ss_100C_1v60 and hold +0.104 ns at ff_n40C_1v95 (R19).
-The top `mullion_t1` is not. With the read-data capture flops fixed beside
-their SRAM pins, its column gaps of 59.56 um ran out of horizontal
-capacity and global routing left 3,092 edges over (R20); with the top's
-gap raised to 73.36 um a trial left 764 (R20).
-The top has no routed database, ECO, GDS or sign-off run, and flat timing
-across both levels has not run.
+`mullion_dec` is signed off: rebuilt from this repository, its whole
+sign-off run gives SIGNOFF PASS with setup +0.121 ns at ss_100C_1v60 and
+hold +0.102 ns at ff_n40C_1v95 (R21). The top `mullion_t1` has been routed
+and streamed to GDS and run whole through the sign-off for the first time
+(R21), and fails it: global routing left 1,717 edges over, mostly where
+eight nets from coefmem2's port 0 capture flops to its collar cross the
+macro, and the detailed route ended with 242 violations, 240 of them
+shorts in that bundle. Its ECO rounds did not run in R21, so its setup
+misses by 3.39 ns and its slews are unrepaired. The misses are listed in
+`signoff/pending`.
 
 ## RTL freeze
 
@@ -40,56 +41,75 @@ Each figure names the run record in `runs/` and the commit it was made on.
 | Read request to input register | at most 4 cycles | 4, held by assertion on segment reads | R10, ea350e9 |
 | BIST run | at most 12,000 cycles | 5,150 | R10, ea350e9 |
 | Dense block, last word to last beat | reported; at most 1,024 cycles (plan 2.7) | 800 | R10, ea350e9 |
-| Mutants caught by the bench | 85% of all, 70% of control | 93.3% of all, 85% of control, five survivors (listed below) | R19, be8e2ce |
-| Coverage of lines and branches | 90% each | pass, CxtVLC table left out | R19, be8e2ce |
+| Mutants caught by the bench | 26 of 30, and 14 of 20 in control logic | partition 30 of 30 and 17 of 20, top 27 of 30 and 19 of 20; seven survivors, each shown to change no output that the bench can give (listed below) | R21, 977c1d9 |
+| Coverage of lines and branches | 90% each | 100% of lines and branches at both levels, CxtVLC table left out | R21, 8fce7ba |
 | Partition cells | about 17,000 (ceiling 34,000) | 30,635 | R10, ea350e9 |
 | Top cells of its own | about 12,000 (ceiling 24,000) | 9,969 | R11, 07aad2b |
 | Flops per partition, per top | at most 4,400 each | 4,319 and 2,715 | R10, ea350e9; R11, 07aad2b |
-| Scan chains | ten of at most 2,200 flops | 2,160 and 2,159 in each partition, 1,360 and 1,355 at the top; shift simulation passes through all ten on the top's clock-tree netlist with the final partition netlists | R20, be8e2ce |
-| Control outputs known after reset (four-state) | no unknown | pass on the top's clock-tree netlist | R20, be8e2ce |
-| Partition utilization | 50% at RTL freeze | 50% set, 55.0% placed, 60.5% routed | R12, ea350e9; R19, be8e2ce |
+| Scan chains | ten of at most 2,200 flops | 2,160 and 2,159 in each partition, 1,360 and 1,355 at the top; the shift simulation passes through all ten on the final top netlist with the final partition netlists, and fails on a cut chain | R21, 63748c4 |
+| Control outputs known after reset (four-state) | no unknown | pass on the final top netlist (348 samples), fails with a planted unknown | R21, 63748c4 |
+| Partition utilization | 50% at RTL freeze | 50% set, 55.2% placed, 60.4% routed | R21, 8fce7ba |
 | Channels between hard objects | at most 80 um | 78.2 um, column gaps 73.4 um | R20, ca7f153 |
-| Capture flops beside their SRAM pins | within the pin's 27.6 fF | placed by script, at most 13.1 um from their pins (floorplan check) | R20 trial, be8e2ce |
-| Partition clock insertion, plan budget | 1.5 ns | 2.64 ns at ss_100C_1v60 by the sign-off (miss) | R19, be8e2ce |
-| Clock insertion through the hierarchy | at most 6.0 ns | 6.77 ns on placement estimates (miss) | R20, be8e2ce |
-| Clock skew | at most 0.7 ns | not measured on a routed strip | |
-| Partition setup and hold, ss and ff, func and shift | met | setup +0.104 ns, hold +0.104 ns (SIGNOFF PASS) | R19, be8e2ce |
-| Partition clock skew | 0.3 ns of the 0.7 ns | 1.346 ns after two rounds of useful skew, 0.665 ns before (miss) | R19, be8e2ce |
-| Top global routing | no overflow | 764 edges over with the 73.36 um gap (miss), 3,092 with 59.56 um | R20, be8e2ce |
-| Core clock 12.0 ns, three modes, flat | met after routing | not run: the top is not routed | |
-| Static IR drop | partition 1.0%, top 2.0%, 3% per rail | partition 0.008% fed over its strap pins; top not run | R19, be8e2ce |
-| DRC, LVS, antennas | clean | partition: DRC 0, LVS pass, no antenna net; top not routed | R19, be8e2ce |
-| Partition power, workload at tt | reported | 25.10 mW | R19, be8e2ce |
+| Capture flops beside their SRAM pins | within the pin's 27.6 fF | placed by script, at most 13.1 um from their pins on the final top (floorplan check) | R21, 63748c4 |
+| Partition clock insertion, plan budget | 1.5 ns | 2.72 ns at ss_100C_1v60 by the sign-off (miss) | R21, 8fce7ba |
+| Clock insertion through the hierarchy | at most 6.0 ns | 8.45 ns at ss_100C_1v60, 3.09 ns at ff_n40C_1v95, flat on the routed strip (miss) | R21, 63748c4 |
+| Clock skew | at most 0.7 ns | 1.62 ns at ss_100C_1v60, 0.61 ns at ff_n40C_1v95, flat; SRAM capture skew 0.25 ns (miss) | R21, 63748c4 |
+| Partition setup and hold, ss and ff, func and shift | met | setup +0.121 ns, hold +0.102 ns (SIGNOFF PASS) | R21, 8fce7ba |
+| Partition clock skew | 0.3 ns of the 0.7 ns | 1.260 ns after two rounds of useful skew (miss) | R21, 8fce7ba |
+| Top global routing | no overflow | 1,717 edges over, 828 of them over coefmem2 (miss) | R21, 9626f16 |
+| Core clock 12.0 ns, three modes, flat | met after routing | setup -3.388 ns (func, bist), hold -0.054 ns (func, bist) and -4.836 ns (shift), on the route without ECO rounds (miss) | R21, 63748c4 |
+| Static IR drop | partition 1.0%, top 2.0%, 3% per rail | partition 0.010%; top passes the sign-off's IR check, figure in the R21 record | R21, 63748c4 |
+| DRC, LVS, antennas | clean | partition: DRC 0, LVS pass, no antenna net; top: 242 router violations, LVS 2 shorts, 110 antenna nets (miss) | R21, 63748c4 |
+| Partition power, workload at tt | reported | 25.24 mW | R21, 8fce7ba |
 
 ## Open items
 
-- The top's global route with the 73.36 um gaps leaves 764 edges over,
-  306 of them over the SRAMs of column 0 beside the west region (R20
-  trial). With the 59.56 um gaps the router sent about 60 nets from the
-  collar logic in the gaps across the SRAMs to the margins; a buffer in a
-  channel on each such net, or more capacity in the channels, did not move
-  them (R20). Global routing is not repeatable at four threads at the top
-  (1,599 and 2,049 edges for one route in R16).
-- At the top, repair under incremental global routing did not finish
-  within 35 minutes (R16) or 9 (R20), so the top repairs in its ECO stage,
-  which reads the extracted wires over a placement estimate and needs no
-  global routing during the repair. Before any repair the top reads WNS
-  -4.52 ns at global route (R20 trial).
-- The partition's internal clock insertion is 2.64 ns by the sign-off
-  (R19) against the plan's 1.5 ns, and the top's trunk, matched to the
-  partition's view, puts the latest top registers at 6.77 ns against 6.0 ns
-  (R20, on placement estimates).
-- The partition's clock skew is 1.346 ns after its useful skew (0.665 ns
-  before, R12) against its 0.3 ns share of the 0.7 ns, so the strip's skew
-  target cannot hold with this tree.
+- The top's global route leaves 1,717 edges over (R21), 828 of them over
+  coefmem2: eight nets from its port 0 capture flops in the south margin
+  to the collar in the gap cross the macro, because the merger fills the
+  south margin beside the coefficient pins and the detour to a channel is
+  full too. A hundred rounds instead of forty left 1,600. The detailed
+  route ends with 240 shorts in that bundle, and sign-off finds 6 shorts
+  of signal wires to the met5 supply straps and 2 LVS shorts. Global
+  routing is not repeatable at the top (622 to 1,717 edges for the same
+  scripts on slightly different views in R21).
+- The top's ECO rounds have not run on a routed top. The first one in R21
+  rerouted 4,387 nets and was stopped at 3,557 router violations after 14
+  of 16 iterations, so the top's final database of R21 was made by hand
+  from the detailed route. Without repair, setup misses by 3.39 ns on
+  the merger's tag and ready paths, 2,912 pins are over the slew limit,
+  the far partition's reset recovery misses by up to 0.50 ns, and the
+  clk_reg tree's pins reach 795 ps of slew.
+- In shift mode the functional start request crossing from the register
+  block into the BIST synchronizer is timed, since both clocks run at
+  50 ns there, and misses hold by 4.84 ns; the flow repairs only func.
+- The partition's internal clock insertion is 2.72 ns by the sign-off
+  (R21) against the plan's 1.5 ns, and its skew 1.260 ns after useful
+  skew against its 0.3 ns share. Through both levels the strip reads
+  8.45 ns of insertion and 1.62 ns of skew at the slow corner (R21), so
+  neither the 6.0 ns nor the 0.7 ns target can hold with this tree.
 - The partition signed off with its outline from the 59.56 um column; in
   the 73.36 um column of the top it stands 4.4 um clear at each end.
-- Five mutants survive the bench (R19): two in the stream fetch's padding
-  and Scup logic and three in clock-gate enables of the fetch and the
-  refinement. They need better tests.
-- Flat timing, the clock insertion and skew through the hierarchy, the
-  IR split and the whole sign-off run of the top need the routed top, and
-  have not run. The scripts for them exist (`make own-checks`).
+- The top was laid out on the partition's clock-tree abstract, whose
+  obstructions were 2.5 um narrower than the routed one's, which the
+  top's macro check reports. Both abstracts are now the same file, and
+  the next layout of the top will use it.
+- Seven mutants survive the bench (R21). Each was traced by a probe in a
+  copy of the RTL over all twelve runs, and none changes an output that a
+  legal stimulus can reach: the fetch's data-gate enable on flushed
+  entries, which never read the data (partition 93); the refinement's
+  word-10 gate, which only matters when the merger stalls inside a beat,
+  which the top's merger never does (partition 97, reachable only by a
+  partition-level bench, which the project does not have); the MagRef
+  offset recomputed while its slot cannot change (partition 108); bit 52
+  of the SigProp buffer's mask, which no run reaches (top 21); a slot
+  release that only the block number comparison would see (top 28); the
+  unpacker's phase-B bit count outside a pending block end (top 29); and
+  bit 7 of the refinement's lead, which never exceeds 6 (top 105).
+- The failing BIST path is tested on one SRAM only (a stuck-at cell in
+  SRAM 3 in the bist_resets run), so compare and pass-flag faults in the
+  other seven collars would pass the bench, and no write or coupling
+  fault is modelled.
 - The read-latency and arbitration figures rest on assertions, and no
   assertion yet covers coefficient reads.
 - No capture patterns have been generated, so fault coverage is unknown.
