@@ -168,10 +168,18 @@ partition's views:
          fail shorts: 2 shorts: VDD [_06369_/VPB (2810.37, 85.68)] with VSS [...] with net17966 [...], u_coefmem0.macro_dout1[10] [...] with clock_tap0_memories [...]
    PASS  ir           2 of 2 items passed
    PASS  mutants      2 of 2 items passed
+   PASS  drc          3 of 3 items passed, 1396 s
+   SIGNOFF FAIL mullion_t1 (not signed off): 22 passed; failed: structure, macros, routing, antenna, lvs, slack, clocks, electrical
 
 Design, size, equivalence, crossings, placement, grid, bench, coverage,
 gate-level runs, parasitics, corners, power, RTL, exceptions,
-constraints and SDC passed. The register write data bits 31 to 1, which
+constraints, SDC, IR drop, mutants and DRC passed. The kit's deck found
+no violation, with the partitions and the SRAMs read as black boxes and
+density not checked; the router's shorts are LVS faults, not spacing
+faults. The strip draws 227.3 mW in the workload at the typical corner,
+201.9 mW of it in the partitions and the SRAMs, and its static drop is
+0.736% of the supply, so the IR split check passes (top 0.736% of its
+2.0%, partition 0.010% of its 1.0%, sum 0.746%). The register write data bits 31 to 1, which
 no register reads (CONTROL bit 0 is the map's one writable field), are
 now listed as unread with that reason. The abstract that the top was laid
 out on differed from the routed one only in the extent of its

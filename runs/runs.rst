@@ -78,7 +78,7 @@ R21    9626f16  mullion_t1   placement    +1.51    0        -1.07     --        
 R21    9626f16  mullion_t1   clock tree   +0.69    0        +0.08     --        --     4,511,684     (slack on placement estimates)
 R21    9626f16  mullion_t1   global rte   -3.14    -10.80   -1.13     1,717     --     4,511,684     (forty rounds; 1,600 with a hundred)
 R21    9626f16  mullion_t1   detail rte   -3.39    -28.94   -0.05     --        242    4,519,882     (two routes around the diodes; extracted)
-R21    63748c4  mullion_t1   sign-off     -3.388   -28.8    -4.836    --        --     4,519,882     (whole run on the route, no ECO round)
+R21    63748c4  mullion_t1   sign-off     -3.388   -28.8    -4.836    --        0      4,519,882     (whole run on the route, no ECO round)
 R21    63748c4  strip        flat timing  -3.388   -75.82   -4.836    --        --     --            (all three modes, both levels flat)
 =====  =======  ===========  ===========  =======  =======  ========  ========  =====  ============  ==================================
 

@@ -58,9 +58,10 @@ Each figure names the run record in `runs/` and the commit it was made on.
 | Partition clock skew | 0.3 ns of the 0.7 ns | 1.260 ns after two rounds of useful skew (miss) | R21, 8fce7ba |
 | Top global routing | no overflow | 1,717 edges over, 828 of them over coefmem2 (miss) | R21, 9626f16 |
 | Core clock 12.0 ns, three modes, flat | met after routing | setup -3.388 ns (func, bist), hold -0.054 ns (func, bist) and -4.836 ns (shift), on the route without ECO rounds (miss) | R21, 63748c4 |
-| Static IR drop | partition 1.0%, top 2.0%, 3% per rail | partition 0.010%; top passes the sign-off's IR check, figure in the R21 record | R21, 63748c4 |
-| DRC, LVS, antennas | clean | partition: DRC 0, LVS pass, no antenna net; top: 242 router violations, LVS 2 shorts, 110 antenna nets (miss) | R21, 63748c4 |
+| Static IR drop | partition 1.0%, top 2.0%, 3% per rail | partition 0.010%, top 0.736%, sum 0.746% (IR split check passes) | R21, 63748c4 |
+| DRC, LVS, antennas | clean | partition: DRC 0, LVS pass, no antenna net; top: DRC 0 by the kit's deck (partitions and SRAMs as black boxes), LVS 2 shorts and 1 edge fault, 29 router-rule shorts, 110 antenna nets (miss) | R21, 63748c4 |
 | Partition power, workload at tt | reported | 25.24 mW | R21, 8fce7ba |
+| Strip power, workload at tt | reported | 227.3 mW, of which 201.9 mW in the partitions and the SRAMs at 8 mW each | R21, 63748c4 |
 
 ## Open items
 
