@@ -181,7 +181,8 @@ faults. The strip draws 227.3 mW in the workload at the typical corner,
 0.736% of the supply, so the IR split check passes (top 0.736% of its
 2.0%, partition 0.010% of its 1.0%, sum 0.746%). The register write data bits 31 to 1, which
 no register reads (CONTROL bit 0 is the map's one writable field), are
-now listed as unread with that reason. The abstract that the top was laid
+now listed as unread with that reason, and the structure check alone
+then passes (``--only structure``). The abstract that the top was laid
 out on differed from the routed one only in the extent of its
 obstructions; the views now widen them to the whole outline, so the
 clock-tree and routed abstracts are the same file (checked by writing
