@@ -108,7 +108,11 @@ to the collar's compare logic in the gap, for example:
 The merger fills the south margin under coefmem2, beside the coefficient
 pins, so the detour along the margin to a channel was full too. The same
 global route with 100 rounds instead of 40, on the same database, still
-left 1,600 edges, so more rounds are not the answer.
+left 1,600 edges, so more rounds are not the answer. A trial that
+centred the coefficient pins in the east half, which moved the merger
+east under the last partition, left 8,910 edges over, with bundles of
+crossing nets over the SRAMs of columns 0, 1 and 2, so the pins stay
+where they are. The trial's database was not kept in the flow.
 
 .. image:: img/r21_mullion_t1_congestion.png
 
