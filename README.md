@@ -42,7 +42,7 @@ Each figure names the run record in `runs/` and the commit it was made on.
 | BIST run | at most 12,000 cycles | 5,150 | R10, ea350e9 |
 | Dense block, last word to last beat | reported; at most 1,024 cycles (plan 2.7) | 800 | R10, ea350e9 |
 | Mutants caught by the bench | 26 of 30, and 14 of 20 in control logic | partition 30 of 30 and 17 of 20, top 27 of 30 and 19 of 20; seven survivors, each shown to change no output that the bench can give (listed below) | R21, 977c1d9 |
-| Coverage of lines and branches | 90% each | 100% of lines and branches at both levels, CxtVLC table left out | R21, 8fce7ba |
+| Coverage of lines and branches | 90% each | partition 100% of lines and branches, strip 99.6% of lines and 99.5% of branches, CxtVLC table left out | R21, 63748c4 |
 | Partition cells | about 17,000 (ceiling 34,000) | 30,635 | R10, ea350e9 |
 | Top cells of its own | about 12,000 (ceiling 24,000) | 9,969 | R11, 07aad2b |
 | Flops per partition, per top | at most 4,400 each | 4,319 and 2,715 | R10, ea350e9; R11, 07aad2b |
