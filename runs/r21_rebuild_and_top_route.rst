@@ -221,6 +221,18 @@ shift    slow      +1.719       0            -4.836      8.448        1.624    f
 shift    fast      +8.396       0            -1.841      3.090        0.607    fail
 =======  ========  ===========  ===========  ==========  ===========  =======  ========
 
+The worst endpoint of each mode and corner, from the flat run's path
+reports, is given below (slack in ns).
+
+.. code-block:: text
+
+   func  slow  setup -3.388  u_merge.coef_tag[9]_reg         hold -0.045  u_bist.u_collar_segmem0.pass_reg
+   func  fast  setup +4.146  u_merge.g_lane[2].ready_reg     hold -0.054  u_bist.u_collar_coefmem0.check_due_expect_reg
+   bist  slow  setup -3.388  u_merge.coef_tag[9]_reg         hold -0.045  u_bist.u_collar_segmem0.pass_reg
+   bist  fast  setup +4.146  u_merge.g_lane[2].ready_reg     hold -0.054  u_bist.u_collar_coefmem0.check_due_expect_reg
+   shift slow  setup +1.719  u_dec3/u_refine.u_sigprop.step[0]_reg   hold -4.836  u_bist.u_request_sync.stage1_reg
+   shift fast  setup +8.396  u_dec3/u_refine.u_sigprop.step[0]_reg   hold -1.841  u_bist.u_request_sync.stage1_reg
+
 Of the 271 failing endpoints at the slow corner, 226 are reset recovery
 checks inside u_dec3, the partition farthest from the reset synchronizer
 (worst -0.50 ns at u_dec3/u_refine.u_sigprop.step[0]_reg/RESET_B), which
