@@ -95,14 +95,26 @@ foreach inst [$block getInsts] {
         lappend changed $inst
     }
 }
-puts "eco: [unroute_cells $changed] nets routed again"
+puts "eco: [llength $changed] cells added, resized, moved or reconnected"
 
-# The guides are made afresh for every net once the repair is done, and
-# the router keeps the wires of the nets that were not unrouted.
+# After a repair every signal net loses its wires and is routed again from
+# fresh guides. Keeping the untouched wires and routing only the changed
+# nets left 240 to 297 shorts between signal nets that 64 iterations did
+# not remove (R23, partition), while the same database routed whole had
+# none.
+if {[llength $changed] > 0} {
+    set nets [dict create]
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} {
+            dict set nets [$net getName] $net
+        }
+    }
+    puts "eco: [unroute_nets $nets] nets routed again"
+}
 global_route -congestion_iterations 10 -guide_file $level_dir/route_$eco_stage.guide {*}$congestion_flags
 
 # ----------------------------------------------------------------------------
-# Routing of the changed nets
+# Routing
 # ----------------------------------------------------------------------------
 
 # An ECO's route may be the last, so it gets up to three antenna passes.

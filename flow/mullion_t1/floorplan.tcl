@@ -234,7 +234,11 @@ foreach name $coef_pins {
 }
 
 # West edge: clk_core in the middle, where the clock trunk starts, the
-# register port above it and the test pins below.
+# register port above it and the test pins level with the south margin.
+# Level with the gap of column 0, the partitions' scan nets ran through
+# that gap and took their buffers there, where global routing overflowed
+# (R23). From the margin they run east below the SRAMs and turn north in
+# the channels to the partitions' pins.
 set middle [expr {$die_height / 2}]
 place_pin -pin_name clk_core -layer met3 -location [list 0 [snap $middle 0.68]] \
     -pin_size {0.30 0.30} -force_to_die_boundary
@@ -242,7 +246,7 @@ pin_group [concat [port_bits clk_reg] [port_bits rst_reg_n] [port_bits reg_*]] l
     [expr {$middle + 20}] [expr {$middle + 300}]
 pin_group [concat [port_bits rst_core_n] [port_bits test_mode] [port_bits test_se] \
                [port_bits scan_in*] [port_bits scan_out*]] left \
-    [expr {$middle - 150}] [expr {$middle - 20}]
+    [expr {$column_low - 140}] [expr {$column_low - 10}]
 
 place_pins -hor_layers met3 -ver_layers met2 -min_distance 2 -min_distance_in_tracks
 
