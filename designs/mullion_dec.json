@@ -5,12 +5,11 @@
   "clocks": [{"port": "clk_core", "period_ns": 12.0, "target_ns": 12.0}],
   "reset": {"port": "rst_core_n", "active": "low", "sync": false},
   "bench": {
-    "top": "mullion_t1_tb",
-    "files": ["rtl/top/*.v", "tb/mullion_t1_tb.sv", "tb/sky130_sram_2kbyte_1rw1r_32x512_8.v"],
+    "top": "mullion_dec_tb",
+    "files": ["tb/mullion_dec_tb.sv", "tb/sky130_sram_2kbyte_1rw1r_32x512_8.v"],
     "inc": [],
     "data": ["tests/cases"],
-    "instance": "dut.u_dec0",
-    "plusargs": ["+test=workload", "+test=stalls +seed=1", "+test=stalls +seed=2", "+test=resets_core +seed=1", "+test=resets_core +seed=2", "+test=resets_reg +seed=1", "+test=bist", "+test=bist_resets +sram_fault_instance=u_segmem3 +sram_fault_address=423 +sram_fault_bit=21 +sram_fault_value=1", "+test=malformed", "+test=dense", "+test=registers", "+test=test_mode"]
+    "plusargs": ["+test=workload", "+test=stalls +seed=1", "+test=stalls +seed=2", "+test=stalls +seed=3", "+test=resets +seed=1", "+test=resets +seed=2", "+test=malformed", "+test=dense"]
   },
   "spec": "doc/plan.rst",
   "model": "model/mullion.py",

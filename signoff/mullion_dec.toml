@@ -34,7 +34,8 @@ sdc  = ["constraints/mullion_dec.shift.sdc"]
 # Macros
 # ----------------------------------------------------------------------------
 
-# The partition holds no SRAM, but the top's testbench that exercises it does.
+# The partition holds no SRAM, but its testbench models both of its SRAMs
+# with this macro model.
 [[macro]]
 name  = "sky130_sram_2kbyte_1rw1r_32x512_8"
 model = ["tb/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
@@ -105,7 +106,7 @@ reason = "released on clk_core by the top's two-stage synchronizer, and timed fr
 # model tests also hold this file to the generator's output.
 [[coverage.exclude]]
 module = "mullion_dec_vlc_table"
-reason = "generated CxtVLC table: one case item per entry of the standard's table, checked entry by entry through the model tests, not reachable in full by the testbench's twelve runs"
+reason = "generated CxtVLC table: one case item per entry of the standard's table, checked entry by entry through the model tests, not reachable in full by the testbench"
 
 # ----------------------------------------------------------------------------
 # Scan

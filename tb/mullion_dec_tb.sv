@@ -1289,7 +1289,7 @@ module mullion_dec_tb;
                 fail($sformatf("%0d descriptors, but %0d blocks done and %0d discarded",
                                descriptors, blocks_done, blocks_discarded));
             if (error_count == 0)
-                $display("BENCH PASS %s", test_name);
+                $display("BENCH PASS");
             else
                 $display("BENCH FAIL %s: %0d errors", test_name, error_count);
         end
