@@ -125,3 +125,53 @@ hold   = { test_se = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are mapped in synthesis and their chains stitched after placement"
+
+# ----------------------------------------------------------------------------
+# Faults
+# ----------------------------------------------------------------------------
+
+# Each patch breaks one rule that the partition's testbench checks at the
+# ports, and names the run that must fail on it.
+[[fault]]
+patch = "tests/faults/dec_hold_broken.patch"
+fails = "bench:run/test=stalls,seed=1"
+
+[[fault]]
+patch = "tests/faults/dec_tag_parity.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
+patch = "tests/faults/dec_valid_in_reset.patch"
+fails = "bench:run/test=resets,seed=1"
+
+[[fault]]
+patch = "tests/faults/dec_read_other_half.patch"
+fails = "bench:run/test=stalls,seed=1"
+
+[[fault]]
+patch = "tests/faults/dec_write_repeat.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
+patch = "tests/faults/dec_release_half.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
+patch = "tests/faults/dec_release_early.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
+patch = "tests/faults/dec_error_lost.patch"
+fails = "bench:run/test=malformed"
+
+[[fault]]
+patch = "tests/faults/dec_error_spurious.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
+patch = "tests/faults/dec_prefetch_shallow.patch"
+fails = "bench:run/test=dense"
+
+[[fault]]
+patch = "tests/faults/dec_refine_stuck.patch"
+fails = "bench:run/test=workload"
