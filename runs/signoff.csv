@@ -1,10 +1,10 @@
 name,figure,value
 mullion_dec,bench_arbitration_wait_cycles,4
 mullion_dec,bench_bist_cycles,5150
-mullion_dec,bench_cycles,10821
-mullion_dec,bench_dense_block_cycles,800
+mullion_dec,bench_cycles,41201
+mullion_dec,bench_dense_block_cycles,740
 mullion_dec,bench_read_latency_cycles,4
-mullion_dec,bench_samples_per_cycle,8
+mullion_dec,bench_samples_per_cycle,2
 mullion_dec,bench_window_end_ns,125886
 mullion_dec,bench_window_start_ns,7146
 mullion_dec,cell_area_um2,284614
