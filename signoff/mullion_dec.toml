@@ -149,6 +149,14 @@ patch = "tests/faults/dec_read_other_half.patch"
 fails = "bench:run/test=stalls,seed=1"
 
 [[fault]]
+patch = "tests/faults/dec_read_late.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
+patch = "tests/faults/dec_coefficient_read_late.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
 patch = "tests/faults/dec_write_repeat.patch"
 fails = "bench:run/test=workload"
 

@@ -144,6 +144,7 @@ module mullion_dec_tb;
     // dispatcher settings
     int           gap_percent;
     int           start_delay_max;
+    int           announce_delay_max;
     bit           isolate_blocks;
     bit           number_jumps;
     logic [16:0]  first_number;
@@ -414,6 +415,7 @@ module mullion_dec_tb;
     bit          dispatch_next_half;
     bit          dispatch_busy [2];
     bit          dispatch_announce;
+    int          dispatch_announce_wait;
     logic [16:0] dispatch_number;
     logic [16:0] dispatch_block_number;
     bit          dispatch_described;
@@ -472,7 +474,9 @@ module mullion_dec_tb;
 
     // The header is taken at one edge. A segment without payload is
     // announced at once, any other in the cycle after the SRAM has
-    // registered its last payload word.
+    // registered its last payload word, or in some runs later still. No
+    // header is taken while a descriptor waits, so the halves keep
+    // alternating in descriptor order.
     function automatic void take_header();
         if (urgent_segment >= 0) begin
             dispatch_segment = urgent_segment;
@@ -504,6 +508,7 @@ module mullion_dec_tb;
             dispatch_state     = WAITING;
             dispatch_delay     = 0;
             dispatch_announce  = 1'b0;
+            dispatch_announce_wait = 0;
             dispatch_next_half = 1'b0;
             dispatch_busy[0]   = 1'b0;
             dispatch_busy[1]   = 1'b0;
@@ -519,7 +524,9 @@ module mullion_dec_tb;
             if (block_release)
                 dispatch_busy[block_release_half] = 1'b0;
 
-            if (dispatch_announce) begin
+            if (dispatch_announce && dispatch_announce_wait > 0)
+                dispatch_announce_wait--;
+            else if (dispatch_announce) begin
                 drive_descriptor();
                 dispatch_announce = 1'b0;
             end
@@ -533,14 +540,16 @@ module mullion_dec_tb;
                     end
                     dispatch_offset++;
                     if (dispatch_offset == dispatch_payload) begin
-                        dispatch_announce = 1'b1;
+                        dispatch_announce      = 1'b1;
+                        dispatch_announce_wait = announce_delay_max > 0 && dispatch_random() % 2 == 0 ?
+                                                 int'(dispatch_random() % announce_delay_max) : 0;
                         dispatch_state    = WAITING;
                         dispatch_delay    = start_delay_max > 0 ? int'(dispatch_random() % start_delay_max) : 0;
                     end
                 end
             end else if (dispatch_delay > 0)
                 dispatch_delay--;
-            else if (dispatch_pending() && !dispatch_busy[dispatch_next_half] && !dispatch_described &&
+            else if (dispatch_pending() && !dispatch_busy[dispatch_next_half] && !dispatch_described && !dispatch_announce &&
                      (!isolate_blocks || (partition_idle && !dispatch_busy[!dispatch_next_half]))) begin
                 take_header();
                 if (dispatch_state == WAITING)
@@ -1005,6 +1014,7 @@ module mullion_dec_tb;
     function automatic void settings_full_rate();
         gap_percent         = 0;
         start_delay_max     = 0;
+        announce_delay_max  = 0;
         isolate_blocks      = 1'b0;
         number_jumps        = 1'b0;
         ready_low_percent   = 0;
@@ -1017,13 +1027,14 @@ module mullion_dec_tb;
     function automatic void settings_stalls();
         gap_percent         = 5 + int'(dispatch_random() % 40);
         start_delay_max     = 1 + int'(dispatch_random() % 700);
+        announce_delay_max  = int'(dispatch_random() % 3) * 20;
         number_jumps        = 1'b1;
         ready_low_percent   = 10 + int'(sink_random() % 50);
         stretch_percent     = 1 + int'(sink_random() % 4);
         stretch_max         = 2 + int'(sink_random() % 60);
         long_stall_permille = 1;
-        $display("INFO write gaps %0d%%, header delay up to %0d, out_ready low %0d%%, stretches %0d%% up to %0d cycles",
-                 gap_percent, start_delay_max, ready_low_percent, stretch_percent, stretch_max);
+        $display("INFO write gaps %0d%%, header delay up to %0d, descriptor delay up to %0d, out_ready low %0d%%, stretches %0d%% up to %0d cycles",
+                 gap_percent, start_delay_max, announce_delay_max, ready_low_percent, stretch_percent, stretch_max);
     endfunction
 
     // ========================================================================
@@ -1217,6 +1228,7 @@ module mullion_dec_tb;
         dispatch_state        = WAITING;
         dispatch_delay        = 0;
         dispatch_announce     = 1'b0;
+        dispatch_announce_wait = 0;
         dispatch_next_half    = 1'b0;
         dispatch_busy[0]      = 1'b0;
         dispatch_busy[1]      = 1'b0;
