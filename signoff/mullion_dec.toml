@@ -34,7 +34,8 @@ sdc  = ["constraints/mullion_dec.shift.sdc"]
 # Macros
 # ----------------------------------------------------------------------------
 
-# The partition holds no SRAM, but the top's testbench that exercises it does.
+# The partition holds no SRAM, but its testbench models both of its SRAMs
+# with this macro model.
 [[macro]]
 name  = "sky130_sram_2kbyte_1rw1r_32x512_8"
 model = ["tb/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
@@ -105,7 +106,7 @@ reason = "released on clk_core by the top's two-stage synchronizer, and timed fr
 # model tests also hold this file to the generator's output.
 [[coverage.exclude]]
 module = "mullion_dec_vlc_table"
-reason = "generated CxtVLC table: one case item per entry of the standard's table, checked entry by entry through the model tests, not reachable in full by the testbench's twelve runs"
+reason = "generated CxtVLC table: one case item per entry of the standard's table, checked entry by entry through the model tests, not reachable in full by the testbench"
 
 # ----------------------------------------------------------------------------
 # Scan
@@ -124,3 +125,61 @@ hold   = { test_se = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are mapped in synthesis and their chains stitched after placement"
+
+# ----------------------------------------------------------------------------
+# Faults
+# ----------------------------------------------------------------------------
+
+# Each patch breaks one rule that the partition's testbench checks at the
+# ports, and names the run that must fail on it.
+[[fault]]
+patch = "tests/faults/dec_hold_broken.patch"
+fails = "bench:run/test=stalls,seed=1"
+
+[[fault]]
+patch = "tests/faults/dec_tag_parity.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
+patch = "tests/faults/dec_valid_in_reset.patch"
+fails = "bench:run/test=resets,seed=1"
+
+[[fault]]
+patch = "tests/faults/dec_read_other_half.patch"
+fails = "bench:run/test=stalls,seed=1"
+
+[[fault]]
+patch = "tests/faults/dec_read_late.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
+patch = "tests/faults/dec_coefficient_read_late.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
+patch = "tests/faults/dec_write_repeat.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
+patch = "tests/faults/dec_release_half.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
+patch = "tests/faults/dec_release_early.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
+patch = "tests/faults/dec_error_lost.patch"
+fails = "bench:run/test=malformed"
+
+[[fault]]
+patch = "tests/faults/dec_error_spurious.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
+patch = "tests/faults/dec_prefetch_shallow.patch"
+fails = "bench:run/test=dense"
+
+[[fault]]
+patch = "tests/faults/dec_refine_stuck.patch"
+fails = "bench:run/test=workload"
