@@ -173,7 +173,7 @@ $(DEC)/3_place_image.stamp: $(DEC_IMAGE_IN) FORCE
 $(DEC)/3_place.png: $(DEC)/3_place_image.stamp
 	$(PYTHON_EXE) flow/image.py $(DEC)/3_place.def $@ $(TECH_LEF) $(SC_LEF)
 
-DEC_CTS_IN := $(DEC_COMMON) flow/cts.tcl $(DEC)/3_place.odb
+DEC_CTS_IN := $(DEC_COMMON) flow/cts.tcl flow/clock_groups.tcl flow/mullion_dec/clock.tcl $(DEC)/3_place.odb
 $(DEC)/4_cts.stamp: $(DEC_CTS_IN) FORCE
 	$(call stamp,$(DEC_CTS_IN),$(DEC_ENV))
 $(DEC)/4_cts.odb: $(DEC)/4_cts.stamp
@@ -342,7 +342,7 @@ $(TOP)/3_place.stamp: $(TOP_PLACE_IN) FORCE
 $(TOP)/3_place.odb $(TOP)/3_place.def &: $(TOP)/3_place.stamp
 	env $(TOP_ENV_EARLY) $(call run_openroad,flow/place.tcl,3_place)
 
-TOP_CTS_IN := $(TOP_COMMON_EARLY) flow/cts.tcl flow/mullion_t1/clock.tcl $(TOP)/3_place.odb
+TOP_CTS_IN := $(TOP_COMMON_EARLY) flow/cts.tcl flow/clock_groups.tcl flow/mullion_t1/clock.tcl $(TOP)/3_place.odb
 $(TOP)/4_cts.stamp: $(TOP_CTS_IN) FORCE
 	$(call stamp,$(TOP_CTS_IN),$(TOP_ENV_EARLY))
 $(TOP)/4_cts.odb: $(TOP)/4_cts.stamp

@@ -69,9 +69,7 @@ if {[llength $moved] > 0} {
     foreach inst $moved {
         puts [format "abutment: %s now at %.2f um" [$inst getName] [expr {[[$inst getBBox] xMin] / 1000.0}]]
     }
-    puts "abutment: [unroute_cells $moved] nets routed again"
-
-    global_route -congestion_iterations 10 -guide_file $level_dir/route_5_5_abutment.guide {*}$congestion_flags
+    puts "abutment: [reroute_on_guides 5_5_abutment [guide_lines] [nets_of_cells $moved]] nets routed again"
     route_with_antenna_pass 5_5_abutment 3
     global_connect
 }

@@ -53,6 +53,7 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 
 source $::env(FLOW_DIR)/routing.tcl
+set kept [guide_lines]
 
 # The repairs read the nets' global routes, which are made afresh from the
 # routed database, but not under incremental routing: there a repair
@@ -95,23 +96,7 @@ foreach inst [$block getInsts] {
         lappend changed $inst
     }
 }
-puts "eco: [llength $changed] cells added, resized, moved or reconnected"
-
-# After a repair every signal net loses its wires and is routed again from
-# fresh guides. Keeping the untouched wires and routing only the changed
-# nets left 240 to 297 shorts between signal nets that 64 iterations did
-# not remove (R23, partition), while the same database routed whole had
-# none.
-if {[llength $changed] > 0} {
-    set nets [dict create]
-    foreach net [$block getNets] {
-        if {![$net isSpecial]} {
-            dict set nets [$net getName] $net
-        }
-    }
-    puts "eco: [unroute_nets $nets] nets routed again"
-}
-global_route -congestion_iterations 10 -guide_file $level_dir/route_$eco_stage.guide {*}$congestion_flags
+puts "eco: [reroute_on_guides $eco_stage $kept [nets_of_cells $changed]] nets routed again"
 
 # ----------------------------------------------------------------------------
 # Routing

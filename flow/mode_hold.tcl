@@ -33,6 +33,7 @@ puts [format "mode %s: worst hold slack %.3f ns" $mode $hold_slack]
 
 if {$hold_slack < 0} {
     source $::env(FLOW_DIR)/routing.tcl
+    set kept [guide_lines]
     global_route -congestion_iterations 10 {*}$congestion_flags
 
     set before [dict create]
@@ -50,9 +51,8 @@ if {$hold_slack < 0} {
     }
     set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
     legalize_only [lmap inst $added {$inst getName}]
-    puts "mode $mode: [llength $added] hold buffers, [unroute_cells $added] nets routed again"
-
-    global_route -congestion_iterations 10 -guide_file $level_dir/route_$mode_stage.guide {*}$congestion_flags
+    puts "mode $mode: [llength $added] hold buffers"
+    puts "mode $mode: [reroute_on_guides $mode_stage $kept [nets_of_cells $added]] nets routed again"
     route_with_antenna_pass $mode_stage 3
     global_connect
 }

@@ -112,18 +112,9 @@ proc legalize_only {names} {
 }
 
 # Removes the wires of every signal net on the given cells, so that the
-# incremental global route and the detailed router route them again, and
-# returns the number of nets.
+# detailed router routes them again, and returns the number of nets.
 proc unroute_cells {insts} {
-    set touched [dict create]
-    foreach inst $insts {
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} {
-                dict set touched [$net getName] $net
-            }
-        }
-    }
+    set touched [nets_of_cells $insts]
     unroute_nets $touched
     return [dict size $touched]
 }
@@ -139,6 +130,89 @@ proc unroute_nets {nets} {
         }
     }
     return $count
+}
+
+# Guides of every net in the database, as the lines of a guide file
+proc guide_lines {} {
+    set lines [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        set entries {}
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            lappend entries "[$box xMin] [$box yMin] [$box xMax] [$box yMax] [[$guide getLayer] getName]"
+        }
+        if {[llength $entries] > 0} {
+            dict set lines [$net getName] $entries
+        }
+    }
+    return $lines
+}
+
+# Routing of a changed database again. Every net that keeps its pins keeps
+# the guides that its wires were routed on, and only the changed nets take
+# fresh ones. Every signal net then loses its wires and is routed again on
+# those guides. With fresh guides for every net and the other nets' wires
+# kept, the router left 297 shorts that 64 iterations did not remove (R23,
+# partition), and with the old guides and the other wires kept it left 332
+# (R24). The merged guides are written as route_STAGE.guide.
+proc reroute_on_guides {stage kept changed} {
+    set fresh_file $::level_dir/route_${stage}_fresh.guide
+    global_route -congestion_iterations 10 -allow_congestion -guide_file $fresh_file
+
+    set handle [open $fresh_file]
+    set fresh [dict create]
+    set name ""
+    foreach line [split [read $handle] \n] {
+        set line [string trim $line]
+        if {$line eq "" || $line eq "("} {
+            continue
+        } elseif {$line eq ")"} {
+            set name ""
+        } elseif {$name eq ""} {
+            set name $line
+            dict set fresh $name {}
+        } else {
+            dict lappend fresh $name $line
+        }
+    }
+    close $handle
+
+    set merged_file $::level_dir/route_$stage.guide
+    set handle [open $merged_file w]
+    set taken 0
+    dict for {name lines} $fresh {
+        if {![dict exists $changed $name] && [dict exists $kept $name]} {
+            set lines [dict get $kept $name]
+        } else {
+            incr taken
+        }
+        puts $handle "$name\n(\n[join $lines \n]\n)"
+    }
+    close $handle
+    read_guides $merged_file
+    puts "route: fresh guides for $taken nets, kept guides for [expr {[dict size $fresh] - $taken}]"
+
+    set nets [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {![$net isSpecial]} {
+            dict set nets [$net getName] $net
+        }
+    }
+    return [unroute_nets $nets]
+}
+
+# Signal nets on the given cells, as a dictionary of name and net
+proc nets_of_cells {insts} {
+    set nets [dict create]
+    foreach inst $insts {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set nets [$net getName] $net
+            }
+        }
+    }
+    return $nets
 }
 
 # Runs a repair command, and where it stops on an error keeps what it did

@@ -100,6 +100,47 @@ puts [format "clock: partition insertion delay %.3f to %.3f ns (%s)" \
           $partition_earliest $partition_latency $latency_source]
 
 # ----------------------------------------------------------------------------
+# Gate clones
+# ----------------------------------------------------------------------------
+
+# The merger's word registers stand beside the output pins of their bits,
+# so the registers behind one word gate spread over 2.2 to 2.8 mm of the
+# south margin. The tree builder's leaf nets then took 7 to 15 of them
+# over 1.1 mm, global routing sent one such net 6.7 mm round the crowded
+# margin, and clock pins there saw 2.76 ns of slew (R24). A gate whose
+# registers spread over more than 1 mm is cloned once per group of at most
+# 24 of them within 600 um, and every copy stands among its own.
+source $::env(FLOW_DIR)/clock_groups.tcl
+
+set clone_spread [expr {1000 * $dbu}]
+set clone_side   [expr {600 * $dbu}]
+set clones 0
+foreach pin [get_pins -of_objects [get_nets clk_core] -filter "direction == input"] {
+    set cell [get_cells -of_objects $pin]
+    if {![get_property $cell is_clock_gate]} {
+        continue
+    }
+    set gate   [sta::sta_to_db_inst $cell]
+    set output [[$gate findITerm GCLK] getNet]
+    set points [loads_of $output $gate]
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set spread [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs],
+                          [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+    if {$spread <= $clone_spread} {
+        continue
+    }
+    set groups [split_sinks $points 24 $clone_side]
+    place_near $gate [centroid [lindex $groups 0]]
+    set index 0
+    foreach group [lrange $groups 1 end] {
+        clone_driver $gate $output $group clone[incr index]
+        incr clones
+    }
+}
+puts "clock: $clones gate clones"
+
+# ----------------------------------------------------------------------------
 # Sinks
 # ----------------------------------------------------------------------------
 
