@@ -7,11 +7,11 @@ SIGNOFF      ?= signoff
 SIGNOFF_JOBS := 8
 VENV         := build/venv
 
-.PHONY: test test-model test-function test-flow cases
+.PHONY: test test-model test-function test-flow test-bist cases
 
 # The sign-off function group and the flow run side by side.
 test:
-	$(MAKE) -j 3 test-model test-function test-flow
+	$(MAKE) -j 3 test-model test-function test-flow test-bist
 
 # ----------------------------------------------------------------------------
 # Model and vectors
@@ -39,6 +39,18 @@ test-function:
 	    --out build/signoff/test_function_mullion_t1
 	$(SIGNOFF) run signoff/mullion_dec.toml --only lock,design,bench,coverage -j $(SIGNOFF_JOBS) \
 	    --out build/signoff/test_function_mullion_dec
+
+# ----------------------------------------------------------------------------
+# Bench runs outside the sign-off
+# ----------------------------------------------------------------------------
+
+# Every record of tests/cases/bist/fault.hex in a BIST run of its own, then
+# the first record against a damaged copy, which must fail on its register.
+test-bist:
+	python3 scripts/bench_campaign.py bist --out build/bist_campaign
+	! python3 scripts/bench_campaign.py bist --out build/bist_campaign_fault --fault \
+	    --binary build/bist_campaign/obj/bench > build/bist_campaign_fault.log
+	grep -q "SIGNATURE0 3 (u_segmem3) reads" build/bist_campaign_fault.log
 
 # ----------------------------------------------------------------------------
 # Flow through placement of the partition

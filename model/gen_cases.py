@@ -473,15 +473,44 @@ def corners_case():
           f"SigProp lengths {', '.join(str(len(block.refinement)) for block in blocks[:12])}")
 
 
-# Faults of the BIST runs as (SRAM, word, bit, stuck value, ports). The
-# stuck cell lies in the upper half of decoder 3's segment SRAM, at a word
-# beyond the payload of every segment that the BIST runs send, so the blocks
-# decoded in the same run keep their samples. The read-path fault is on port
-# 0 of decoder 2's coefficient SRAM, which decoding only writes.
-BIST_FAULTS = (
-    (3, 0x1A7, 21, 1, mullion.BOTH_PORTS),
-    (6, 0x0C5, 14, 0, mullion.PORT_ZERO),
+# Faults of the BIST runs. The first two are also decoded after their run
+# (bench run bist_resets). Its stuck cell lies in the upper half of decoder
+# 3's segment SRAM, at a word beyond the payload of every segment that the
+# run sends, so the blocks decoded in the same run keep their samples, and
+# its read-path fault is on port 0 of decoder 2's coefficient SRAM, which
+# decoding only writes.
+DECODED_FAULTS = (
+    (3, mullion.SramFault(0x1A7, 21, 1, mullion.BOTH_PORTS)),
+    (6, mullion.SramFault(0x0C5, 14, 0, mullion.PORT_ZERO)),
 )
+
+# Campaign faults: every SRAM with a fault on the read data of port 0, of
+# port 1 and with a stuck cell, at drawn words and bits, then faults between
+# cells that March C- must find. Each coupling fault acts on the same bit of
+# two words, once with the aggressor below the victim and once above.
+CELL_FAULTS = (
+    (1, mullion.SramFault(0x13B, 5, 1, kind=mullion.COUPLING_RISE, aggressor=0x040)),
+    (7, mullion.SramFault(0x022, 30, 0, kind=mullion.COUPLING_RISE, aggressor=0x1F0)),
+    (4, mullion.SramFault(0x0FF, 0, 0, kind=mullion.COUPLING_FALL, aggressor=0x100)),
+    (2, mullion.SramFault(0x0A9, 17, 1, kind=mullion.TRANSITION)),
+)
+
+
+FAULT_RECORD_LINES = 10
+
+
+def campaign_faults():
+    rng = random.Random(6145)
+    faults = list(DECODED_FAULTS)
+    for sram in range(8):
+        for ports in (mullion.PORT_ZERO, mullion.PORT_ONE, mullion.BOTH_PORTS):
+            address = rng.randrange(512)
+            bit = rng.randrange(32)
+            value = rng.randrange(2)
+            if any(known == sram and fault.ports == ports for known, fault in DECODED_FAULTS):
+                continue
+            faults.append((sram, mullion.SramFault(address, bit, value, ports)))
+    return faults + list(CELL_FAULTS)
 
 
 def bist_case():
@@ -494,15 +523,20 @@ def bist_case():
         handle.write("".join(f"{value:08x}\n" for value in signatures))
     print(f"bist: {reads} reads per port, signatures {signatures[0]:08x} and {signatures[1]:08x}")
 
+    # A result that depends on the SRAM's contents before the run could not
+    # be expected of the bench, whose SRAMs start at random.
     lines = []
-    for sram, address, bit, value, ports in BIST_FAULTS:
-        fault_passed, fault_signatures, _ = mullion.run_bist(mullion.SramModel((address, bit, value, ports)))
+    for sram, fault in campaign_faults():
+        result = mullion.run_bist_any_start(fault)
+        if result is None:
+            raise SystemExit(f"March C- result of the fault on SRAM {sram} depends on the SRAM's start")
+        fault_passed, fault_signatures = result
         changed = [fault_signatures[port] != signatures[port] for port in (0, 1)]
-        if fault_passed or changed != [bool(ports & (1 << port)) for port in (0, 1)]:
+        if fault_passed or changed != [bool(fault.ports & (1 << port)) for port in (0, 1)]:
             raise SystemExit(f"March C- result of the fault on SRAM {sram} does not follow its ports")
-        lines += [sram, address, bit, value, ports, int(fault_passed), *fault_signatures]
-        print(f"bist: SRAM {sram}, bit {bit} of word {address} stuck at {value} on ports mask {ports}, "
-              f"signatures {fault_signatures[0]:08x} and {fault_signatures[1]:08x}")
+        lines += [sram, fault.address, fault.bit, fault.value, fault.ports, fault.kind, fault.aggressor,
+                  int(fault_passed), *fault_signatures]
+    print(f"bist: {len(lines) // FAULT_RECORD_LINES} fault records")
     with open(os.path.join(folder, "fault.hex"), "w") as handle:
         handle.write("".join(f"{value:08x}\n" for value in lines))
 
@@ -544,24 +578,31 @@ meta.hex       line 0 number of segments, line 1 number of lines in segments.hex
 
 The folder ``bist`` holds the expected BIST results. In ``signature.hex``
 line 0 is the MISR of port 0 of a fault-free SRAM after March C- and line 1
-the MISR of its port 1. ``fault.hex`` holds a record of eight lines for each
+the MISR of its port 1. ``fault.hex`` holds a record of ten lines for each
 fault that a bench run sets in the SRAM model, as the following table gives.
 
 ====  ==================================================================
 Line  Content
 ====  ==================================================================
 0     SRAM number, 0 to 3 for u_segmem0 to 3, 4 to 7 for u_coefmem0 to 3
-1     word
-2     bit
-3     stuck value
+1     word of the faulty cell
+2     bit of the faulty cell
+3     value: stuck value, value never written, or value forced
 4     ports whose reads see the fault: 1 port 0, 2 port 1, 3 both
-5     pass flag of the SRAM
-6     MISR of port 0
-7     MISR of port 1
+5     kind: 0 stuck-at, 1 transition, 2 coupling on a rising aggressor,
+      3 coupling on a falling aggressor
+6     aggressor word of a coupling fault, else 0
+7     pass flag of the SRAM
+8     MISR of port 0
+9     MISR of port 1
 ====  ==================================================================
 
 A stuck cell is seen by both ports, and a fault on the read data of one
-port by that port alone.
+port by that port alone. A transition fault keeps the cell from being
+written to its value. A coupling fault sets the cell to its value when a
+write raises, or lowers, the same bit of the aggressor word. Transition and
+coupling faults are cell faults, seen by both ports. Every record's result
+is the same whatever the SRAM held before the run.
 
 3 Cases
 =======
@@ -584,8 +625,9 @@ corners    two-pass blocks whose SigProp pass reads past LREF into the padding,
            at every start and length mod 4, blocks with Scup of 512 to 780
            (unused bytes between the MEL and VLC data), and blocks significant
            everywhere
-bist       expected BIST results, fault-free, with a stuck cell and with a fault
-           on the read data of one port
+bist       expected BIST results, fault-free and with one fault in one SRAM: a
+           fault on the read data of port 0, of port 1 and a stuck cell in
+           every SRAM, coupling faults and a transition fault
 =========  =====================================================================
 """
 

@@ -207,24 +207,70 @@ PORT_ZERO = 1
 PORT_ONE = 2
 BOTH_PORTS = PORT_ZERO | PORT_ONE
 
+# fault kinds
+STUCK = 0
+TRANSITION = 1
+COUPLING_RISE = 2
+COUPLING_FALL = 3
+
+
+class SramFault:
+    """One fault of a 512x32 SRAM at bit `bit` of word `address`.
+
+    STUCK          reads on the ports of the mask see `value`, the cell keeps
+                   what was written
+    TRANSITION     a write never changes the cell to `value`
+    COUPLING_RISE  a write that raises the same bit of word `aggressor` sets
+                   the cell to `value`
+    COUPLING_FALL  likewise when that bit falls
+    """
+
+    def __init__(self, address, bit, value, ports=BOTH_PORTS, kind=STUCK, aggressor=0):
+        if kind != STUCK and ports != BOTH_PORTS:
+            raise ValueError("a transition or coupling fault is a cell fault, seen by both ports")
+        if kind in (COUPLING_RISE, COUPLING_FALL) and aggressor == address:
+            raise ValueError("aggressor and victim of a coupling fault are different words")
+        self.address = address
+        self.bit = bit
+        self.value = value
+        self.ports = ports
+        self.kind = kind
+        self.aggressor = aggressor if kind in (COUPLING_RISE, COUPLING_FALL) else 0
+
+
+def set_bit(word, bit, value):
+    return (word | (1 << bit)) if value else (word & ~(1 << bit))
+
 
 class SramModel:
-    """512x32 SRAM with an optional stuck-at fault on the reads of the ports
-    in a mask: a stuck cell is seen by both, a read-path fault by one."""
+    """512x32 SRAM with an optional fault. A stuck-at fault given as a tuple
+    (address, bit, value, ports) acts on the reads of the ports in the mask:
+    a stuck cell is seen by both, a read-path fault by one."""
 
-    def __init__(self, fault=None):
-        self.cells = [0] * BIST_WORDS
+    def __init__(self, fault=None, fill=0):
+        self.cells = [fill] * BIST_WORDS
+        if isinstance(fault, tuple):
+            fault = SramFault(*fault)
         self.fault = fault
 
     def write(self, address, data):
+        fault = self.fault
+        old = self.cells[address]
+        if fault and fault.kind == TRANSITION and address == fault.address:
+            if (data >> fault.bit) & 1 == fault.value and (old >> fault.bit) & 1 != fault.value:
+                data = set_bit(data, fault.bit, 1 - fault.value)
         self.cells[address] = data
+        if fault and fault.kind in (COUPLING_RISE, COUPLING_FALL) and address == fault.aggressor:
+            before = (old >> fault.bit) & 1
+            after = (data >> fault.bit) & 1
+            if (before, after) == ((0, 1) if fault.kind == COUPLING_RISE else (1, 0)):
+                self.cells[fault.address] = set_bit(self.cells[fault.address], fault.bit, fault.value)
 
     def read(self, address, port):
         data = self.cells[address]
-        if self.fault:
-            fault_address, bit, value, ports = self.fault
-            if address == fault_address and ports & (1 << port):
-                data = (data | (1 << bit)) if value else (data & ~(1 << bit))
+        fault = self.fault
+        if fault and fault.kind == STUCK and address == fault.address and fault.ports & (1 << port):
+            data = set_bit(data, fault.bit, fault.value)
         return data
 
 
@@ -248,3 +294,10 @@ def run_bist(sram=None):
                     misrs[port] = misr_fold(misrs[port], read)
                 reads += 1
     return passed, tuple(misrs), reads
+
+
+def run_bist_any_start(fault):
+    """March C- result of a faulty SRAM, or None when it depends on what the
+    SRAM held before the run."""
+    results = {run_bist(SramModel(fault, fill))[:2] for fill in (0, DATA_ONE)}
+    return results.pop() if len(results) == 1 else None

@@ -164,6 +164,39 @@ def test_bist_read_path_fault_changes_one_port():
             assert signatures[1 - port] == FAULT_FREE[1 - port]
 
 
+def test_bist_transition_fault():
+    # Once M0 has written 0, a cell that never rises reads like a cell stuck
+    # at 0. One that never falls depends on its value before the run.
+    rising = mullion.SramFault(40, 3, 1, kind=mullion.TRANSITION)
+    passed, signatures, _ = mullion.run_bist(mullion.SramModel(rising))
+    assert not passed
+    assert signatures[0] == signatures[1] != FAULT_FREE[0]
+    assert (passed, signatures) == mullion.run_bist(mullion.SramModel((40, 3, 0, mullion.BOTH_PORTS)))[:2]
+    assert mullion.run_bist_any_start(mullion.SramFault(40, 3, 0, kind=mullion.TRANSITION)) is None
+
+
+def test_bist_coupling_faults_found_on_either_side():
+    for kind in (mullion.COUPLING_RISE, mullion.COUPLING_FALL):
+        for value in (0, 1):
+            for victim, aggressor in ((100, 300), (300, 100)):
+                fault = mullion.SramFault(victim, 9, value, kind=kind, aggressor=aggressor)
+                passed, signatures, _ = mullion.run_bist(mullion.SramModel(fault))
+                assert not passed
+                assert signatures[0] == signatures[1] != FAULT_FREE[0]
+
+
+def test_bist_coupling_needs_the_aggressor_edge():
+    # A write of the value the aggressor already holds disturbs nothing.
+    sram = mullion.SramModel(mullion.SramFault(5, 0, 1, kind=mullion.COUPLING_RISE, aggressor=6))
+    sram.write(6, 0)
+    assert sram.read(5, 0) == 0
+    sram.write(6, 1)
+    assert sram.read(5, 0) == 1 and sram.read(5, 1) == 1
+    sram.write(5, 0)
+    sram.write(6, 1)
+    assert sram.read(5, 0) == 0
+
+
 def test_bist_port_misrs_fold_alone():
     # one shift per read of each port, with nothing of the other port
     sram = mullion.SramModel((3, 0, 1, mullion.PORT_ONE))
@@ -217,8 +250,9 @@ def test_committed_vectors_match_model():
 def fault_records():
     committed = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
     lines = read_hex(os.path.join(committed, "bist", "fault.hex"))
-    assert lines and len(lines) % 8 == 0
-    return [lines[first:first + 8] for first in range(0, len(lines), 8)]
+    size = gen_cases.FAULT_RECORD_LINES
+    assert lines and len(lines) % size == 0
+    return [lines[first:first + size] for first in range(0, len(lines), size)]
 
 
 def test_bist_signature_file():
@@ -228,24 +262,38 @@ def test_bist_signature_file():
 
 def test_bist_fault_case():
     records = fault_records()
-    assert sorted(record[4] for record in records) == [mullion.PORT_ZERO, mullion.BOTH_PORTS]
+    for sram, address, bit, value, ports, kind, aggressor, passed, signature0, signature1 in records:
+        assert 0 <= sram < 8 and 0 <= address < 512 and 0 <= bit < 32 and value in (0, 1)
+        assert not passed
+        fault = mullion.SramFault(address, bit, value, ports, kind, aggressor)
+        for fill in (0, 0xFFFFFFFF, 0x5A5A5A5A):
+            assert (passed, (signature0, signature1)) == mullion.run_bist(mullion.SramModel(fault, fill))[:2]
+        assert [signature0 != FAULT_FREE[0], signature1 != FAULT_FREE[1]] == [bool(ports & 1), bool(ports & 2)]
+
+
+def test_bist_campaign_reaches_every_port():
+    seen = {(record[0], record[4]) for record in fault_records() if record[5] == mullion.STUCK}
+    assert seen == {(sram, ports) for sram in range(8)
+                    for ports in (mullion.PORT_ZERO, mullion.PORT_ONE, mullion.BOTH_PORTS)}
+    kinds = [record[5] for record in fault_records()]
+    assert {mullion.TRANSITION, mullion.COUPLING_RISE, mullion.COUPLING_FALL} <= set(kinds)
+
+
+def test_bist_decoded_faults_spare_the_small_case():
+    # The bist_resets run also decodes the small case. Port 0 of every SRAM
+    # is only written while decoding, and any other fault must sit in a
+    # segment SRAM word beyond every payload of that case.
     committed = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
     lines = read_hex(os.path.join(committed, "small", "segments.hex"))
     segments = mullion.split_segments([(line & 0xFFFFFFFF, line >> 32) for line in lines])
     longest = max(len(words) - 1 for words in segments)
-
-    for sram, address, bit, value, ports, passed, signature0, signature1 in records:
-        assert 0 <= sram < 8 and 0 <= address < 512 and 0 <= bit < 32 and value in (0, 1)
-        assert not passed
-        assert (passed, (signature0, signature1)) == mullion.run_bist(mullion.SramModel((address, bit, value, ports)))[:2]
-        assert [signature0 != FAULT_FREE[0], signature1 != FAULT_FREE[1]] == [bool(ports & 1), bool(ports & 2)]
-
-        # The BIST runs also decode the small case. Port 0 of every SRAM is
-        # only written while decoding, and any other fault must sit in a
-        # segment SRAM word beyond every payload of that case.
-        if ports != mullion.PORT_ZERO:
+    records = [tuple(record[:7]) for record in fault_records()]
+    for sram, fault in gen_cases.DECODED_FAULTS:
+        assert (sram, fault.address, fault.bit, fault.value, fault.ports, fault.kind, fault.aggressor) in records
+        assert fault.kind == mullion.STUCK
+        if fault.ports != mullion.PORT_ZERO:
             assert sram < 4
-            assert longest <= address % 256
+            assert longest <= fault.address % 256
 
 
 def corner_reach(name):

@@ -183,13 +183,28 @@ reason = "checker results, changed only during a run and taken from the pass fla
 # ----------------------------------------------------------------------------
 
 # The design's bench already has the twelve runs that it may have, so the
-# BIST run with a fault on the read data of one port stands here. Such a
-# bench is run by the coverage and mutants checks, not by the bench check,
-# and does not count at a release.
+# BIST runs with a fault on the read data of one port, and those with one
+# fault in each other SRAM, stand here. Every checker sees a failing read,
+# from a fault on both ports of each SRAM, and a fault on one port is
+# planted on each port of both SRAM kinds. The other records of fault.hex
+# run in the project's own campaign (test.mk, test-bist). Such a bench is
+# run by the coverage and mutants checks, not by the bench check, and does
+# not count at a release.
 [[extra_bench]]
 top      = "mullion_t1_tb"
 files    = ["tb/mullion_t1_tb.sv", "tb/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
-plusargs = ["+test=bist_resets +sram_fault_instance=u_coefmem2 +sram_fault_address=197 +sram_fault_bit=14 +sram_fault_value=0 +sram_fault_port=0"]
+plusargs = ["+test=bist_resets +sram_fault_instance=u_coefmem2 +sram_fault_address=197 +sram_fault_bit=14 +sram_fault_value=0 +sram_fault_port=0",
+            "+test=bist_fault +sram_fault_instance=u_segmem0 +sram_fault_address=422 +sram_fault_bit=11 +sram_fault_value=0",
+            "+test=bist_fault +sram_fault_instance=u_segmem0 +sram_fault_port=1 +sram_fault_address=218 +sram_fault_bit=31 +sram_fault_value=0",
+            "+test=bist_fault +sram_fault_instance=u_segmem1 +sram_fault_kind=coupling_rise +sram_fault_aggressor=64 +sram_fault_address=315 +sram_fault_bit=5 +sram_fault_value=1",
+            "+test=bist_fault +sram_fault_instance=u_segmem1 +sram_fault_port=0 +sram_fault_address=414 +sram_fault_bit=15 +sram_fault_value=1",
+            "+test=bist_fault +sram_fault_instance=u_segmem2 +sram_fault_kind=transition +sram_fault_address=169 +sram_fault_bit=17 +sram_fault_value=1",
+            "+test=bist_fault +sram_fault_instance=u_coefmem0 +sram_fault_kind=coupling_fall +sram_fault_aggressor=256 +sram_fault_address=255 +sram_fault_bit=0 +sram_fault_value=0",
+            "+test=bist_fault +sram_fault_instance=u_coefmem1 +sram_fault_address=51 +sram_fault_bit=26 +sram_fault_value=0",
+            "+test=bist_fault +sram_fault_instance=u_coefmem1 +sram_fault_port=1 +sram_fault_address=289 +sram_fault_bit=9 +sram_fault_value=0",
+            "+test=bist_fault +sram_fault_instance=u_coefmem2 +sram_fault_address=364 +sram_fault_bit=0 +sram_fault_value=0",
+            "+test=bist_fault +sram_fault_instance=u_coefmem3 +sram_fault_kind=coupling_rise +sram_fault_aggressor=496 +sram_fault_address=34 +sram_fault_bit=30 +sram_fault_value=0",
+            "+test=bist_fault +sram_fault_instance=u_coefmem3 +sram_fault_port=0 +sram_fault_address=305 +sram_fault_bit=2 +sram_fault_value=0"]
 
 # ----------------------------------------------------------------------------
 # Coverage

@@ -48,7 +48,15 @@ module mullion_t1_tb;
     // March C- length and the specification's bound
     localparam int MARCH_MIN_CYCLES = 10 * 512;
     localparam int BIST_LIMIT       = 12000;
-    localparam int FAULT_RECORDS    = 8;
+    localparam int FAULT_RECORDS    = 40;
+    localparam int RECORD_LINES     = 10;
+
+    // fault kinds of fault.hex
+    localparam int STUCK            = 0;
+    localparam int TRANSITION       = 1;
+    localparam int COUPLING_RISE    = 2;
+    localparam int COUPLING_FALL    = 3;
+    localparam string KIND_NAMES [4] = '{"stuck", "transition", "coupling_rise", "coupling_fall"};
 
     // rising edges with the reset pin high at which the registers leave reset
     localparam int CORE_RELEASE_EDGE = 3;
@@ -145,7 +153,7 @@ module mullion_t1_tb;
     logic [7:0]   block_flags      [MAX_SEGMENTS];
     logic [31:0]  meta_memory      [2];
     logic [35:0]  signature_memory [2];
-    logic [35:0]  fault_memory     [FAULT_RECORDS * 8];
+    logic [35:0]  fault_memory     [FAULT_RECORDS * RECORD_LINES];
     int           segment_start    [MAX_SEGMENTS];
     int           segment_words    [MAX_SEGMENTS];
     int           segment_count;
@@ -378,28 +386,52 @@ module mullion_t1_tb;
         return {misr[30:0], 1'b0} ^ (misr[31] ? 32'h04C1_1DB7 : 32'h0) ^ data;
     endfunction
 
-    // Both ports of an SRAM read the written data at every read of March C-
-    // (elements M1 to M5), apart from the faulty bit on the ports of the mask.
-    function automatic logic [1:0][31:0] march_signatures(input int fault_ports, input int fault_address,
-                                                          input int fault_bit, input bit fault_value,
+    // March C- on one SRAM with at most one fault, from the elements of the
+    // specification. The cell array starts at zero, and fault.hex holds only
+    // faults whose result does not depend on that.
+    function automatic logic [1:0][31:0] march_signatures(input int fault_ports, input int kind,
+                                                          input int fault_address, input int fault_bit,
+                                                          input bit fault_value, input int aggressor,
                                                           output bit passed);
         logic [1:0][31:0] misr;
+        logic [31:0]      cells [512];
         logic [31:0]      data;
         logic [31:0]      read;
+        logic [31:0]      old_word;
         int               address;
         misr   = '0;
         passed = 1'b1;
-        for (int element = 1; element <= 5; element++) begin
-            data = (element == 2 || element == 4) ? 32'hFFFF_FFFF : 32'h0;
+        for (int i = 0; i < 512; i++)
+            cells[i] = 32'h0;
+        for (int element = 0; element <= 5; element++) begin
             for (int step = 0; step < 512; step++) begin
                 address = (element == 3 || element == 4) ? 511 - step : step;
-                for (int port = 0; port < 2; port++) begin
-                    read = data;
-                    if (fault_ports[port] && address == fault_address)
-                        read[fault_bit] = fault_value;
-                    if (read != data)
-                        passed = 1'b0;
-                    misr[port] = misr_fold(misr[port], read);
+
+                // read
+                if (element > 0) begin
+                    data = (element == 2 || element == 4) ? 32'hFFFF_FFFF : 32'h0;
+                    for (int port = 0; port < 2; port++) begin
+                        read = cells[address];
+                        if (kind == STUCK && fault_ports[port] && address == fault_address)
+                            read[fault_bit] = fault_value;
+                        if (read != data)
+                            passed = 1'b0;
+                        misr[port] = misr_fold(misr[port], read);
+                    end
+                end
+
+                // write
+                if (element < 5) begin
+                    data     = (element == 1 || element == 3) ? 32'hFFFF_FFFF : 32'h0;
+                    old_word = cells[address];
+                    cells[address] = data;
+                    if (kind == TRANSITION && address == fault_address &&
+                        data[fault_bit] == fault_value && old_word[fault_bit] != fault_value)
+                        cells[address][fault_bit] = old_word[fault_bit];
+                    if (address == aggressor &&
+                        ((kind == COUPLING_RISE && !old_word[fault_bit] && data[fault_bit]) ||
+                         (kind == COUPLING_FALL && old_word[fault_bit] && !data[fault_bit])))
+                        cells[fault_address][fault_bit] = fault_value;
                 end
             end
         end
@@ -417,7 +449,7 @@ module mullion_t1_tb;
         if (signature_memory[0][35:32] != 4'h0 || signature_memory[1][35:32] != 4'h0)
             fatal("tests/cases/bist/signature.hex missing or short");
         fault_free_signatures = {signature_memory[1][31:0], signature_memory[0][31:0]};
-        computed = march_signatures(0, 0, 0, 1'b0, passed);
+        computed = march_signatures(0, STUCK, 0, 0, 1'b0, 0, passed);
         for (int port = 0; port < 2; port++)
             if (fault_free_signatures[port] != computed[port])
                 fail($sformatf("signature.hex gives %h for port %0d, March C- with the specified MISR gives %h",
@@ -442,9 +474,12 @@ module mullion_t1_tb;
         int               value;
         int               port;
         int               ports;
+        int               kind;
+        int               aggressor;
+        string            kind_name;
         int               sram;
         int               found;
-        logic [31:0]      record [8];
+        logic [31:0]      record [RECORD_LINES];
         logic [1:0][31:0] computed;
         bit               passed;
 
@@ -454,58 +489,76 @@ module mullion_t1_tb;
             fatal("+sram_fault_instance without +sram_fault_address, +sram_fault_bit and +sram_fault_value");
             return;
         end
+        if (!$value$plusargs("sram_fault_kind=%s", kind_name))
+            kind_name = "stuck";
+        kind = -1;
+        for (int k = 0; k < 4; k++)
+            if (kind_name == KIND_NAMES[k])
+                kind = k;
+        if (kind < 0) begin
+            fatal({"+sram_fault_kind=", kind_name, ", expected stuck, transition, coupling_rise or coupling_fall"});
+            return;
+        end
+        aggressor = 0;
+        if ((kind == COUPLING_RISE || kind == COUPLING_FALL) &&
+            !$value$plusargs("sram_fault_aggressor=%d", aggressor)) begin
+            fatal("a coupling fault without +sram_fault_aggressor");
+            return;
+        end
         ports = 3;
         if ($value$plusargs("sram_fault_port=%d", port)) begin
-            if (port < 0 || port > 1) begin
-                fatal($sformatf("+sram_fault_port=%0d, expected 0 or 1", port));
+            if (port < 0 || port > 1 || kind != STUCK) begin
+                fatal($sformatf("+sram_fault_port=%0d with a %s fault, expected 0 or 1 with a stuck fault", port, kind_name));
                 return;
             end
             ports = 1 << port;
         end
 
-        // records of eight lines
-        for (int i = 0; i < FAULT_RECORDS * 8; i++)
+        // records of ten lines
+        for (int i = 0; i < FAULT_RECORDS * RECORD_LINES; i++)
             fault_memory[i] = 36'h8_0000_0000;
         $readmemh("tests/cases/bist/fault.hex", fault_memory);
         found = -1;
-        for (int r = 0; r < FAULT_RECORDS && fault_memory[8 * r][35:32] == 4'h0; r++) begin
-            for (int i = 0; i < 8; i++) begin
-                if (fault_memory[8 * r + i][35:32] != 4'h0) begin
+        for (int r = 0; r < FAULT_RECORDS && fault_memory[RECORD_LINES * r][35:32] == 4'h0; r++) begin
+            for (int i = 0; i < RECORD_LINES; i++) begin
+                if (fault_memory[RECORD_LINES * r + i][35:32] != 4'h0) begin
                     fatal("tests/cases/bist/fault.hex ends inside a record");
                     return;
                 end
-                record[i] = fault_memory[8 * r + i][31:0];
+                record[i] = fault_memory[RECORD_LINES * r + i][31:0];
             end
-            if (record[0] > 7 || record[4] < 1 || record[4] > 3) begin
-                fatal($sformatf("fault.hex record %0d names SRAM %0d and ports %0d", r, record[0], record[4]));
+            if (record[0] > 7 || record[4] < 1 || record[4] > 3 || record[5] > 3) begin
+                fatal($sformatf("fault.hex record %0d names SRAM %0d, ports %0d and kind %0d",
+                                r, record[0], record[4], record[5]));
                 return;
             end
             if (fault_instance == SRAM_NAMES[record[0]] && address == int'(record[1]) &&
-                bit_index == int'(record[2]) && value == int'(record[3]) && ports == int'(record[4]))
+                bit_index == int'(record[2]) && value == int'(record[3]) && ports == int'(record[4]) &&
+                kind == int'(record[5]) && aggressor == int'(record[6]))
                 found = r;
         end
         if (found < 0) begin
-            fatal($sformatf("fault.hex has no record for bit %0d of word %0d of %s stuck at %0d on ports mask %0d",
-                            bit_index, address, fault_instance, value, ports));
+            fatal($sformatf("fault.hex has no record for a %s fault at bit %0d of word %0d of %s, value %0d, ports mask %0d, aggressor %0d",
+                            kind_name, bit_index, address, fault_instance, value, ports, aggressor));
             return;
         end
-        for (int i = 0; i < 8; i++)
-            record[i] = fault_memory[8 * found + i][31:0];
+        for (int i = 0; i < RECORD_LINES; i++)
+            record[i] = fault_memory[RECORD_LINES * found + i][31:0];
 
         sram                      = int'(record[0]);
         faulty_ports              = ports;
-        expected_pass_flags[sram] = record[5][0];
-        expected_signatures[sram] = {record[7], record[6]};
-        computed = march_signatures(ports, address, bit_index, value[0], passed);
+        expected_pass_flags[sram] = record[7][0];
+        expected_signatures[sram] = {record[9], record[8]};
+        computed = march_signatures(ports, kind, address, bit_index, value[0], aggressor, passed);
         if (expected_signatures[sram] != computed || expected_pass_flags[sram] != passed)
             fail($sformatf("fault.hex gives pass %0d and signatures %h %h, March C- with the fault gives %0d and %h %h",
-                           expected_pass_flags[sram], record[6], record[7], passed, computed[0], computed[1]));
+                           expected_pass_flags[sram], record[8], record[9], passed, computed[0], computed[1]));
         for (int p = 0; p < 2; p++)
             if ((expected_signatures[sram][p] != fault_free_signatures[p]) != ports[p])
                 fail($sformatf("fault.hex gives %h for port %0d, which the fault on ports mask %0d %s",
                                expected_signatures[sram][p], p, ports, ports[p] ? "must change" : "must leave alone"));
-        $display("INFO SRAM %0d (%s) with bit %0d of word %0d stuck at %0d on ports mask %0d: BIST_PASS %h, SIGNATURE0 %0d %h, SIGNATURE1 %0d %h expected",
-                 sram, fault_instance, bit_index, address, value, ports, expected_pass_flags,
+        $display("INFO SRAM %0d (%s) with a %s fault at bit %0d of word %0d, value %0d, ports mask %0d: BIST_PASS %h, SIGNATURE0 %0d %h, SIGNATURE1 %0d %h expected",
+                 sram, fault_instance, kind_name, bit_index, address, value, ports, expected_pass_flags,
                  sram, expected_signatures[sram][0], sram, expected_signatures[sram][1]);
     endtask
 
@@ -1659,6 +1712,33 @@ module mullion_t1_tb;
         check_error_register("at the end");
     endtask
 
+    // bist_fault: one run with the fault that the plusargs plant, and no
+    // traffic, so that a fault may sit in any word of any SRAM
+    task automatic run_bist_fault();
+        logic [31:0] value;
+        longint      start_cycle;
+        string       fault_instance;
+
+        if (!$value$plusargs("sram_fault_instance=%s", fault_instance)) begin
+            fatal("bist_fault needs +sram_fault_instance");
+            return;
+        end
+        load_signature();
+        start_watchdog(BIST_LIMIT + 20000);
+        reset_both();
+
+        expect_results_zero("before the run");
+        reg_write(ADDRESS_CONTROL, 32'h1);
+        start_cycle = reg_ack_cycle;
+        poll_status(5'b00001, 5'b00001, BIST_LIMIT + 2000, "DONE of the run", value);
+        if (reg_ack_cycle - start_cycle > BIST_LIMIT)
+            fail($sformatf("BIST took %0d core cycles, above %0d", reg_ack_cycle - start_cycle, BIST_LIMIT));
+        poll_status(5'b01000, 5'b00000, 400, "BUSY after DONE", value);
+        if (value[4:0] != status_bits(1, expected_pass, 0, 0, 0))
+            fail($sformatf("STATUS %h after the run, expected %s", value, done_text()));
+        expect_results_done("after the run");
+    endtask
+
     // malformed: faulty segments among good ones
     task automatic run_malformed();
         logic [31:0] value;
@@ -1990,6 +2070,8 @@ module mullion_t1_tb;
             run_bist();
         else if (test_name == "bist_resets")
             run_bist_resets();
+        else if (test_name == "bist_fault")
+            run_bist_fault();
         else if (test_name == "malformed")
             run_malformed();
         else if (test_name == "dense")
