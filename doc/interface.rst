@@ -348,6 +348,16 @@ register access during core reset       served
 beats of different decoders             round-robin among decoders with a full beat
 ======================================  ============================================
 
+A decoder reads port 1 of its segment SRAM for the fetch unit and port 1 of
+its coefficient SRAM for the refinement. Either read reaches the decoder's
+input register at most four core cycles after the cycle in which it is
+issued, with the stages given in the Mullion-T1 Design Specification,
+section 2.2. Arbitration among the fetch unit's five streams may delay a
+segment read before its issue, and that wait is bounded separately
+(section 9.2 of the same document). The refinement is the only reader of
+the coefficient SRAM's port 1, so a coefficient read waits for no other
+request.
+
 9 Port budgets
 ==============
 
