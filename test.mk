@@ -7,11 +7,11 @@ SIGNOFF      ?= signoff
 SIGNOFF_JOBS := 8
 VENV         := build/venv
 
-.PHONY: test test-model test-function test-flow test-bist cases
+.PHONY: test test-model test-function test-flow test-bist test-reads cases
 
 # The sign-off function group and the flow run side by side.
 test:
-	$(MAKE) -j 3 test-model test-function test-flow test-bist
+	$(MAKE) -j 3 test-model test-function test-flow test-bist test-reads
 
 # ----------------------------------------------------------------------------
 # Model and vectors
@@ -51,6 +51,15 @@ test-bist:
 	! python3 scripts/bench_campaign.py bist --out build/bist_campaign_fault --fault \
 	    --binary build/bist_campaign/obj/bench > build/bist_campaign_fault.log
 	grep -q "SIGNATURE0 3 (u_segmem3) reads" build/bist_campaign_fault.log
+
+# The probe of the partitions' SRAM ports reaches inside the design, which
+# the sign-off's bench may not, so its runs are built here. Coefficient
+# reads held to three cycles must then fail.
+test-reads:
+	python3 scripts/bench_campaign.py reads --out build/reads_campaign
+	! python3 scripts/bench_campaign.py reads --out build/reads_campaign_fault --fault \
+	    --binary build/reads_campaign/obj/bench > build/reads_campaign_fault.log
+	grep -q "coefficient read of word .* above 3" build/reads_campaign_fault.log
 
 # ----------------------------------------------------------------------------
 # Flow through placement of the partition

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ============================================================================
 # bench_campaign.py
-# Bench runs beyond the sign-off's: BIST faults
+# Bench runs beyond the sign-off's: BIST faults, read round trips
 # ============================================================================
 
 import argparse
@@ -184,15 +184,59 @@ def bist(options, out, logs):
     return 0
 
 
+# Runs with reads on both memories, with the probe of the partitions' SRAM
+# ports bound in. The workload prints the longest round trip of each.
+READ_RUNS = (
+    ("workload", ["+test=workload"]),
+    ("stalls_seed1", ["+test=stalls", "+seed=1"]),
+    ("dense", ["+test=dense"]),
+)
+READ_FIGURES = ("segment_read_latency_cycles", "coefficient_read_latency_cycles", "read_latency_cycles")
+
+
+def reads(options, out, logs):
+    binary = options.binary or build(out, options.jobs, ["tb/mullion_read_probe.sv"])
+    bound = ["+coefficient_read_bound=3"] if options.fault else []
+    runs = [(name, arguments + bound + [f"+period_ns={PERIOD_NS}"]) for name, arguments in READ_RUNS]
+    if options.fault:
+        runs = runs[:1]
+
+    start = time.time()
+    results = run_all(binary, runs, REPOSITORY, logs, options.seed, options.jobs)
+    print(f"{'Result':6}  {'Run':42}  {'Plusargs':52}  {'s':>5}")
+    misses = report([(name, " ".join(arguments)) for name, arguments in runs], results)
+
+    figures = {}
+    for line in results[0][3]:
+        words = line.split()
+        if len(words) == 3 and words[0] == "FIGURE" and words[1] in READ_FIGURES:
+            figures[words[1]] = int(words[2])
+    for result in results:
+        for line in result[3]:
+            if line.startswith("INFO decoder"):
+                print(f"        {line}")
+    for name in READ_FIGURES:
+        value = figures.get(name)
+        print(f"FIGURE {name} {value if value is not None else 'missing'}")
+        if value is None or not 0 < value <= 4:
+            misses += 1
+    print(f"INFO  {len(runs)} runs in {time.time() - start:.0f} s, logs in {logs}")
+    if misses:
+        print(f"READS FAIL  {misses} runs or figures missed")
+        return 1
+    print(f"READS PASS  {len(runs)} runs, every read within 4 cycles")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("campaign", choices=["bist"])
+    parser.add_argument("campaign", choices=["bist", "reads"])
     parser.add_argument("--out", default=None)
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--binary", help="bench already built for this campaign")
     parser.add_argument("--fault", action="store_true",
-                        help="the first record against a damaged copy")
+                        help="bist: the first record against a damaged copy; reads: coefficient reads held to 3 cycles")
     options = parser.parse_args()
     if options.binary:
         options.binary = os.path.abspath(options.binary)
@@ -201,7 +245,7 @@ def main():
     logs = os.path.join(out, "runs")
     shutil.rmtree(logs, ignore_errors=True)
     os.makedirs(logs)
-    return bist(options, out, logs)
+    return bist(options, out, logs) if options.campaign == "bist" else reads(options, out, logs)
 
 
 if __name__ == "__main__":

@@ -226,6 +226,11 @@ module mullion_t1_tb;
     longint       bist_low_start;
     longint       bist_low_cycles;
 
+    // Read round trips of segment and coefficient reads, filled only where
+    // a probe of the partitions' SRAM ports is bound in
+    bit           read_probe_attached = 1'b0;
+    int           read_latency_measured [2] = '{-1, -1};
+
     // register master
     bit           reg_ack_previous;
     logic         reg_req_at_edge;
@@ -1210,10 +1215,22 @@ module mullion_t1_tb;
         $display("INFO window cycles %0d to %0d, %0d beats", window_start_cycle, window_end_cycle, window_beats);
         $display("FIGURE samples_per_cycle %0.3f", samples_per_cycle);
         // Read latency and arbitration wait are not visible at the ports.
-        // These figures rest on the RTL's assertions of the four-cycle read
-        // round trip and of the four-cycle bound on the wait, because a
-        // failed assertion fails this run.
-        $display("FIGURE read_latency_cycles 4");
+        // With the read probe bound in, the latency figure is the longest
+        // round trip measured at the partitions' pins over segment and
+        // coefficient reads, and a read over four cycles fails the run.
+        // Without it the figures rest on the RTL's assertions of the
+        // four-cycle round trip of segment reads and of the bound on the
+        // wait, because a failed assertion fails this run.
+        if (read_probe_attached) begin
+            if (read_latency_measured[0] < 0 || read_latency_measured[1] < 0)
+                fail($sformatf("read probe measured no segment read (%0d) or no coefficient read (%0d)",
+                               read_latency_measured[0], read_latency_measured[1]));
+            $display("FIGURE segment_read_latency_cycles %0d", read_latency_measured[0]);
+            $display("FIGURE coefficient_read_latency_cycles %0d", read_latency_measured[1]);
+            $display("FIGURE read_latency_cycles %0d",
+                     read_latency_measured[0] > read_latency_measured[1] ? read_latency_measured[0] : read_latency_measured[1]);
+        end else
+            $display("FIGURE read_latency_cycles 4");
         $display("FIGURE arbitration_wait_cycles 4");
         $display("FIGURE window_start_ns %0.1f", window_start_ns);
         $display("FIGURE window_end_ns %0.1f", window_end_ns);
