@@ -140,9 +140,9 @@ DR-3, DR-13                             bench run malformed, fetch assertion    
 DR-4                                    bench run workload                         8.000 samples per cycle, pass (R10,
                                                                                    ea350e9)
 DR-5                                    bench run workload, dispatcher assertion   pass (R10, ea350e9)
-DR-6                                    fetch assertion, FIGURE read_latency       4 cycles on segment reads, arbitration
-                                                                                   wait 4 cycles; coefficient reads not
-                                                                                   asserted
+DR-6                                    fetch assertion, FIGURE read_latency,      4 cycles on every measured segment and
+                                        read probe (test-reads)                    coefficient read (4e046d4); arbitration
+                                                                                   wait stated, not measured
 DR-7                                    bench run dense                            pass, slowest dense block 800 cycles
                                                                                    (rows 24 to 31, R10, ea350e9)
 DR-8                                    floorplan check (capture items), sign-off  capture flops within 13.1 um of their

@@ -239,38 +239,110 @@ them.
 5.4 Fault runs
 --------------
 
-The SRAM simulation model of the testbench can force one bit of one word on
-read. The fault is armed with ``+sram_fault_instance``,
-``+sram_fault_address``, ``+sram_fault_bit`` and ``+sram_fault_value``, and
-the cell keeps what was written. Without ``+sram_fault_port`` the fault is
-a stuck cell that the reads of both ports see. With ``+sram_fault_port=0``
-or ``1`` only the read data of that port carries it, as a fault in one read
-path would.
+The SRAM simulation model of the testbench can plant one fault in one SRAM.
+It is armed with ``+sram_fault_instance``, ``+sram_fault_address`` and
+``+sram_fault_bit`` for the faulty cell, ``+sram_fault_value`` and
+``+sram_fault_kind``. The kinds are listed below.
 
-Two bench runs set a fault and expect STATUS with DONE and without PASS.
-The runs and their expected results are given below. Every register not
-listed keeps its fault-free value.
+=============  ===================================================================
+Kind           Fault
+=============  ===================================================================
+stuck          reads see the value while the cell keeps what was written. With
+               ``+sram_fault_port=0`` or ``1`` only that port's read data
+               carries it, as a fault in one read path would, and without it
+               both ports read a stuck cell. This is the default kind.
+transition     no write changes the cell to the value
+coupling_rise  a write that raises the same bit of word ``+sram_fault_aggressor``
+               sets the cell to the value
+coupling_fall  as coupling_rise, when that bit falls
+=============  ===================================================================
 
-===========  ======  ===========  =============================  =====  =========  ============  ============
-Run          Bench   Instance     Fault                          Ports  BIST_PASS  SIGNATURE0 n  SIGNATURE1 n
-===========  ======  ===========  =============================  =====  =========  ============  ============
-bist_resets  design  u_segmem3    bit 21 of word 423 stuck at 1  both   0xF7       0x25330F15    0x25330F15
-bist_resets  extra   u_coefmem2   bit 14 of word 197 stuck at 0  0      0xBF       0xD4203BC3    0x83A71AE9
-===========  ======  ===========  =============================  =====  =========  ============  ============
+Transition and coupling faults are cell faults, which both ports read. A
+cell that never rises reads under March C- exactly like a cell stuck at 0,
+because M0 writes 0 first. A cell that never falls, and a falling coupling
+fault whose victim lies below its aggressor and is set to 1, give results
+that depend on what the SRAM held before the run, so no run uses them.
 
-A stuck cell changes both signatures of its SRAM, and a read-path fault
-changes only the signature of its port. The bench counts the SIGNATURE
-registers that differ from the fault-free value, and expects two in the
-first run and exactly one in the second. Both runs take their expected
-values from ``tests/cases/bist/fault.hex``, which holds one record for each
-fault, and the bench recomputes the record that it uses.
+The bench run ``bist_fault`` resets the array, checks that every result
+register reads zero, runs the BIST once and expects STATUS with DONE and
+without PASS. It then reads BIST_PASS, which must clear the bit of the
+faulty SRAM alone, and all sixteen SIGNATURE registers, each against its
+own expected value. The faulty SRAM's values come from its record in
+``tests/cases/bist/fault.hex``, which the reference model writes, and every
+other register must hold the fault-free value. The bench also counts the
+SIGNATURE registers that differ from the fault-free value, which must equal
+the number of ports that the fault reaches, and it recomputes the record
+with its own March C- before the run. The run sends no traffic, so a fault
+may sit in any word of any SRAM.
 
-The runs also decode the small case after the BIST. The stuck cell is
-therefore a word of the upper half beyond every payload of that case, and
-the read-path fault is on port 0 of a coefficient SRAM, which decoding only
-writes. The second run is an extra bench in the sign-off configuration,
-because the design's bench already holds the twelve runs that it may have.
-It is run by the coverage and mutant checks and not by the bench check.
+The runs ``bist_resets`` of the design's bench and of the extra bench also
+plant a fault, and decode the small case after the BIST. Their stuck cell
+is therefore a word of the upper half beyond every payload of that case,
+and their read-path fault is on port 0 of a coefficient SRAM, which
+decoding only writes.
+
+The fault.hex records and the runs that use them are given below. The
+campaign (``make -f test.mk test-bist``) runs every record as a
+``bist_fault`` run. The design's bench runs one record and the extra bench
+runs twelve, which the coverage and mutant checks run but the bench check
+does not. A fault on both ports of each SRAM is among them, so that every
+checker sees a failing read there.
+
+=====  ===========  ==============  =========================  =====  ============  ============  ===============
+SRAM   Instance     Kind            Cell, value                Ports  SIGNATURE0 n  SIGNATURE1 n  Runs
+=====  ===========  ==============  =========================  =====  ============  ============  ===============
+0      u_segmem0    stuck           word 363, bit 21, 0        0      0x561AFFB3    0x83A71AE9    campaign
+0      u_segmem0    stuck           word 218, bit 31, 0        1      0x83A71AE9    0x50C0DA19    campaign, extra
+0      u_segmem0    stuck           word 422, bit 11, 0        both   0x68B7CA53    0x68B7CA53    campaign, extra
+1      u_segmem1    stuck           word 414, bit 15, 1        0      0x05FCDFFC    0x83A71AE9    campaign, extra
+1      u_segmem1    stuck           word 93, bit 16, 0         1      0x83A71AE9    0xD8FBC764    campaign
+1      u_segmem1    stuck           word 56, bit 8, 0          both   0x6E4F21E5    0x6E4F21E5    campaign
+1      u_segmem1    coupling_rise   word 315, bit 5, 1         both   0x1FDE0D0A    0x1FDE0D0A    campaign, extra
+                                    (aggressor word 64)
+2      u_segmem2    stuck           word 490, bit 27, 1        0      0xDA8B72E8    0x83A71AE9    campaign
+2      u_segmem2    stuck           word 157, bit 22, 0        1      0x83A71AE9    0xBF966FE2    campaign
+2      u_segmem2    stuck           word 13, bit 25, 1         both   0x26DC27D3    0x26DC27D3    campaign
+2      u_segmem2    transition      word 169, bit 17, 1        both   0xD5FE712F    0xD5FE712F    campaign, extra
+3      u_segmem3    stuck           word 467, bit 12, 0        0      0xB6AB817F    0x83A71AE9    campaign
+3      u_segmem3    stuck           word 453, bit 25, 0        1      0x83A71AE9    0xE0C7400D    campaign
+3      u_segmem3    stuck           word 423, bit 21, 1        both   0x25330F15    0x25330F15    campaign, design
+4      u_coefmem0   stuck           word 59, bit 31, 0         0      0xFAF0BCF9    0x83A71AE9    campaign
+4      u_coefmem0   stuck           word 398, bit 13, 0        1      0x83A71AE9    0xDCDEC259    campaign
+4      u_coefmem0   stuck           word 285, bit 15, 0        both   0xDBC4A724    0xDBC4A724    campaign
+4      u_coefmem0   coupling_fall   word 255, bit 0, 0         both   0x0F6342E1    0x0F6342E1    campaign, extra
+                                    (aggressor word 256)
+5      u_coefmem1   stuck           word 64, bit 19, 1         0      0xCBD9E461    0x83A71AE9    campaign
+5      u_coefmem1   stuck           word 289, bit 9, 0         1      0x83A71AE9    0x877C75E8    campaign, extra
+5      u_coefmem1   stuck           word 51, bit 26, 0         both   0x3A9CE666    0x3A9CE666    campaign, extra
+6      u_coefmem2   stuck           word 197, bit 14, 0        0      0xD4203BC3    0x83A71AE9    campaign, extra
+6      u_coefmem2   stuck           word 411, bit 15, 0        1      0x83A71AE9    0xFE213DB0    campaign
+6      u_coefmem2   stuck           word 364, bit 0, 0         both   0x4ABD5043    0x4ABD5043    campaign, extra
+7      u_coefmem3   stuck           word 305, bit 2, 0         0      0xCAA9FD79    0x83A71AE9    campaign, extra
+7      u_coefmem3   stuck           word 226, bit 9, 1         1      0x83A71AE9    0xDED7394F    campaign
+7      u_coefmem3   stuck           word 448, bit 13, 0        both   0xCB6ED9AF    0xCB6ED9AF    campaign
+7      u_coefmem3   coupling_rise   word 34, bit 30, 0         both   0x8FC6E315    0x8FC6E315    campaign, extra
+                                    (aggressor word 496)
+=====  ===========  ==============  =========================  =====  ============  ============  ===============
+
+In every record BIST_PASS reads 0xFF with the faulty SRAM's bit clear, and
+every register not listed keeps its fault-free value. March C- finds each
+coupling fault, whether its aggressor lies below or above its victim. A
+coupling between two bits of one word is not modelled, because March C-
+writes whole words of 0 or 1 and cannot be expected to find it.
+
+All 28 campaign runs pass on the RTL of commit 4e046d4, each in about
+0.2 s of Verilator time after a build of about one minute. The campaign judges each
+run by its last BENCH PASS line, no BENCH FAIL line and no error from the
+simulator, and it fails when fault.hex lacks a stuck fault on port 0, on
+port 1 or on both ports of any SRAM, or holds no transition or coupling
+fault. It was shown to fail on a bad input: with the port 0 signature of
+the first record changed in a copy of fault.hex (0x25330F15 to
+0x25330E15), the run reports
+
+    BENCH FAIL after the run: SIGNATURE0 3 (u_segmem3) reads 25330f15, expected 25330e15
+
+together with the bench's own March C- disagreeing with the record. The
+target repeats that run at every call and requires it to fail.
 
 6 Verification
 ==============
@@ -322,6 +394,43 @@ than those of the scan inputs. Each error was provoked once on a damaged
 copy of a database.
 The floorplan check traces every chain of both stitched databases from
 ``scan_in`` to ``scan_out`` with the same lengths.
+
+The read round trip of both SRAM kinds is measured at the pins of each
+decoder partition, which the sign-off's bench may not reach, so the probe
+(``tb/mullion_read_probe.sv``) is bound in only by ``make -f test.mk
+test-reads``. It takes each port 1 read shown at the partition's read pins,
+the word that the SRAM model registered at the next edge and the data that
+the model drove, and finds the cycle in which that data reaches the
+partition's data pin. With the stages of the Mullion-T1 Design
+Specification, section 2.2, the trip from issue to input register is that
+cycle less the request's, plus two, and a trip over four cycles fails the
+run. A read whose data equals one of the last eight reads, or the pin's
+value at the request, could be matched early, so it is held to the bound
+and left out of the figures. The workload run prints the longest trip of
+each memory, and their maximum as ``read_latency_cycles``. The runs on the
+RTL of commit 4e046d4 gave the following figures, summed over the four
+decoders.
+
+==============  ===========  =========  ===========  ===============  ===============
+Run             Memory       Measured   Trip cycles  Held to bound    Result
+==============  ===========  =========  ===========  ===============  ===============
+workload        segment      9,449      4            170              PASS
+workload        coefficient  22,631     4            18,329           PASS
+stalls, seed 1  segment      963        4            114              PASS
+stalls, seed 1  coefficient  1,650      4            10,638           PASS
+dense           segment      10,066     4            1,301            PASS
+dense           coefficient  19,001     4            96,199           PASS
+==============  ===========  =========  ===========  ===============  ===============
+
+Every measured read took exactly four cycles. With coefficient reads held
+to three cycles (``+coefficient_read_bound=3``), the workload run fails at
+the first coefficient read of decoder 0, and the target requires that
+failure at every call. The arbitration wait of segment reads lies inside
+the fetch unit and shows at no pin, so it is not measured, and the bench
+still prints the bound of the specification as ``arbitration_wait_cycles``.
+Coefficient reads have no arbitration, since the refinement is the only
+reader of that port. Without the probe, as in the sign-off, the workload
+prints the bound of 4 as ``read_latency_cycles``.
 
 Not yet checked: shift timing and hold at the lock-up latches, which need
 the clock tree and come from the sign-off's shift mode, the final routed

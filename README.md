@@ -123,18 +123,25 @@ Each figure names the run record in `runs/` and the commit it was made on.
   the fetch unit's slot release two blocks back, which no stream reaches
   (top 30); and bit 7 of the refinement's lead, which never exceeds 6
   (top 105). The partition's own draw has not run on the RTL of R22.
-- The read-path fault on one port is an extra bench run, which the
-  coverage and mutant checks run but the design's twelve bench runs do
-  not include. No write or coupling fault is modelled.
-- The read-latency and arbitration figures rest on assertions, and no
-  assertion yet covers coefficient reads.
+- Of the 28 BIST fault runs (a fault on each port and a stuck cell in
+  every SRAM, three coupling faults, one transition fault), the design's
+  bench holds one and the extra bench twelve, which the coverage and
+  mutant checks run but the bench check does not. All 28 run only in
+  `test-bist`. A cell that never falls, and coupling within one word, are
+  not modelled.
+- Read round trips of both SRAM kinds are measured at the partitions' pins
+  (4 cycles on every read) only in `test-reads`, because the probe reaches
+  inside the design, which the sign-off's bench may not. In the
+  sign-off the workload still prints the bound of 4, and the arbitration
+  wait of segment reads is a stated figure that no run measures.
 - No capture patterns have been generated, so fault coverage is unknown.
 
 ## Using the repository
 
 | Command | Does |
 |---|---|
-| `make test` | the test command: model tests, the sign-off function group on the RTL (design, bench, coverage, mutants), the partition's flow through placement with its early, placement and floorplan checks |
+| `make test` | the test command: model tests, the sign-off function group on the RTL (design, bench, coverage, mutants), the BIST fault campaign and the read round-trip runs, the partition's flow through placement with its early, placement and floorplan checks |
+| `make test-bist`, `make test-reads` | every BIST fault record in a run of its own, and the workload, stalls and dense runs with the read probe bound in, each followed by its run on a bad input that must fail |
 | `make place-dec`, `make route-dec`, `make final-dec`, `make gds-dec` | the partition's flow through a stage (likewise `-top`); each stage is redone when the content of its inputs changes |
 | `make views-dec` | the partition's abstract LEF and a Liberty view per corner, from the routed partition (`VIEW_STAGE=3_place` or `4_cts` for an earlier stage) |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff/` |
