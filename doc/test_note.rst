@@ -284,41 +284,46 @@ decoding only writes.
 The fault.hex records and the runs that use them are given below. The
 campaign (``make -f test.mk test-bist``) runs every record as a
 ``bist_fault`` run. The design's bench runs one record and the extra bench
-runs twelve, which the coverage and mutant checks run but the bench check
-does not. A fault on both ports of each SRAM is among them, so that every
-checker sees a failing read there.
+runs twenty, which the coverage and mutant checks run but the bench check
+does not. The extra bench holds the fault on the read data of each port of
+every SRAM, because only such a fault shows a checker whose pass flag never
+falls. Under a stuck cell the other port's checker clears the SRAM's flag
+anyway. With the pass flag of u_coefmem1's port 1 checker forced high in a
+copy of the bench, the fault-free run, both ``bist_resets`` runs and the
+stuck cell of u_coefmem1 all passed, and the run with the fault on port 1
+of u_coefmem1 failed (BIST_PASS 0xFF, expected 0xDF).
 
 =====  ===========  ==============  =========================  =====  ============  ============  ===============
 SRAM   Instance     Kind            Cell, value                Ports  SIGNATURE0 n  SIGNATURE1 n  Runs
 =====  ===========  ==============  =========================  =====  ============  ============  ===============
-0      u_segmem0    stuck           word 363, bit 21, 0        0      0x561AFFB3    0x83A71AE9    campaign
+0      u_segmem0    stuck           word 363, bit 21, 0        0      0x561AFFB3    0x83A71AE9    campaign, extra
 0      u_segmem0    stuck           word 218, bit 31, 0        1      0x83A71AE9    0x50C0DA19    campaign, extra
-0      u_segmem0    stuck           word 422, bit 11, 0        both   0x68B7CA53    0x68B7CA53    campaign, extra
+0      u_segmem0    stuck           word 422, bit 11, 0        both   0x68B7CA53    0x68B7CA53    campaign
 1      u_segmem1    stuck           word 414, bit 15, 1        0      0x05FCDFFC    0x83A71AE9    campaign, extra
-1      u_segmem1    stuck           word 93, bit 16, 0         1      0x83A71AE9    0xD8FBC764    campaign
+1      u_segmem1    stuck           word 93, bit 16, 0         1      0x83A71AE9    0xD8FBC764    campaign, extra
 1      u_segmem1    stuck           word 56, bit 8, 0          both   0x6E4F21E5    0x6E4F21E5    campaign
 1      u_segmem1    coupling_rise   word 315, bit 5, 1         both   0x1FDE0D0A    0x1FDE0D0A    campaign, extra
                                     (aggressor word 64)
-2      u_segmem2    stuck           word 490, bit 27, 1        0      0xDA8B72E8    0x83A71AE9    campaign
-2      u_segmem2    stuck           word 157, bit 22, 0        1      0x83A71AE9    0xBF966FE2    campaign
+2      u_segmem2    stuck           word 490, bit 27, 1        0      0xDA8B72E8    0x83A71AE9    campaign, extra
+2      u_segmem2    stuck           word 157, bit 22, 0        1      0x83A71AE9    0xBF966FE2    campaign, extra
 2      u_segmem2    stuck           word 13, bit 25, 1         both   0x26DC27D3    0x26DC27D3    campaign
 2      u_segmem2    transition      word 169, bit 17, 1        both   0xD5FE712F    0xD5FE712F    campaign, extra
-3      u_segmem3    stuck           word 467, bit 12, 0        0      0xB6AB817F    0x83A71AE9    campaign
-3      u_segmem3    stuck           word 453, bit 25, 0        1      0x83A71AE9    0xE0C7400D    campaign
+3      u_segmem3    stuck           word 467, bit 12, 0        0      0xB6AB817F    0x83A71AE9    campaign, extra
+3      u_segmem3    stuck           word 453, bit 25, 0        1      0x83A71AE9    0xE0C7400D    campaign, extra
 3      u_segmem3    stuck           word 423, bit 21, 1        both   0x25330F15    0x25330F15    campaign, design
-4      u_coefmem0   stuck           word 59, bit 31, 0         0      0xFAF0BCF9    0x83A71AE9    campaign
-4      u_coefmem0   stuck           word 398, bit 13, 0        1      0x83A71AE9    0xDCDEC259    campaign
+4      u_coefmem0   stuck           word 59, bit 31, 0         0      0xFAF0BCF9    0x83A71AE9    campaign, extra
+4      u_coefmem0   stuck           word 398, bit 13, 0        1      0x83A71AE9    0xDCDEC259    campaign, extra
 4      u_coefmem0   stuck           word 285, bit 15, 0        both   0xDBC4A724    0xDBC4A724    campaign
 4      u_coefmem0   coupling_fall   word 255, bit 0, 0         both   0x0F6342E1    0x0F6342E1    campaign, extra
                                     (aggressor word 256)
-5      u_coefmem1   stuck           word 64, bit 19, 1         0      0xCBD9E461    0x83A71AE9    campaign
+5      u_coefmem1   stuck           word 64, bit 19, 1         0      0xCBD9E461    0x83A71AE9    campaign, extra
 5      u_coefmem1   stuck           word 289, bit 9, 0         1      0x83A71AE9    0x877C75E8    campaign, extra
-5      u_coefmem1   stuck           word 51, bit 26, 0         both   0x3A9CE666    0x3A9CE666    campaign, extra
+5      u_coefmem1   stuck           word 51, bit 26, 0         both   0x3A9CE666    0x3A9CE666    campaign
 6      u_coefmem2   stuck           word 197, bit 14, 0        0      0xD4203BC3    0x83A71AE9    campaign, extra
-6      u_coefmem2   stuck           word 411, bit 15, 0        1      0x83A71AE9    0xFE213DB0    campaign
-6      u_coefmem2   stuck           word 364, bit 0, 0         both   0x4ABD5043    0x4ABD5043    campaign, extra
+6      u_coefmem2   stuck           word 411, bit 15, 0        1      0x83A71AE9    0xFE213DB0    campaign, extra
+6      u_coefmem2   stuck           word 364, bit 0, 0         both   0x4ABD5043    0x4ABD5043    campaign
 7      u_coefmem3   stuck           word 305, bit 2, 0         0      0xCAA9FD79    0x83A71AE9    campaign, extra
-7      u_coefmem3   stuck           word 226, bit 9, 1         1      0x83A71AE9    0xDED7394F    campaign
+7      u_coefmem3   stuck           word 226, bit 9, 1         1      0x83A71AE9    0xDED7394F    campaign, extra
 7      u_coefmem3   stuck           word 448, bit 13, 0        both   0xCB6ED9AF    0xCB6ED9AF    campaign
 7      u_coefmem3   coupling_rise   word 34, bit 30, 0         both   0x8FC6E315    0x8FC6E315    campaign, extra
                                     (aggressor word 496)

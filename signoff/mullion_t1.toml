@@ -183,28 +183,36 @@ reason = "checker results, changed only during a run and taken from the pass fla
 # ----------------------------------------------------------------------------
 
 # The design's bench already has the twelve runs that it may have, so the
-# BIST runs with a fault on the read data of one port, and those with one
-# fault in each other SRAM, stand here. Every checker sees a failing read,
-# from a fault on both ports of each SRAM, and a fault on one port is
-# planted on each port of both SRAM kinds. The other records of fault.hex
-# run in the project's own campaign (test.mk, test-bist). Such a bench is
-# run by the coverage and mutants checks, not by the bench check, and does
-# not count at a release.
+# other BIST fault runs stand here: a fault on the read data of each port of
+# every SRAM, and the faults between cells. A pass flag held high in one
+# checker is masked by the other port's checker under a stuck cell, so only
+# a fault on one port finds it. The stuck cells of fault.hex run in the
+# project's own campaign (test.mk, test-bist). Such a bench is run by the
+# coverage and mutants checks, not by the bench check, and does not count
+# at a release.
 [[extra_bench]]
 top      = "mullion_t1_tb"
 files    = ["tb/mullion_t1_tb.sv", "tb/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 plusargs = ["+test=bist_resets +sram_fault_instance=u_coefmem2 +sram_fault_address=197 +sram_fault_bit=14 +sram_fault_value=0 +sram_fault_port=0",
-            "+test=bist_fault +sram_fault_instance=u_segmem0 +sram_fault_address=422 +sram_fault_bit=11 +sram_fault_value=0",
+            "+test=bist_fault +sram_fault_instance=u_segmem0 +sram_fault_port=0 +sram_fault_address=363 +sram_fault_bit=21 +sram_fault_value=0",
             "+test=bist_fault +sram_fault_instance=u_segmem0 +sram_fault_port=1 +sram_fault_address=218 +sram_fault_bit=31 +sram_fault_value=0",
-            "+test=bist_fault +sram_fault_instance=u_segmem1 +sram_fault_kind=coupling_rise +sram_fault_aggressor=64 +sram_fault_address=315 +sram_fault_bit=5 +sram_fault_value=1",
             "+test=bist_fault +sram_fault_instance=u_segmem1 +sram_fault_port=0 +sram_fault_address=414 +sram_fault_bit=15 +sram_fault_value=1",
-            "+test=bist_fault +sram_fault_instance=u_segmem2 +sram_fault_kind=transition +sram_fault_address=169 +sram_fault_bit=17 +sram_fault_value=1",
-            "+test=bist_fault +sram_fault_instance=u_coefmem0 +sram_fault_kind=coupling_fall +sram_fault_aggressor=256 +sram_fault_address=255 +sram_fault_bit=0 +sram_fault_value=0",
-            "+test=bist_fault +sram_fault_instance=u_coefmem1 +sram_fault_address=51 +sram_fault_bit=26 +sram_fault_value=0",
+            "+test=bist_fault +sram_fault_instance=u_segmem1 +sram_fault_port=1 +sram_fault_address=93 +sram_fault_bit=16 +sram_fault_value=0",
+            "+test=bist_fault +sram_fault_instance=u_segmem2 +sram_fault_port=0 +sram_fault_address=490 +sram_fault_bit=27 +sram_fault_value=1",
+            "+test=bist_fault +sram_fault_instance=u_segmem2 +sram_fault_port=1 +sram_fault_address=157 +sram_fault_bit=22 +sram_fault_value=0",
+            "+test=bist_fault +sram_fault_instance=u_segmem3 +sram_fault_port=0 +sram_fault_address=467 +sram_fault_bit=12 +sram_fault_value=0",
+            "+test=bist_fault +sram_fault_instance=u_segmem3 +sram_fault_port=1 +sram_fault_address=453 +sram_fault_bit=25 +sram_fault_value=0",
+            "+test=bist_fault +sram_fault_instance=u_coefmem0 +sram_fault_port=0 +sram_fault_address=59 +sram_fault_bit=31 +sram_fault_value=0",
+            "+test=bist_fault +sram_fault_instance=u_coefmem0 +sram_fault_port=1 +sram_fault_address=398 +sram_fault_bit=13 +sram_fault_value=0",
+            "+test=bist_fault +sram_fault_instance=u_coefmem1 +sram_fault_port=0 +sram_fault_address=64 +sram_fault_bit=19 +sram_fault_value=1",
             "+test=bist_fault +sram_fault_instance=u_coefmem1 +sram_fault_port=1 +sram_fault_address=289 +sram_fault_bit=9 +sram_fault_value=0",
-            "+test=bist_fault +sram_fault_instance=u_coefmem2 +sram_fault_address=364 +sram_fault_bit=0 +sram_fault_value=0",
+            "+test=bist_fault +sram_fault_instance=u_coefmem2 +sram_fault_port=1 +sram_fault_address=411 +sram_fault_bit=15 +sram_fault_value=0",
+            "+test=bist_fault +sram_fault_instance=u_coefmem3 +sram_fault_port=0 +sram_fault_address=305 +sram_fault_bit=2 +sram_fault_value=0",
+            "+test=bist_fault +sram_fault_instance=u_coefmem3 +sram_fault_port=1 +sram_fault_address=226 +sram_fault_bit=9 +sram_fault_value=1",
+            "+test=bist_fault +sram_fault_instance=u_segmem1 +sram_fault_kind=coupling_rise +sram_fault_aggressor=64 +sram_fault_address=315 +sram_fault_bit=5 +sram_fault_value=1",
             "+test=bist_fault +sram_fault_instance=u_coefmem3 +sram_fault_kind=coupling_rise +sram_fault_aggressor=496 +sram_fault_address=34 +sram_fault_bit=30 +sram_fault_value=0",
-            "+test=bist_fault +sram_fault_instance=u_coefmem3 +sram_fault_port=0 +sram_fault_address=305 +sram_fault_bit=2 +sram_fault_value=0"]
+            "+test=bist_fault +sram_fault_instance=u_coefmem0 +sram_fault_kind=coupling_fall +sram_fault_aggressor=256 +sram_fault_address=255 +sram_fault_bit=0 +sram_fault_value=0",
+            "+test=bist_fault +sram_fault_instance=u_segmem2 +sram_fault_kind=transition +sram_fault_address=169 +sram_fault_bit=17 +sram_fault_value=1"]
 
 # ----------------------------------------------------------------------------
 # Coverage

@@ -125,7 +125,7 @@ Each figure names the run record in `runs/` and the commit it was made on.
   (top 105). The partition's own draw has not run on the RTL of R22.
 - Of the 28 BIST fault runs (a fault on each port and a stuck cell in
   every SRAM, three coupling faults, one transition fault), the design's
-  bench holds one and the extra bench twelve, which the coverage and
+  bench holds one and the extra bench twenty, which the coverage and
   mutant checks run but the bench check does not. All 28 run only in
   `test-bist`. A cell that never falls, and coupling within one word, are
   not modelled.
