@@ -467,7 +467,7 @@ flat-timing:
 
 # Scan shift through every chain and the four-state reset run, each on the
 # final netlists, and each once more on a damaged copy that must fail.
-.PHONY: scan-sim reset-sim
+.PHONY: scan-sim capture-sim reset-sim
 scan-sim:
 	@mkdir -p build/gate_sim
 	$(PYTHON_EXE) scripts/gate_sim.py shift mullion_dec --stage final
@@ -475,6 +475,20 @@ scan-sim:
 	! $(PYTHON_EXE) scripts/gate_sim.py shift mullion_dec --stage final --fault cut \
 	    --out build/gate_sim/shift_fault > build/gate_sim/shift_fault.log
 	grep -q "^CHAIN 0 .* FAIL$$" build/gate_sim/shift_fault.log
+
+# Capture through every chain against the zero-delay reference of the
+# synthesized netlists, and on the partition once with a flipped expected bit
+# and once with a held D pin, both of which must fail.
+capture-sim:
+	@mkdir -p build/gate_sim
+	$(PYTHON_EXE) scripts/gate_sim.py capture mullion_dec --stage final --patterns 8
+	$(PYTHON_EXE) scripts/gate_sim.py capture mullion_t1 --stage final --patterns 4
+	! $(PYTHON_EXE) scripts/gate_sim.py capture mullion_dec --stage final --patterns 1 --fault flip \
+	    --out build/gate_sim/capture_flip > build/gate_sim/capture_flip.log
+	grep -q "^CHAIN 0 .* FAIL$$" build/gate_sim/capture_flip.log
+	! $(PYTHON_EXE) scripts/gate_sim.py capture mullion_dec --stage final --patterns 1 --fault stuck \
+	    --out build/gate_sim/capture_stuck > build/gate_sim/capture_stuck.log
+	grep -q "^CHAIN 0 .* FAIL$$" build/gate_sim/capture_stuck.log
 
 reset-sim:
 	@mkdir -p build/gate_sim
@@ -491,6 +505,7 @@ own-checks:
 	python3 scripts/check_ir_split.py || status=1; \
 	$(MAKE) flat-timing || status=1; \
 	$(MAKE) scan-sim || status=1; \
+	$(MAKE) capture-sim || status=1; \
 	$(MAKE) reset-sim || status=1; \
 	exit $$status
 
