@@ -189,6 +189,7 @@ class Circuit:
         self.flops = {}
         self.gates = {}
         self.held = {}
+        self.macro_inputs = {}
         driver = {}
         combinational = []
         for name, cell in cells.items():
@@ -202,6 +203,8 @@ class Circuit:
                         self.held[f"{name}.{port}"] = connections[port]
                         for bit in connections[port]:
                             driver[bit] = ("held", name)
+                    elif not port.startswith("clk"):
+                        self.macro_inputs[f"{name}.{port}"] = connections[port]
                 continue
             if kind not in library:
                 raise NetlistError(f"{name}: cell {kind} has no Liberty view")
@@ -316,11 +319,12 @@ class Circuit:
         raise NetlistError(f"clock bit {bit} not traced to a port")
 
     def capture(self, inputs, state, held, count, clocks):
-        """Outputs before the capture edge and the state after it.
+        """Outputs and macro inputs before the capture edge, and the state after it.
 
         inputs maps input bit names to values, state maps flop names to
         values and held maps held outputs (instance.port) to lists of
-        values, least significant first. Each value holds count patterns.
+        values, least significant first, as are the macro inputs returned.
+        Each value holds count patterns.
         """
         mask = (1 << count) - 1
         values = {"0": 0, "1": mask}
@@ -350,6 +354,10 @@ class Circuit:
             if bit not in values:
                 raise NetlistError(f"output {name} is undriven")
             outputs[name] = values[bit]
+        for name, bits in self.macro_inputs.items():
+            if any(bit not in values for bit in bits):
+                raise NetlistError(f"macro input {name} is undriven")
+            outputs[name] = [values[bit] for bit in bits]
 
         roots = {bit: name for name, bit in self.port_bits("input") if name in clocks}
         following = {}

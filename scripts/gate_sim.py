@@ -340,13 +340,13 @@ def reset_bench(ports, fault):
 
 
 def capture_bench(level, ports, chains, shift_cycles, patterns, compared_outputs, held_ports, fault_net, fault_value,
-                  data):
+                  data, observed, observed_bits):
     """Bench that loads every pattern, captures once and compares the unload with the reference."""
     width = max(chains) + 1
     driven = {"clk_core", "clk_reg", "test_mode", "test_se", "rst_core_n", "rst_reg_n", "scan_in"}
     inputs = [name for direction, _, name in ports if direction == "input" and name not in driven]
     input_bits = sum(port_width for direction, port_width, name in ports if name in inputs)
-    output_bits = sum(port_width for direction, port_width, name in ports if name in compared_outputs)
+    output_bits = sum(port_width for direction, port_width, name in ports if name in compared_outputs) + observed_bits
     held_bits = sum(held_width for _, held_width in held_ports)
     special = {"clk_core": "clk", "clk_reg": "clk"}
     lines = [
@@ -377,7 +377,7 @@ def capture_bench(level, ports, chains, shift_cycles, patterns, compared_outputs
         f"    reg [{width - 1}:0] care [0:PATTERNS * SHIFT - 1];",
         f"    reg [{input_bits - 1}:0] input_values [0:PATTERNS - 1];",
         f"    reg [{output_bits - 1}:0] output_values [0:PATTERNS - 1];",
-        f"    wire [{output_bits - 1}:0] outputs = {{{', '.join(compared_outputs)}}};",
+        f"    wire [{output_bits - 1}:0] outputs = {{{', '.join(compared_outputs + observed)}}};",
     ]
     if held_bits:
         lines.append(f"    reg [{held_bits - 1}:0] held_values [0:PATTERNS - 1];")
@@ -591,20 +591,27 @@ def capture_reference_run(arguments, work, level_chains, ports):
             bits += [bit_of(values[key], pattern) for key in keys]
         return "".join(bits)
 
+    # SRAM inputs are compared with the outputs, as the held SRAMs observe
+    # nothing themselves.
+    macro_inputs = sorted(circuit.macro_inputs)
+    observed = [f"dut.{verilog_name(name.rsplit('.', 1)[0])}.{name.rsplit('.', 1)[1]}" for name in macro_inputs]
+
     held_ports = [(name, len(bits)) for name, bits in sorted(circuit.held.items())]
     files = {
         "load.mem": load,
         "unload.mem": unload,
         "care.mem": care,
         "inputs.mem": [vector(input_names, inputs, pattern) for pattern in range(count)],
-        "outputs.mem": [vector(compared_outputs, outputs, pattern) for pattern in range(count)],
+        "outputs.mem": [vector(compared_outputs, outputs, pattern) +
+                        "".join(bit_of(value, pattern) for name in macro_inputs for value in reversed(outputs[name]))
+                        for pattern in range(count)],
     }
     if held_ports:
         files["held.mem"] = ["".join(bit_of(value, pattern) for name, _ in held_ports for value in reversed(held[name]))
                              for pattern in range(count)]
 
-    # Faults that must fail: one expected bit flipped, or the D pin of a
-    # flop that changes in pattern 0 held at its loaded value.
+    # Faults that must fail: one expected bit flipped, or the net on the D
+    # pin of a flop that changes in pattern 0 held at its loaded value.
     fault_net = fault_value = None
     first = min(cells)
     names = cells[first]
@@ -631,7 +638,8 @@ def capture_reference_run(arguments, work, level_chains, ports):
         with open(os.path.join(work, file_name), "w") as handle:
             handle.write("\n".join(lines) + "\n")
     bench = capture_bench(arguments.level, ports, cells, shift_cycles, count, compared_outputs, held_ports,
-                          fault_net, fault_value, os.path.abspath(work))
+                          fault_net, fault_value, os.path.abspath(work),
+                          observed, sum(len(circuit.macro_inputs[name]) for name in macro_inputs))
     return bench, cells, {chain: count * len(names) for chain, names in cells.items()}
 
 
@@ -684,8 +692,8 @@ def main():
     parser.add_argument("--timeout", type=int, default=7200, help="simulation time-out in seconds")
     parser.add_argument("--fault", choices=["cut", "length", "flip", "stuck", "x"],
                         help="must fail: cut the SCD of the middle flop of the first chain, list the first chain "
-                             "one flop too long, flip one expected capture bit, hold the D pin of a flop that "
-                             "captures a change, or force reg_ack unknown after reset")
+                             "one flop too long, flip one expected capture bit, hold the net on the D pin of a flop "
+                             "that captures a change, or force reg_ack unknown after reset")
     arguments = parser.parse_args()
 
     faults = {"shift": ["cut", "length"], "capture": ["flip", "stuck"], "reset": ["x"]}
