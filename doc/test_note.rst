@@ -50,12 +50,15 @@ capture    1          0        pins held high              both 50.0 ns
 =========  =========  =======  ==========================  ===================
 
 Shift is one of the three signed-off modes. Capture is not, because its
-paths are the functional ones, which func times at 12.0 ns. No capture
-patterns have been generated yet.
+paths are the functional ones, which func times at 12.0 ns. Capture has
+been simulated with random patterns (section 6.2), and no ATPG patterns
+exist (section 6.3).
 
 In shift, the bit applied to ``scan_in[i]`` before rising edge k is driven
 on ``scan_out[i]`` after edge k+L-1 and is strobed before edge k+L, where L
-is the length of chain i. Both clocks run in phase.
+is the length of chain i. Both clocks run in phase. ``test_se`` falls after
+the last shift edge of a load, and rises again after exactly one capture
+edge, before the first shift edge of the unload.
 
 3 Scan chains
 =============
@@ -275,11 +278,16 @@ It is run by the coverage and mutant checks and not by the bench check.
 6 Verification
 ==============
 
-The scan and reset simulations run in Icarus on gate netlists with the
-kit's functional cell models and unit flop delay, and on the SRAM model of
-the testbench. Both are driven by ``scripts/gate_sim.py``, which writes each
-level's netlist from its database, generates the testbench and judges its
-output. A run that does not finish, or gives no result for a chain, fails.
+The scan shift, capture and reset simulations run in Icarus on gate
+netlists with the kit's functional cell models and unit flop delay, and on
+the SRAM model of the testbench. All three are driven by
+``scripts/gate_sim.py``, which writes each level's netlist from its
+database, generates the testbench and judges its output. A run that does
+not finish, or gives no result for a chain, fails, and so does a testbench
+that Icarus compiles with a warning that it does not support a construct.
+
+6.1 Shift and reset
+-------------------
 
 The scan shift simulation holds ``test_mode`` and ``test_se`` high and
 shifts one stream into every chain at once: a 16-bit marker that matches
@@ -297,10 +305,130 @@ the interface defines them only then (Mullion-T1 Interface Specification,
 sections 4.1 and 5.1). Both reads must return known data, and ID must
 read 0x4D543101.
 
-The runs so far are listed below, with the placed databases that they
-read. The fault runs were made once on databases of commit aadc5b8, and
-each of them must fail, and did. The runs on the final databases belong
-to ``make signoff`` and have not been made.
+6.2 Capture
+-----------
+
+The capture simulation loads random patterns into all chains at once,
+captures once with the pins of section 2, and compares the unload with the
+response of a reference while it loads the next pattern. Each functional
+input takes a random value for each pattern. ``scan_out`` is strobed
+before every shift edge, as in shift, and the outputs of the level are
+strobed 1 ns before the capture edge.
+
+The SRAM model drives unknown data after every falling edge at which its
+port does not read, which includes every edge of a shift. Each output port
+of every SRAM is therefore forced to a random value of its own for each
+pattern, and the reference reads the same values. The SRAM inputs are
+strobed and compared with the outputs of the level, because a forced SRAM
+observes nothing.
+
+The reference is a zero-delay evaluation of the synthesized netlist of the
+level, at the top with the partition's synthesized netlist in each
+``u_decN`` (``scripts/capture_reference.py``). Yosys only reads and
+flattens the netlists. Every cell is evaluated from the function of its
+Liberty view, so neither the kit's Verilog models nor Icarus take part. A
+flop takes its next state when every clock gate on its clock path has GATE
+or SCE high before the edge, and keeps its load otherwise. The flops are
+matched to chain positions by instance name. The run fails when a chain
+lists a flop that the synthesized netlist does not hold, when a flop of
+that netlist is in no chain, or when the ports of the two netlists differ.
+Between the two netlists lie every repair's buffers and sizes, the clock
+trees with their cloned gates, the lock-up latches and the chains. A pass
+therefore shows that none of them changes the captured function, for the
+patterns applied.
+
+A run passes when every chain returns the reference's response at every
+position of every pattern, and every output and SRAM input matches before
+each capture edge, with no unknown bit. Two faults must fail.
+``--fault flip`` inverts one expected bit of chain 0 in the first pattern.
+``--fault stuck`` holds the net on the D pin of a flop of chain 0 that
+changes in the first capture at that flop's loaded value, a defect that the
+shift simulation cannot see. On the partition the flipped bit gave exactly
+one error, at its own position, and the held net gave two, at its flop and
+at a flop whose logic reads the same net. At the top a held net in
+``u_dec0`` gave three errors in chain 0 and none elsewhere.
+
+The passing runs gave the figures below. Bits changed are the captured
+bits that differ from the load, which shows that the capture did more than
+hold the chains.
+
+===========  ========  ======  ==========  ============  ============  ======
+Level        Patterns  Flops   Chain bits  Output bits   Bits changed  Time
+===========  ========  ======  ==========  ============  ============  ======
+mullion_dec  8         4,328   34,624      976           3,415         6 min
+mullion_t1   4         20,300  81,200      2,572         8,665         24 min
+===========  ========  ======  ==========  ============  ============  ======
+
+The output bits of the top include the 456 inputs of the eight SRAMs in
+each pattern. The times are those of a loaded machine, on one core.
+
+6.3 Stuck-at coverage
+---------------------
+
+No ATPG pattern set exists, so the stuck-at coverage of the array is not
+known. The tool tried was Fault, from the PyPI package fault-dft 0.9.4. It
+works on the full-scan model: ``fault cut`` turns each flop into an input
+and an output, and ``fault atpg`` draws random vectors for the inputs and
+simulates, for each vector, every stuck-at fault on every cell pin and
+port in Icarus. Deterministic patterns need an external generator
+(Atalanta or PODEM), which the package does not include and which was not
+installed.
+
+Fault ran on the partition's synthesized netlist with the kit's functional
+models, ``test_se`` held low, ``test_mode`` and ``rst_core_n`` high and
+``clk_core`` as the clock. The attempts and their outcomes are listed
+below.
+
+=============================  =============================================
+Attempt                        Outcome
+=============================  =============================================
+netlist as synthesized         ``fault cut`` took 20 s. ``fault atpg``
+                               stopped after 10 minutes with 512 errors,
+                               because its testbench names escaped cells
+                               without the escape (``Could not find
+                               variable uut.u_fetch.g_slot[1].u_gate.u_gate.CLK``)
+cells renamed g0 to g30950     98,928 fault sites, 197,856 faults. 64
+                               vectors had not finished after 30 minutes
+                               on three cores, nor had 16
+cells renamed, 8 vectors       55.0% of the faults detected, in 13 minutes
+                               on four cores
+=============================  =============================================
+
+The last attempt ran as follows, with ``sky130.yml`` matching
+``sky130_fd_sc_hd__sdf*`` with pins D, Q and CLK. The renaming is needed
+only for the tool's testbench.
+
+::
+
+   yosys -p "read_liberty -lib $TYPICAL_LIB; read_verilog synth.v; hierarchy -top mullion_dec;
+             rename -hide c:*; rename -enumerate -pattern g% c:*; write_verilog -noattr plain.v"
+   fault cut --scl-config sky130.yml --clock clk_core --reset rst_core_n --reset-active-low \
+       --bypassing test_se=0 --bypassing test_mode -o cut.v plain.v
+   fault atpg -c sky130_fd_sc_hd.v -I primitives.v -D FUNCTIONAL -D UNIT_DELAY=#1 \
+       --clock clk_core --reset rst_core_n --reset-active-low --bypassing test_se=0 \
+       --bypassing test_mode -v 8 -r 8 --ceiling 8 -m 1 -o atpg.tv.json cut.v
+
+Each vector costs two compilations of a 16 MB testbench, one for each
+stuck value, which steps through all the sites in turn. At about 100 s a
+vector on four cores, a thousand random vectors would take more than a
+day on the partition alone, and the top was not tried. The 55.0% is the
+coverage of eight random vectors and says nothing of what deterministic
+patterns would reach.
+
+Two defects of the tool were met as well. Its embedded Python does not see
+the packages of its own virtual environment (``No module named
+'pyverilog'``) until PYTHONPATH names them. ``fault atpg -m 0`` simulates
+no vector and then stops on an illegal instruction in its compaction step,
+on a netlist of three cells as on the partition.
+
+6.4 Runs
+--------
+
+The runs so far are listed below, with the databases that they read. The
+fault runs of shift and reset were made once on databases of commit
+aadc5b8, and the capture fault runs on those of R23. Each of them must
+fail, and did. The runs on the final databases belong to ``make signoff``
+and have not been made.
 
 ===================================  ======================  ===================  ========
 Run                                  Fault                   Databases            Result
@@ -308,13 +436,20 @@ Run                                  Fault                   Databases          
 shift, mullion_dec, chains 0 and 1   none                    ea350e9, placed      PASS
 shift, mullion_t1, chains 0 to 9     none                    R11, placed          PASS
 reset, mullion_t1                    none                    R11, placed          PASS
+capture, mullion_dec, 8 patterns     none                    R23, final           PASS
+capture, mullion_t1, 4 patterns      none                    R23, global route    PASS
 shift, mullion_dec                   SCD of one flop held    aadc5b8, placed      FAIL
 shift, mullion_dec                   length listed + 1       aadc5b8, placed      FAIL
 shift, mullion_t1                    SCD of one flop held    aadc5b8, placed      FAIL
 reset, mullion_t1                    reg_ack forced unknown  aadc5b8, placed      FAIL
+capture, mullion_dec, 1 pattern      expected bit flipped    R23, final           FAIL
+capture, mullion_dec, 1 pattern      D net of one flop held  R23, final           FAIL
+capture, mullion_t1, 1 pattern       D net of one flop held  R23, global route    FAIL
 ===================================  ======================  ===================  ========
 
 The partition's shift takes about 1.5 minutes and the top's about 9.
+``make capture-sim`` runs the two passing capture runs and the two capture
+fault runs of the partition.
 
 The stitching itself stops with an error on a missing port, a flop left
 out of every chain, a chain above 2,200 flops and an input buffer other
@@ -325,4 +460,5 @@ The floorplan check traces every chain of both stitched databases from
 
 Not yet checked: shift timing and hold at the lock-up latches, which need
 the clock tree and come from the sign-off's shift mode, the final routed
-netlists, capture, and fault coverage, since no ATPG has run.
+netlists, capture timing, capture with ATPG patterns, and stuck-at
+coverage.

@@ -128,7 +128,11 @@ Each figure names the run record in `runs/` and the commit it was made on.
   not include. No write or coupling fault is modelled.
 - The read-latency and arbitration figures rest on assertions, and no
   assertion yet covers coefficient reads.
-- No capture patterns have been generated, so fault coverage is unknown.
+- Capture has been simulated with random patterns only (8 on the
+  partition, 4 at the top, R23), and no ATPG pattern set exists, so
+  stuck-at coverage is unknown. Fault (fault-dft 0.9.4) detected 55.0% of
+  the partition's stuck-at faults with eight random vectors in 13
+  minutes, and is too slow for more.
 
 ## Using the repository
 
@@ -139,7 +143,7 @@ Each figure names the run record in `runs/` and the commit it was made on.
 | `make views-dec` | the partition's abstract LEF and a Liberty view per corner, from the routed partition (`VIEW_STAGE=3_place` or `4_cts` for an earlier stage) |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff/` |
 | `make signoff` | every level from its sources to GDS, the sign-off command on both levels, then the project's own checks |
-| `make own-checks` | floorplan and scan targets on the final databases, IR split, flat timing, scan shift and reset simulations |
+| `make own-checks` | floorplan and scan targets on the final databases, IR split, flat timing, scan shift, capture and reset simulations |
 | `make cases` | regenerates the test vectors in `tests/cases/` from the model |
 
 Tools used: Yosys with its built-in read_slang, OpenROAD, OpenSTA,
