@@ -355,7 +355,7 @@ hold the chains.
 ===========  ========  ======  ==========  ============  ============  ======
 Level        Patterns  Flops   Chain bits  Output bits   Bits changed  Time
 ===========  ========  ======  ==========  ============  ============  ======
-mullion_dec  8         4,328   34,624      976           3,415         6 min
+mullion_dec  8         4,328   34,624      976           3,415         7 min
 mullion_t1   4         20,300  81,200      2,572         8,665         24 min
 ===========  ========  ======  ==========  ============  ============  ======
 
@@ -390,8 +390,9 @@ netlist as synthesized         ``fault cut`` took 20 s. ``fault atpg``
 cells renamed g0 to g30950     98,928 fault sites, 197,856 faults. 64
                                vectors had not finished after 30 minutes
                                on three cores, nor had 16
-cells renamed, 8 vectors       55.0% of the faults detected, in 13 minutes
-                               on four cores
+cells renamed, 8 vectors       55.0% of the faults detected (108,878 of
+                               197,856), in 17 minutes on four cores, of
+                               which 13 simulated
 =============================  =============================================
 
 The last attempt ran as follows, with ``sky130.yml`` matching
@@ -449,7 +450,7 @@ capture, mullion_t1, 1 pattern       D net of one flop held  R23, global route  
 
 The partition's shift takes about 1.5 minutes and the top's about 9.
 ``make capture-sim`` runs the two passing capture runs and the two capture
-fault runs of the partition.
+fault runs of the partition, in about 35 minutes.
 
 The stitching itself stops with an error on a missing port, a flop left
 out of every chain, a chain above 2,200 flops and an input buffer other

@@ -16,6 +16,8 @@ import subprocess
 import sys
 import time
 
+import capture_reference
+
 PDK_ROOT = os.environ.get("PDK_ROOT", "/opt/pdk")
 CELL_MODELS = [
     f"{PDK_ROOT}/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v",
@@ -38,10 +40,11 @@ TAIL_CYCLES = 64
 
 ID_VALUE = 0x4D543101
 
-# Capture holds the test pins and resets as in shift. The clocks take one
-# edge together, and scan_in matters only while shifting.
+# Pin values at the capture edge. Both clocks take that edge together, and
+# scan_in matters only while shifting.
 CAPTURE_HELD = {"test_mode": 1, "test_se": 0, "rst_core_n": 1, "rst_reg_n": 1}
 CLOCKS = {"clk_core", "clk_reg"}
+TEST_PINS = set(CAPTURE_HELD) | CLOCKS | {"scan_in"}
 
 
 def fail(text):
@@ -343,8 +346,7 @@ def capture_bench(level, ports, chains, shift_cycles, patterns, compared_outputs
                   data, observed, observed_bits):
     """Bench that loads every pattern, captures once and compares the unload with the reference."""
     width = max(chains) + 1
-    driven = {"clk_core", "clk_reg", "test_mode", "test_se", "rst_core_n", "rst_reg_n", "scan_in"}
-    inputs = [name for direction, _, name in ports if direction == "input" and name not in driven]
+    inputs = [name for direction, _, name in ports if direction == "input" and name not in TEST_PINS]
     input_bits = sum(port_width for direction, port_width, name in ports if name in inputs)
     output_bits = sum(port_width for direction, port_width, name in ports if name in compared_outputs) + observed_bits
     held_bits = sum(held_width for _, held_width in held_ports)
@@ -365,7 +367,7 @@ def capture_bench(level, ports, chains, shift_cycles, patterns, compared_outputs
         "    reg rst_reg_n = 1'b1;",
         f"    reg [{width - 1}:0] scan_in = {width}'d0;",
     ]
-    lines += port_declarations(ports, driven)
+    lines += port_declarations(ports, TEST_PINS)
     lines += [""] + instance(level, ports, special)
     lines += [
         "",
@@ -489,8 +491,6 @@ def capture_bench(level, ports, chains, shift_cycles, patterns, compared_outputs
 
 def capture_reference_run(arguments, work, level_chains, ports):
     """Patterns, the reference's responses and the memory files of the bench."""
-    import capture_reference
-
     # Chain cells as the synthesized netlist names them, chains 2N and 2N+1
     # of the top being the partition's chains in u_decN
     cells = {chain: [verilog_name(cell).strip().lstrip("\\") for cell in entry[3] if not cell.startswith("latch:")]
@@ -580,8 +580,7 @@ def capture_reference_run(arguments, work, level_chains, ports):
             care.append("".join(care_bits))
 
     compared_outputs = [name for direction, _, name in ports if direction == "output" and name != "scan_out"]
-    driven = {"clk_core", "clk_reg", "test_mode", "test_se", "rst_core_n", "rst_reg_n", "scan_in"}
-    input_names = [name for direction, _, name in ports if direction == "input" and name not in driven]
+    input_names = [name for direction, _, name in ports if direction == "input" and name not in TEST_PINS]
 
     def vector(names, values, pattern):
         bits = []

@@ -131,7 +131,7 @@ Each figure names the run record in `runs/` and the commit it was made on.
 - Capture has been simulated with random patterns only (8 on the
   partition, 4 at the top, R23), and no ATPG pattern set exists, so
   stuck-at coverage is unknown. Fault (fault-dft 0.9.4) detected 55.0% of
-  the partition's stuck-at faults with eight random vectors in 13
+  the partition's stuck-at faults with eight random vectors in 17
   minutes, and is too slow for more.
 
 ## Using the repository
