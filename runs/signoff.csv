@@ -1,25 +1,20 @@
 name,figure,value
-mullion_dec,bench_arbitration_wait_cycles,4
-mullion_dec,bench_bist_cycles,5150
 mullion_dec,bench_cycles,41201
 mullion_dec,bench_dense_block_cycles,740
-mullion_dec,bench_read_latency_cycles,4
 mullion_dec,bench_samples_per_cycle,2
-mullion_dec,bench_window_end_ns,125886
-mullion_dec,bench_window_start_ns,7146
-mullion_dec,cell_area_um2,284614
+mullion_dec,cell_area_um2,272530
 mullion_dec,core_area_um2,484264
 mullion_dec,die_area_um2,492172
-mullion_dec,excepted_endpoints,1656
+mullion_dec,excepted_endpoints,1708
 mullion_dec,exceptions,8
-mullion_dec,hold_slack_ns,0.102453
+mullion_dec,hold_slack_ns,0.103196
 mullion_dec,max_delays_ns,7
 mullion_dec,period_ns,12
-mullion_dec,power_mw,25.2391
-mullion_dec,setup_slack_ns,0.121362
-mullion_dec,synth_cells,30635
-mullion_dec,timed_endpoints,18480
-mullion_dec,wire_length_um,1.3617e+06
+mullion_dec,power_mw,27.3778
+mullion_dec,setup_slack_ns,0.116068
+mullion_dec,synth_cells,30951
+mullion_dec,timed_endpoints,18830
+mullion_dec,wire_length_um,1.29718e+06
 mullion_t1,bench_arbitration_wait_cycles,4
 mullion_t1,bench_bist_cycles,5150
 mullion_t1,bench_cycles,10821
