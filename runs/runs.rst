@@ -92,6 +92,14 @@ R23    dad34f6  mullion_t1   clock tree   +0.59    0        +0.10     --        
 R23    dad34f6  mullion_t1   global rte   +0.12    0        -0.91     305       --     4,509,538     (before repair)
 R23    dad34f6  mullion_t1   global rte   -0.31    -0.87    -0.23     409       --     4,535,917     (repaired on the routes, routed again)
 R23    fef6396  mullion_t1   global rte   -0.53    -0.88    -0.12     406       --     4,535,616     (trial: trunk's wide rule on met5 only)
+R24    d584820  mullion_dec  ECO round 1  +0.01    0        +0.10     --        0      280,557       ECO routes, partition sign-off, routed top
+R24    d584820  mullion_dec  ECO round 2  +0.12    0        +0.10     --        0      280,582       (extracted; routed again on kept guides)
+R24    fbb6cbb  mullion_dec  sign-off     +0.116   0        +0.103    --        0      272,530       (whole run: OPEN, clock-pin slew at tt)
+R24    3965a41  mullion_t1   global rte   -0.42    -3.31    -1.03     366       --     4,536,688     (test pins level with the south margin)
+R24    d584820  mullion_t1   global rte   -1.16    -4.33    -0.15     236       --     4,539,774     (merger's word gates cloned)
+R24    d584820  mullion_t1   detail rte   --       --       --        --        0      --            (seven iterations; 91 antenna nets left)
+R24    d584820  mullion_t1   routed       -2.80    -17.03   -0.10     --        0      4,546,785     (extracted, before the ECO; lane crossing)
+R24    782cf10  mullion_dec  RTL bench    --       --       --        --        --     --            partition testbench, BIST faults, capture
 =====  =======  ===========  ===========  =======  =======  ========  ========  =====  ============  ==================================
 
 Rows of R3, R11 and R16 count the SRAMs and the partitions in the area. The placed top's hold figure is
