@@ -83,30 +83,48 @@ clock_tree_synthesis -clk_nets [$root_net getName] -buf_list $clock_buffers \
     -apply_ndr none -dont_use_dummy_load
 
 # ----------------------------------------------------------------------------
-# Gates in place of leaf buffers
+# Gates above their leaf buffers
 # ----------------------------------------------------------------------------
 
 # The tree builder treats a gate's clock pin as a register and puts a leaf
-# buffer ahead of it. Each gate moves up to the net that feeds its leaf
-# buffer, where it stands beside the leaf buffers as one more driver of
-# registers.
+# buffer ahead of it. Each gate moves up to the net that feeds that buffer,
+# which goes, and gets a leaf buffer of its own behind it, which drives its
+# registers. Driving them itself, as up to R24, a gate (the largest is
+# sdlclkp_4) gave 111 to 316 ps of clock-pin slew at tt_025C_1v80 with 2
+# to 24 registers, against the sign-off's 150 ps. The gate's own delay is
+# matched below like any other branch.
 set leaf_feeds [dict create]
 foreach gate $gate_insts {
+    set gated  [[$gate findITerm GCLK] getNet]
+    set loads  [loads_of $gated $gate]
+    set size   [expr {[llength $loads] > 12 ? 16 : 8}]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_$size] [$gate getName]_leaf]
+    set leaf_net [odb::dbNet_create $block [$gated getName]_leaf]
+    $leaf_net setSigType CLOCK
+    foreach point $loads {
+        set sink [lindex $point 2]
+        $sink disconnect
+        $sink connect $leaf_net
+    }
+    [$buffer findITerm A] connect $gated
+    [$buffer findITerm X] connect $leaf_net
+    place_near $buffer [centroid $loads]
+
     set clock_pin [$gate findITerm CLK]
-    set driver    [[$clock_pin getNet] getFirstOutput]
-    if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ni $clock_buffers} {
+    set leaf      [[$clock_pin getNet] getFirstOutput]
+    if {$leaf eq "NULL" || [[[$leaf getInst] getMaster] getName] ni $clock_buffers} {
         continue
     }
-    set feed [[[$driver getInst] findITerm A] getNet]
+    set feed [[[$leaf getInst] findITerm A] getNet]
     if {$feed eq $root_net} {
         continue
     }
     $clock_pin disconnect
     $clock_pin connect $feed
     dict set leaf_feeds [$feed getName] $feed
-    if {[llength [[$driver getNet] getITerms]] == 1} {
-        set empty [$driver getNet]
-        odb::dbInst_destroy [$driver getInst]
+    if {[llength [[$leaf getNet] getITerms]] == 1} {
+        set empty [$leaf getNet]
+        odb::dbInst_destroy [$leaf getInst]
         odb::dbNet_destroy $empty
     }
 }
@@ -206,6 +224,12 @@ proc feed_units {} {
     foreach unit [leaf_units] {
         lassign $unit load sinks
         set feed [[[[sta::sta_to_db_pin $load] getNet] getFirstOutput] getInst]
+
+        # A gate's leaf buffer belongs to the buffer that drives the gate,
+        # since a delay ahead of that buffer delays the gate too.
+        if {[$feed findITerm CLK] ne "NULL"} {
+            set feed [[[[$feed findITerm CLK] getNet] getFirstOutput] getInst]
+        }
         if {$feed ne $::root} {
             dict lappend groups [$feed getName] $feed $sinks
         }
