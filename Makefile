@@ -440,6 +440,23 @@ handoff: $(HANDOFF_FILES)
 	cp constraints/mullion_dec.*.sdc $(HANDOFF)/mullion_dec/
 	ls -l $(HANDOFF)/*
 
+# Pin tables of doc/integration.rst, from the top's routed database and the
+# partition's abstract. PIN_RUN names the run that they belong to. A copy
+# without the partition's clock pin must then fail.
+PIN_TOP_ODB ?= $(TOP)/final.odb
+PIN_DEC_LEF ?= $(DEC)/mullion_dec.lef
+PIN_RUN     ?=
+
+.PHONY: pin-tables
+pin-tables:
+	test -n "$(PIN_RUN)" || { echo "pin-tables: PIN_RUN must name the run of the layouts"; exit 1; }
+	$(OPENROAD) -python -exit scripts/pin_table.py --top-odb $(PIN_TOP_ODB) --partition-lef $(PIN_DEC_LEF) \
+	    --run $(PIN_RUN) --section 2 --out doc/pins.rst
+	@mkdir -p build/handoff_checks
+	! $(OPENROAD) -python -exit scripts/pin_table.py --top-odb $(PIN_TOP_ODB) --partition-lef $(PIN_DEC_LEF) \
+	    --run $(PIN_RUN) --out build/handoff_checks/pins_fault.rst --fault drop-pin > build/handoff_checks/pins_fault.log 2>&1
+	grep -q "^pin_table: mullion_dec has no pin for clk_core" build/handoff_checks/pins_fault.log
+
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
