@@ -9,6 +9,7 @@
 
 YOSYS      ?= yosys
 OPENROAD   ?= openroad
+STA        ?= sta
 TCLSH      ?= tclsh
 PYTHON_EXE ?= /opt/eda/bin/python3
 PDK_ROOT   ?= /opt/pdk
@@ -418,27 +419,63 @@ $(TOP)/3_place.png: $(TOP)/3_place_image.stamp
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-HANDOFF := build/handoff
+HANDOFF ?= build/handoff
 
+# Both corners' parasitics go with each netlist, since the hand-off SPEF of
+# final.tcl is the nominal one and timing is signed off at ss and ff.
 HANDOFF_FILES := \
-    $(TOP)/final.gds $(TOP)/final.v $(TOP)/final.spef \
-    $(DEC)/final.gds $(DEC)/final.v $(DEC)/final.spef $(DEC)/mullion_dec.lef \
-    $(DEC)/mullion_dec_slow.lib $(DEC)/mullion_dec_fast.lib $(DEC)/mullion_dec_typical.lib
+    $(TOP)/final.gds $(TOP)/final.v $(TOP)/final.spef $(TOP)/final_slow.spef $(TOP)/final_fast.spef \
+    $(DEC)/final.gds $(DEC)/final.v $(DEC)/final.spef $(DEC)/final_slow.spef $(DEC)/final_fast.spef \
+    $(DEC)/mullion_dec.lef $(DEC)/mullion_dec_slow.lib $(DEC)/mullion_dec_fast.lib \
+    $(DEC)/mullion_dec_typical.lib $(SRAM_LIB) $(SRAM_LEF)
 
-.PHONY: handoff signoff
+.PHONY: handoff handoff-script signoff
 handoff: $(HANDOFF_FILES)
 	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/mullion_t1 $(HANDOFF)/mullion_dec
+	mkdir -p $(HANDOFF)/mullion_t1 $(HANDOFF)/mullion_dec $(HANDOFF)/sram
 	cp $(TOP)/final.gds $(HANDOFF)/mullion_t1/mullion_t1.gds
 	cp $(TOP)/final.v $(HANDOFF)/mullion_t1/mullion_t1.v
 	cp $(TOP)/final.spef $(HANDOFF)/mullion_t1/mullion_t1.spef
+	cp $(TOP)/final_slow.spef $(HANDOFF)/mullion_t1/mullion_t1_slow.spef
+	cp $(TOP)/final_fast.spef $(HANDOFF)/mullion_t1/mullion_t1_fast.spef
 	cp constraints/mullion_t1.*.sdc $(HANDOFF)/mullion_t1/
 	cp $(DEC)/final.gds $(HANDOFF)/mullion_dec/mullion_dec.gds
 	cp $(DEC)/final.v $(HANDOFF)/mullion_dec/mullion_dec.v
 	cp $(DEC)/final.spef $(HANDOFF)/mullion_dec/mullion_dec.spef
+	cp $(DEC)/final_slow.spef $(HANDOFF)/mullion_dec/mullion_dec_slow.spef
+	cp $(DEC)/final_fast.spef $(HANDOFF)/mullion_dec/mullion_dec_fast.spef
 	cp $(DEC)/mullion_dec.lef $(DEC)/mullion_dec_*.lib $(HANDOFF)/mullion_dec/
 	cp constraints/mullion_dec.*.sdc $(HANDOFF)/mullion_dec/
+	cp $(SRAM_LIB) $(SRAM_LEF) $(HANDOFF)/sram/
+	$(MAKE) HANDOFF=$(HANDOFF) handoff-script
 	ls -l $(HANDOFF)/*
+	$(MAKE) HANDOFF=$(HANDOFF) handoff-check
+
+# The flat OpenSTA script of the hand-off, from its template with the kit's
+# cell views filled in.
+handoff-script: scripts/read_strip.tcl.in
+	mkdir -p $(HANDOFF)
+	sed -e 's|@SLOW_LIB@|$(SLOW_LIB)|' -e 's|@FAST_LIB@|$(FAST_LIB)|' -e 's|@SRAM@|$(SRAM)|' \
+	    scripts/read_strip.tcl.in > $(HANDOFF)/read_strip.tcl
+	! grep -n '@[A-Z_]*@' $(HANDOFF)/read_strip.tcl
+
+# The hand-off's own script in func at the slow corner, then a copy that
+# reads the partition's Liberty view beside its netlist, which must stop.
+HANDOFF_CHECKS := build/handoff_checks
+
+.PHONY: handoff-check
+handoff-check:
+	@mkdir -p $(HANDOFF_CHECKS)
+	env MODE=func CORNER=slow $(STA) -no_init -no_splash -threads $(THREADS) -exit $(HANDOFF)/read_strip.tcl \
+	    > $(HANDOFF_CHECKS)/read_strip.log 2>&1
+	grep -E "^(worst slack|tns)" $(HANDOFF_CHECKS)/read_strip.log
+	sed -e 's|^set here .*|set here $(abspath $(HANDOFF))|' \
+	    -e 's|^    read_verilog \$$here/mullion_dec/mullion_dec.v|    read_liberty $$here/mullion_dec/mullion_dec_$$corner.lib\n&|' \
+	    $(HANDOFF)/read_strip.tcl > $(HANDOFF_CHECKS)/read_strip_fault.tcl
+	grep -B1 'read_verilog .here/mullion_dec/' $(HANDOFF_CHECKS)/read_strip_fault.tcl | grep -q read_liberty
+	! env MODE=func CORNER=slow $(STA) -no_init -no_splash -threads $(THREADS) -exit $(HANDOFF_CHECKS)/read_strip_fault.tcl \
+	    > $(HANDOFF_CHECKS)/read_strip_fault.log 2>&1
+	grep -q "u_dec0 is not linked to the partition's netlist view" $(HANDOFF_CHECKS)/read_strip_fault.log
 
 # Pin tables of doc/integration.rst, from the top's routed database and the
 # partition's abstract. PIN_RUN names the run that they belong to. A copy
@@ -452,10 +489,10 @@ pin-tables:
 	test -n "$(PIN_RUN)" || { echo "pin-tables: PIN_RUN must name the run of the layouts"; exit 1; }
 	$(OPENROAD) -python -exit scripts/pin_table.py --top-odb $(PIN_TOP_ODB) --partition-lef $(PIN_DEC_LEF) \
 	    --run $(PIN_RUN) --section 2 --out doc/pins.rst
-	@mkdir -p build/handoff_checks
+	@mkdir -p $(HANDOFF_CHECKS)
 	! $(OPENROAD) -python -exit scripts/pin_table.py --top-odb $(PIN_TOP_ODB) --partition-lef $(PIN_DEC_LEF) \
-	    --run $(PIN_RUN) --out build/handoff_checks/pins_fault.rst --fault drop-pin > build/handoff_checks/pins_fault.log 2>&1
-	grep -q "^pin_table: mullion_dec has no pin for clk_core" build/handoff_checks/pins_fault.log
+	    --run $(PIN_RUN) --out $(HANDOFF_CHECKS)/pins_fault.rst --fault drop-pin > $(HANDOFF_CHECKS)/pins_fault.log 2>&1
+	grep -q "^pin_table: mullion_dec has no pin for clk_core" $(HANDOFF_CHECKS)/pins_fault.log
 
 # ----------------------------------------------------------------------------
 # Sign-off
