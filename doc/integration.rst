@@ -1,0 +1,372 @@
+.. ============================================================================
+.. integration.rst
+.. Hand-off views and chip integration of the strip
+.. ============================================================================
+
+==============================
+Mullion-T1 Integration Note
+==============================
+
+1 Design
+========
+
+Mullion-T1 is delivered to the chip as one hard block, the strip
+``mullion_t1``, 5,727.00 x 1,218.56 um in sky130hd. It stands between the
+tier-2 packet parser to the north and the inverse wavelet stage to the
+south. The strip holds four copies of the decoder partition ``mullion_dec``,
+which is hardened once, the top's own logic and eight SRAM macros. The top
+routes on met1 to met5 and the partition on met1 to met4. Ports, formats and
+reset behaviour are specified in the Mullion-T1 Interface Specification,
+and the floorplan, clocking and power grid in the Mullion-T1 Design
+Specification.
+
+The hand-off is written to ``build/handoff`` by ``make handoff``, and holds
+the files in the following table.
+
+======================================  ====================================================
+File                                    Content
+======================================  ====================================================
+mullion_t1/mullion_t1.gds               strip layout, with the partition's and the SRAMs'
+                                        layouts merged in
+mullion_t1/mullion_t1.v                 strip netlist, each partition an instance of
+                                        ``mullion_dec``
+mullion_t1/mullion_t1_slow.spef         top parasitics at maximum RC, for ss_100C_1v60
+mullion_t1/mullion_t1_fast.spef         top parasitics at minimum RC, for ff_n40C_1v95
+mullion_t1/mullion_t1.spef              top parasitics at nominal RC
+mullion_t1/mullion_t1.MODE.sdc          strip constraints, MODE func, bist and shift
+mullion_dec/mullion_dec.gds             partition layout
+mullion_dec/mullion_dec.v               partition netlist
+mullion_dec/mullion_dec_CORNER.spef     partition parasitics, CORNER slow and fast, and
+                                        mullion_dec.spef at nominal RC
+mullion_dec/mullion_dec.lef             partition abstract, obstructed up to met4 over its
+                                        whole outline
+mullion_dec/mullion_dec_CORNER.lib      partition timing views, CORNER slow, fast and typical
+mullion_dec/mullion_dec.MODE.sdc        partition port budgets, MODE func and shift
+sram/sky130_sram_2kbyte_1rw1r_32x512_8  the SRAM's Liberty (.lib) and LEF (.lef) as the flow
+                                        reads them
+read_strip.tcl                          OpenSTA script that reads the strip flat (section 8)
+======================================  ====================================================
+
+The SRAM's Liberty view is the kit's without the 0.04 ns slew limit on its
+address and mask pins, which the SDC replaces with 0.5 ns. Its LEF gives
+every input pin a gate area for antenna checks.
+
+The figures in this note are from run R24. The partition of R24 is routed
+and its views are written. The top of R24 is routed in detail, but its ECO
+rounds are still in progress, so the top is not signed off and its final
+database, GDS, netlist and parasitics do not exist yet. Section 9 lists
+what is not final.
+
+2 Pins
+======
+
+The strip has signal pins on its west, north and south edges, and none on
+its east edge. The north edge carries the segment input from the packet
+parser in its west half, and the south edge the coefficient output to the
+wavelet stage in its east half. Clocks, resets, the register port and the
+test pins are on the west edge. The tables of this section are generated
+from the layouts by ``scripts/pin_table.py`` (``make pin-tables``), from
+the top's routed database and the partition's abstract.
+
+.. include:: pins.rst
+
+3 Clocks
+========
+
+3.1 Entry
+---------
+
+Both clocks enter on met3 at the west edge, ``clk_core`` in the middle of
+the edge, where the top's trunk starts, and ``clk_reg`` above it by the
+register port. Their periods in each mode are given in the following
+table. The SDC names each clock as its port.
+
+=========  ===========  ===========  ==========================================
+Clock      func, bist   shift        Drives
+=========  ===========  ===========  ==========================================
+clk_core   12.0 ns      50.0 ns      partitions, dispatcher, merger, BIST, SRAMs
+clk_reg    40.0 ns      50.0 ns      register block
+=========  ===========  ===========  ==========================================
+
+``clk_reg`` is asynchronous to ``clk_core`` in func and bist. In shift the
+tester drives both pins at 20 MHz in phase, and they are timed together.
+Every crossing between the two ends in a synchronizer or a qualified
+register, and the SDC bounds it to 12.0 ns without a hold check.
+
+3.2 Latency at the ports
+------------------------
+
+The strip builds its own clock trees. ``clk_core`` runs as a trunk from
+its pin to a tap in each slice, and each partition's tree continues from
+its ``clk_core`` pin. The budget through both levels is 6.0 ns of
+insertion at ss_100C_1v60 and 0.7 ns of skew (Design Specification,
+section 8). The port budgets count from
+the mean arrival at the strip's registers (section 4.1), so the chip must
+balance its clock to those registers and drive each clock pin earlier
+than its other sinks by that mean arrival.
+
+The arrivals measured flat on R24 in func are given in the following
+table, with the top as routed before its ECO rounds (section 8.2). They
+are not final. The mean is the figure that the SDC counts from.
+
+========  ============  ======  =============  ===========  =========  =========
+Clock     Corner        Sinks   Earliest (ns)  Latest (ns)  Mean (ns)  Skew (ns)
+========  ============  ======  =============  ===========  =========  =========
+clk_core  ss_100C_1v60  20,250  4.796          6.415        5.312      1.061
+clk_core  ff_n40C_1v95  20,250  1.867          2.500        2.071      0.416
+clk_reg   ss_100C_1v60  73      1.677          1.950        1.801      0.091
+clk_reg   ff_n40C_1v95  73      0.624          0.739        0.674      0.047
+========  ============  ======  =============  ===========  =========  =========
+
+At ss_100C_1v60 the latest sinks are the merger's lane registers, and the
+insertion and skew miss the budget of 6.0 ns and 0.7 ns. The registers of
+each partition copy arrive between 4.842 and 5.874 ns, within 0.257 ns of
+one another in each copy.
+
+4 Port budgets
+==============
+
+4.1 Clock reference
+-------------------
+
+Every port budget counts from the mean clock arrival at the registers that
+serve the port, because the neighbours take the chip's balanced clock
+(Interface Specification, section 9). The
+insertion delay of the strip's tree therefore does not shorten a port
+path, as long as the chip balances its clock to the strip's registers
+(section 3.2). Each SDC takes the reference from ``at_mean_arrival`` of
+the sign-off's SDC library (``/opt/signoff/sdc.tcl``). Before the tree is
+built it gives the clock alone. Once ``clock_tree_built`` is set it adds a
+register clock pin as ``-reference_pin``, picked in the session's corner,
+and the delay counts from that pin's arrival. On R24 in func it picked
+``u_dec0/u_fetch.stage_valid_bytes[3][1]_reg/CLK`` at ss_100C_1v60 and
+``u_segmem1.rd_data0[27]_reg/CLK`` at ff_n40C_1v95 for ``clk_core``, and
+``u_regs.done_reg/CLK`` and ``u_regs.access_addr[2]_reg/CLK`` for
+``clk_reg``. A constraint set written out for one corner therefore holds
+for that corner only.
+
+4.2 Strip
+---------
+
+The budgets of the strip's SDC are given in the following table. Those of
+func and bist are the Interface Specification's (section 9), and those of
+shift are set by the SDC. Minimum delays are 0 ns in every mode. Every input is driven by
+sky130_fd_sc_hd__buf_4, and every output is loaded with 10 fF.
+
+=================  ==========  ========  ==========  ===========
+Ports              Modes       Clock     Input (ns)  Output (ns)
+=================  ==========  ========  ==========  ===========
+seg_*              func, bist  clk_core  4.8         4.8
+coef_*             func, bist  clk_core  5.4         5.4
+reg_*              func, bist  clk_reg   22.0        22.0
+scan_in, scan_out  func, bist  clk_core  1.0         1.0
+scan_in, scan_out  shift       clk_core  20.0        20.0
+seg_*, coef_*      shift       clk_core  20.0        20.0
+reg_*              shift       clk_reg   20.0        20.0
+=================  ==========  ========  ==========  ===========
+
+``scan_in[8]`` starts a chain of clk_reg flops and is timed on clk_reg in
+every mode. The scan pins carry no data outside shift and are only
+bounded there. The functional ports toggle during a scan load too, so in
+shift they take the scan pins' 20.0 ns and keep their hold checks under
+the long tree.
+
+``test_mode`` and ``test_se`` have no budget. Each SDC holds both by case
+analysis (0 in func and bist, 1 in shift), so the chip must drive them as
+static levels within a mode. Capture, in which ``test_se`` falls after the
+last shift edge and rises again after one capture edge, is not a signed-off
+mode, and the timing of ``test_se`` against ``clk_core`` is not checked.
+
+4.3 Partition
+-------------
+
+The partition's SDC gives every port 5.0 ns outside the partition in func
+and 20.0 ns in shift, counted from the same mean arrival, with the same
+driver and load as the strip. The 5.0 ns are the top's share of the
+longest path across a channel, a capture flop to the partition's input
+register or the partition's address register through the collar's mux to
+the SRAM pin, which leaves the partition 6.64 ns of the period. The
+partition's ``rst_core_n`` is bounded to 7.0 ns as an asynchronous input.
+These budgets serve the partition's own sign-off. In the strip the
+partition is read as its netlist, and its ports are timed as internal
+paths of the strip.
+
+5 Reset
+=======
+
+``rst_core_n`` and ``rst_reg_n`` are active low and may be asserted and
+released asynchronously. Each is released through a two-stage
+synchronizer of its own clock, and the core reset then passes one
+distribution stage, so every core register of the top and of all four
+partitions leaves reset at the third rising edge of ``clk_core`` at which
+``rst_core_n`` is seen high. The register reset ends at the second rising
+edge of ``clk_reg`` (Interface Specification, section 7). The behaviour
+at the ports is given in the following table.
+
+===============  ==============================================================
+Port             During and after reset
+===============  ==============================================================
+seg_ready        low while ``rst_core_n`` is asserted and until the core
+                 registers leave reset
+coef_valid       low while ``rst_core_n`` is asserted
+reg_ack          low while ``rst_reg_n`` is asserted and for the two cycles of
+                 its synchronizer after it ends
+reg_rdata        valid while ``reg_ack`` is high, including during core reset
+===============  ==============================================================
+
+Outside test mode the reset pins reach only their synchronizers. The SDC
+bounds each pin to its synchronizer to 12.0 ns, ignoring clock latency,
+with no hold check. In test mode both synchronizers and the distribution
+stages are bypassed, and the reset pins reach every register directly.
+The tester changes them only between loads, and the shift SDC bounds them
+in the same way.
+
+6 Power
+=======
+
+6.1 Supply pins
+---------------
+
+The strip has one supply, VDD and VSS, shared by the standard cells, the
+partitions and the SRAMs. Its supply pins are the ends of its met4 straps
+at the north and south edges (section 2.2), 1.60 um wide at a pitch of
+27.60 um across the whole length of the strip, VDD and VSS alternating.
+The chip's grid continues into the neighbours at these pins, so its met4
+straps on both sides must meet them in x. Inside the strip, met5 straps
+3.20 um wide at a pitch of 54.40 um run west to east over the whole
+length, joined to the met4 straps, the SRAM rings and the partitions' met4
+straps. A partition's supply pins are its met4 straps (section 2.4), each
+the full height of the partition, which the top's met5 straps cross.
+
+6.2 IR drop shares
+------------------
+
+The static IR drop limit of 3% per rail is divided between the levels as
+the following table gives. Each level's drop is measured from its own
+supply pins at the power of the workload at tt_025C_1v80, so the drop in
+the chip's grid up to the strip's pins is outside these shares.
+
+==============  ============  ==============================================
+Level           Share         Measured
+==============  ============  ==============================================
+mullion_t1      2.0%          not run on R24; 0.736% on the strip of R21
+mullion_dec     1.0%          not run on R24; 0.010% on the partition of R21
+both            3.0%          the sum, checked by ``make own-checks``
+==============  ============  ==============================================
+
+7 Keep-outs and abutment
+========================
+
+The strip is a hard block whose routing uses met1 to met5 over its whole
+outline, so the chip routes no signal over it. Its standard-cell rows
+stand 2.76 um inside the west and east edges and 2.72 um inside the north
+and south edges, and its pins stand on the die boundary. No keep-out
+beyond the outline is required by the strip.
+
+The strip abuts the packet parser at its north edge and the wavelet stage
+at its south edge. At both edges the supply pins of section 6.1 join the
+neighbours' met4 straps, and the segment and coefficient pins of
+section 2.1 meet the neighbours' buses on met2. The west edge carries the
+clock, reset, register and test pins on met3. The east edge has no pins.
+
+Inside the strip the partition's abstract obstructs nwell, pwell, li1 and
+met1 to met4 over the partition's whole outline, and the top reaches the
+partition only at its pins and with met5, which crosses it west to east.
+
+8 Flat timing
+=============
+
+8.1 Reading the views
+---------------------
+
+Chip integration times the strip flat, through both levels, with the
+netlists and parasitics of the hand-off. ``read_strip.tcl`` does so in
+OpenSTA without any script of the project. It reads the kit's cell view
+of the corner, the SRAM's view, both netlists, links ``mullion_t1``, reads
+the mode's SDC with ``clock_tree_built`` set, propagates the clocks,
+reads the top's SPEF and then the partition's SPEF once for each copy
+(``read_spef -path u_decN``), and reports the worst paths. It is written
+from ``scripts/read_strip.tcl.in`` by ``make handoff``, with the kit's cell
+views filled in. It is run from any folder as follows::
+
+    env MODE=func CORNER=slow sta -exit build/handoff/read_strip.tcl
+
+MODE is func, bist or shift and CORNER slow or fast. With
+``PARTITION=liberty`` the partitions are linked to their Liberty views
+instead and timed at their ports only, and their SPEF is not read. The
+partition's netlist and its Liberty view must not both be read for the
+flat run, because ``link_design`` then takes the Liberty view. The script
+stops on a partition linked to the wrong view and on a cell other than a
+tap or fill cell that has no timing view.
+
+The strip's SDC sources the sign-off's SDC library for its clock
+reference (section 4.1). It must be at ``/opt/signoff/sdc.tcl`` where the
+script runs, and the hand-off does not carry it.
+
+8.2 Results on R24
+------------------
+
+``read_strip.tcl`` was run on a folder laid out as the hand-off, with the
+partition's final netlist and parasitics of R24 and the top's netlist
+written from its routed database of R24, before the ECO rounds, with the
+parasitics extracted from that route. The results are given in the
+following table. They describe a top that its ECO rounds have not yet
+repaired, and are no sign-off figures.
+
+=====  ============  ==============  ==============  =============  ========
+Mode   Corner        Setup WNS (ns)  Setup TNS (ns)  Hold WNS (ns)  Run (s)
+=====  ============  ==============  ==============  =============  ========
+func   ss_100C_1v60  -2.802          -15.903         -0.010         54
+func   ff_n40C_1v95  +3.999          0.000           -0.095         57
+bist   ss_100C_1v60  -2.802          -15.903         -0.010         55
+bist   ff_n40C_1v95  +3.999          0.000           -0.095         59
+shift  ss_100C_1v60  -0.139          -0.980          -0.010         61
+shift  ff_n40C_1v95  +7.425          0.000           -0.095         60
+=====  ============  ==============  ==============  =============  ========
+
+The worst setup path in func and bist at ss_100C_1v60 is the crossing from
+``u_coefmem2.u_check1.misr[1]_reg`` to ``u_regs.reg_rdata[1]_reg``,
+14.356 ns against its bound of 12.0 ns. Within ``clk_core`` the worst is
+``u_dec0/u_refine.out_valid_reg`` to a clock gate of the merger's lane 0,
+-1.516 ns. The partition's part of it takes 1.72 ns from its register's
+clock to its output buffer, and the top's wire takes the rest, to a gate
+whose clock arrives 1.64 ns before the partition register's. In shift
+the worst is ``rst_core_n`` to ``u_dispatch.error_flags[0]_reg``,
+12.443 ns against 12.0 ns. Every worst hold path runs from
+``u_merge.g_lane[3].g_slot[1].g_word[2].word_data[27]_reg`` to
+``u_merge.last_lane[0]_reg``. A session took about a minute and 1.6 GB
+at two threads. With ``PARTITION=liberty`` func at ss_100C_1v60 took 9 s
+and 0.27 GB, with the same worst slacks and a setup TNS of -16.028 ns.
+
+The project's own flat timing, which reads the same netlists and
+parasitics through its own scripts, gave the same figures in func at
+ss_100C_1v60 (15 setup and 1 hold endpoints failing, no endpoint
+unconstrained and no loaded net without parasitics).
+
+Of the drivers that ``report_parasitic_annotation`` lists as
+unannotated (71 in func at ss_100C_1v60), none has a load. They are the
+31 unread bits of ``reg_wdata`` and 40 unused tie outputs.
+
+9 Open items
+============
+
+- The top of R24 is not signed off. Its ECO rounds are in progress, so
+  ``make handoff`` cannot run yet, and no top GDS, final netlist or final
+  parasitics exist. Every top figure in this note is from the top's
+  detailed route of R24.
+- The partition's sign-off figures of R24 are not given in this note.
+- Flat setup misses at ss_100C_1v60 in every mode, and hold misses by up
+  to 0.095 ns at ff_n40C_1v95, on the top before its ECO rounds
+  (section 8.2).
+- The clock insertion and skew through both levels are measured here on
+  the top before its ECO rounds only. The budget of 6.0 ns and 0.7 ns has
+  not been met on any routed strip so far.
+- The strip's SDC needs the sign-off's SDC library for its clock
+  reference, which a chip team without that library must replace with
+  the reference pin that it gives (section 4.1).
+- The hand-off holds no abstract and no timing view of the strip itself.
+  The chip places the strip from its GDS, and times it flat.
+- The static IR drop has not been measured on R24.
+- The bits of most buses do not stand in the order of their index along
+  the edge (section 2), so a neighbour's bus crosses itself unless it
+  follows the pin tables bit by bit.
