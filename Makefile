@@ -447,7 +447,7 @@ handoff: $(HANDOFF_FILES)
 	cp $(DEC)/mullion_dec.lef $(DEC)/mullion_dec_*.lib $(HANDOFF)/mullion_dec/
 	cp constraints/mullion_dec.*.sdc $(HANDOFF)/mullion_dec/
 	cp $(SRAM_LIB) $(SRAM_LEF) $(HANDOFF)/sram/
-	$(MAKE) HANDOFF=$(HANDOFF) handoff-script
+	$(MAKE) HANDOFF=$(HANDOFF) handoff-script handoff-sdc
 	ls -l $(HANDOFF)/*
 	$(MAKE) HANDOFF=$(HANDOFF) handoff-check
 
@@ -459,16 +459,46 @@ handoff-script: scripts/read_strip.tcl.in
 	    scripts/read_strip.tcl.in > $(HANDOFF)/read_strip.tcl
 	! grep -n '@[A-Z_]*@' $(HANDOFF)/read_strip.tcl
 
-# The hand-off's own script in func at the slow corner, then a copy that
-# reads the partition's Liberty view beside its netlist, which must stop.
+# The strip's constraints as read in each mode and corner, with the
+# reference pins of their port budgets resolved, so that a tool without the
+# sign-off's SDC library can read them. Each session also reports the flat
+# timing of its mode and corner.
 HANDOFF_CHECKS := build/handoff_checks
+HANDOFF_MODES  := func bist shift
 
-.PHONY: handoff-check
+.PHONY: handoff-sdc handoff-check
+handoff-sdc:
+	@mkdir -p $(HANDOFF_CHECKS) $(HANDOFF)/mullion_t1/resolved
+	for mode in $(HANDOFF_MODES); do \
+	    for corner in slow fast; do \
+	        log=$(HANDOFF_CHECKS)/read_strip_$${mode}_$$corner.log; \
+	        env MODE=$$mode CORNER=$$corner WRITE_SDC=$(HANDOFF)/mullion_t1/resolved/mullion_t1.$$mode.$$corner.sdc \
+	            $(STA) -no_init -no_splash -threads $(THREADS) -exit $(HANDOFF)/read_strip.tcl > $$log 2>&1 || exit 1; \
+	        grep -q "^tns max" $$log || { echo "handoff-sdc: no report in $$log"; exit 1; }; \
+	        echo "$$mode $$corner $$(grep -E '^(worst slack|tns)' $$log | tr '\n' ' ')"; \
+	    done; \
+	done
+
+# The resolved constraints of func at ss must time the strip exactly as
+# the SDC that they came from, and a copy with the core clock at 11 ns must
+# not. A copy of the script that reads the partition's Liberty view beside
+# its netlist must stop.
+slack_lines = grep -E '^(worst slack|tns)' $(HANDOFF_CHECKS)/$(1).log > $(HANDOFF_CHECKS)/$(1).slack
+
 handoff-check:
 	@mkdir -p $(HANDOFF_CHECKS)
-	env MODE=func CORNER=slow $(STA) -no_init -no_splash -threads $(THREADS) -exit $(HANDOFF)/read_strip.tcl \
-	    > $(HANDOFF_CHECKS)/read_strip.log 2>&1
-	grep -E "^(worst slack|tns)" $(HANDOFF_CHECKS)/read_strip.log
+	env MODE=func CORNER=slow SDC=$(HANDOFF)/mullion_t1/resolved/mullion_t1.func.slow.sdc \
+	    $(STA) -no_init -no_splash -threads $(THREADS) -exit $(HANDOFF)/read_strip.tcl > $(HANDOFF_CHECKS)/resolved.log 2>&1
+	$(call slack_lines,read_strip_func_slow)
+	$(call slack_lines,resolved)
+	diff $(HANDOFF_CHECKS)/read_strip_func_slow.slack $(HANDOFF_CHECKS)/resolved.slack
+	sed 's/-name clk_core -period 12.0000/-name clk_core -period 11.0000/' \
+	    $(HANDOFF)/mullion_t1/resolved/mullion_t1.func.slow.sdc > $(HANDOFF_CHECKS)/resolved_fault.sdc
+	! cmp -s $(HANDOFF)/mullion_t1/resolved/mullion_t1.func.slow.sdc $(HANDOFF_CHECKS)/resolved_fault.sdc
+	env MODE=func CORNER=slow SDC=$(abspath $(HANDOFF_CHECKS))/resolved_fault.sdc \
+	    $(STA) -no_init -no_splash -threads $(THREADS) -exit $(HANDOFF)/read_strip.tcl > $(HANDOFF_CHECKS)/resolved_fault.log 2>&1
+	$(call slack_lines,resolved_fault)
+	! diff $(HANDOFF_CHECKS)/read_strip_func_slow.slack $(HANDOFF_CHECKS)/resolved_fault.slack
 	sed -e 's|^set here .*|set here $(abspath $(HANDOFF))|' \
 	    -e 's|^    read_verilog \$$here/mullion_dec/mullion_dec.v|    read_liberty $$here/mullion_dec/mullion_dec_$$corner.lib\n&|' \
 	    $(HANDOFF)/read_strip.tcl > $(HANDOFF_CHECKS)/read_strip_fault.tcl

@@ -34,6 +34,8 @@ mullion_t1/mullion_t1_slow.spef         top parasitics at maximum RC, for ss_100
 mullion_t1/mullion_t1_fast.spef         top parasitics at minimum RC, for ff_n40C_1v95
 mullion_t1/mullion_t1.spef              top parasitics at nominal RC
 mullion_t1/mullion_t1.MODE.sdc          strip constraints, MODE func, bist and shift
+mullion_t1/resolved/                    the same as read in each corner, with the port
+mullion_t1.MODE.CORNER.sdc              budgets' reference pins resolved (section 4.1)
 mullion_dec/mullion_dec.gds             partition layout
 mullion_dec/mullion_dec.v               partition netlist
 mullion_dec/mullion_dec_CORNER.spef     partition parasitics, CORNER slow and fast, and
@@ -138,12 +140,12 @@ path, as long as the chip balances its clock to the strip's registers
 the sign-off's SDC library (``/opt/signoff/sdc.tcl``). Before the tree is
 built it gives the clock alone. Once ``clock_tree_built`` is set it adds a
 register clock pin as ``-reference_pin``, picked in the session's corner,
-and the delay counts from that pin's arrival. On R24 in func it picked
+and the delay counts from that pin's arrival. On R24 it picked
 ``u_dec0/u_fetch.stage_valid_bytes[3][1]_reg/CLK`` at ss_100C_1v60 and
 ``u_segmem1.rd_data0[27]_reg/CLK`` at ff_n40C_1v95 for ``clk_core``, and
 ``u_regs.done_reg/CLK`` and ``u_regs.access_addr[2]_reg/CLK`` for
-``clk_reg``. A constraint set written out for one corner therefore holds
-for that corner only.
+``clk_reg``, the same pins in every mode. A constraint set written out for
+one corner therefore holds for that corner only.
 
 4.2 Strip
 ---------
@@ -282,47 +284,58 @@ partition only at its pins and with met5, which crosses it west to east.
 Chip integration times the strip flat, through both levels, with the
 netlists and parasitics of the hand-off. ``read_strip.tcl`` does so in
 OpenSTA without any script of the project. It reads the kit's cell view
-of the corner, the SRAM's view, both netlists, links ``mullion_t1``, reads
-the mode's SDC with ``clock_tree_built`` set, propagates the clocks,
-reads the top's SPEF and then the partition's SPEF once for each copy
-(``read_spef -path u_decN``), and reports the worst paths. It is written
-from ``scripts/read_strip.tcl.in`` by ``make handoff``, with the kit's cell
-views filled in. It is run from any folder as follows::
+of the corner, the SRAM's view, both netlists and links ``mullion_t1``.
+It then reads the top's SPEF and the partition's SPEF once for each copy
+(``read_spef -path u_decN``), the mode's SDC with ``clock_tree_built``
+set, propagates the clocks and reports the worst paths. The SDC is read
+after the parasitics, because the reference pin that it picks changes
+with them. The script is written from ``scripts/read_strip.tcl.in`` by
+``make handoff``, with the kit's cell views filled in, and is run from any
+folder as follows::
 
     env MODE=func CORNER=slow sta -exit build/handoff/read_strip.tcl
 
-MODE is func, bist or shift and CORNER slow or fast. With
-``PARTITION=liberty`` the partitions are linked to their Liberty views
-instead and timed at their ports only, and their SPEF is not read. The
-partition's netlist and its Liberty view must not both be read for the
-flat run, because ``link_design`` then takes the Liberty view. The script
-stops on a partition linked to the wrong view and on a cell other than a
-tap or fill cell that has no timing view.
+MODE is func, bist or shift and CORNER slow or fast. ``SDC`` names a
+constraint file to read instead of the mode's, such as a resolved one,
+and ``WRITE_SDC`` a file to which the constraints are written as read.
+With ``PARTITION=liberty`` the partitions are linked to their Liberty
+views instead and timed at their ports only, and their SPEF is not read.
+The partition's netlist and its Liberty view must not both be read for
+the flat run, because ``link_design`` then takes the Liberty view. The
+script stops on a partition linked to the wrong view and on a cell other
+than a tap or fill cell that has no timing view.
 
-The strip's SDC sources the sign-off's SDC library for its clock
-reference (section 4.1). It must be at ``/opt/signoff/sdc.tcl`` where the
-script runs, and the hand-off does not carry it.
+The strip's own SDC sources the sign-off's SDC library for its clock
+reference (section 4.1), which must then be at ``/opt/signoff/sdc.tcl``
+and which the hand-off does not carry. The resolved constraints need no
+library. ``make handoff`` writes them for every mode and corner with
+``WRITE_SDC``, and ``make handoff-check`` holds them to the source: the
+resolved func constraints at ss_100C_1v60 must give the same worst slacks
+and TNS as the SDC that they came from, and a copy with ``clk_core`` at
+11 ns must not. A copy of the script that reads the partition's Liberty
+view beside its netlist must stop.
 
 8.2 Results on R24
 ------------------
 
-``read_strip.tcl`` was run on a folder laid out as the hand-off, with the
-partition's final netlist and parasitics of R24 and the top's netlist
-written from its routed database of R24, before the ECO rounds, with the
-parasitics extracted from that route. The results are given in the
-following table. They describe a top that its ECO rounds have not yet
-repaired, and are no sign-off figures.
+``make handoff-sdc`` and ``make handoff-check`` were run on a folder laid
+out as the hand-off, with the partition's final netlist and parasitics of
+R24 and the top's netlist written from its routed database of R24, before
+the ECO rounds, with the parasitics extracted from that route. What
+``read_strip.tcl`` reported is given in the following table. The figures
+describe a top that its ECO rounds have not yet repaired, and are no
+sign-off figures.
 
-=====  ============  ==============  ==============  =============  ========
-Mode   Corner        Setup WNS (ns)  Setup TNS (ns)  Hold WNS (ns)  Run (s)
-=====  ============  ==============  ==============  =============  ========
-func   ss_100C_1v60  -2.802          -15.903         -0.010         54
-func   ff_n40C_1v95  +3.999          0.000           -0.095         57
-bist   ss_100C_1v60  -2.802          -15.903         -0.010         55
-bist   ff_n40C_1v95  +3.999          0.000           -0.095         59
-shift  ss_100C_1v60  -0.139          -0.980          -0.010         61
-shift  ff_n40C_1v95  +7.425          0.000           -0.095         60
-=====  ============  ==============  ==============  =============  ========
+=====  ============  ==============  ==============  =============
+Mode   Corner        Setup WNS (ns)  Setup TNS (ns)  Hold WNS (ns)
+=====  ============  ==============  ==============  =============
+func   ss_100C_1v60  -2.802          -15.903         -0.010
+func   ff_n40C_1v95  +4.028          0.000           -0.095
+bist   ss_100C_1v60  -2.802          -15.903         -0.010
+bist   ff_n40C_1v95  +4.028          0.000           -0.095
+shift  ss_100C_1v60  -0.139          -0.980          -0.010
+shift  ff_n40C_1v95  +7.425          0.000           -0.095
+=====  ============  ==============  ==============  =============
 
 The worst setup path in func and bist at ss_100C_1v60 is the crossing from
 ``u_coefmem2.u_check1.misr[1]_reg`` to ``u_regs.reg_rdata[1]_reg``,
@@ -334,9 +347,10 @@ whose clock arrives 1.64 ns before the partition register's. In shift
 the worst is ``rst_core_n`` to ``u_dispatch.error_flags[0]_reg``,
 12.443 ns against 12.0 ns. Every worst hold path runs from
 ``u_merge.g_lane[3].g_slot[1].g_word[2].word_data[27]_reg`` to
-``u_merge.last_lane[0]_reg``. A session took about a minute and 1.6 GB
-at two threads. With ``PARTITION=liberty`` func at ss_100C_1v60 took 9 s
-and 0.27 GB, with the same worst slacks and a setup TNS of -16.028 ns.
+``u_merge.last_lane[0]_reg``. Each session took about a minute and 1.6 GB
+at two threads, so the six of ``make handoff-sdc`` took 5 minutes 21 s.
+With ``PARTITION=liberty``, func at ss_100C_1v60 took 9 s and 0.26 GB and
+gave the same worst slacks, with a setup TNS of -16.028 ns.
 
 The project's own flat timing, which reads the same netlists and
 parasitics through its own scripts, gave the same figures in func at
@@ -361,9 +375,9 @@ unannotated (71 in func at ss_100C_1v60), none has a load. They are the
 - The clock insertion and skew through both levels are measured here on
   the top before its ECO rounds only. The budget of 6.0 ns and 0.7 ns has
   not been met on any routed strip so far.
-- The strip's SDC needs the sign-off's SDC library for its clock
-  reference, which a chip team without that library must replace with
-  the reference pin that it gives (section 4.1).
+- The resolved constraints hold for the layout and the corner that they
+  were written from. The strip's own SDC needs the sign-off's SDC library
+  (section 8.1).
 - The hand-off holds no abstract and no timing view of the strip itself.
   The chip places the strip from its GDS, and times it flat.
 - The static IR drop has not been measured on R24.
