@@ -231,8 +231,9 @@ in the same way.
 
 The strip has one supply, VDD and VSS, shared by the standard cells, the
 partitions and the SRAMs. Its supply pins are the ends of its met4 straps
-at the north and south edges (section 2.2), 1.60 um wide at a pitch of
-27.60 um across the whole length of the strip, VDD and VSS alternating.
+at the north and south edges (section 2.2), 1.60 um wide, a VSS and a
+VDD pin 5.52 um apart in every 27.60 um across the whole length of the
+strip.
 The chip's grid continues into the neighbours at these pins, so its met4
 straps on both sides must meet them in x. Inside the strip, met5 straps
 3.20 um wide at a pitch of 54.40 um run west to east over the whole
@@ -352,7 +353,7 @@ at two threads, so the six of ``make handoff-sdc`` took 5 minutes 21 s.
 With ``PARTITION=liberty``, func at ss_100C_1v60 took 9 s and 0.26 GB and
 gave the same worst slacks, with a setup TNS of -16.028 ns.
 
-The project's own flat timing, which reads the same netlists and
+The flat timing of ``make own-checks``, which reads the same netlists and
 parasitics through its own scripts, gave the same figures in func at
 ss_100C_1v60 (15 setup and 1 hold endpoints failing, no endpoint
 unconstrained and no loaded net without parasitics).
@@ -377,7 +378,8 @@ unannotated (71 in func at ss_100C_1v60), none has a load. They are the
   not been met on any routed strip so far.
 - The resolved constraints hold for the layout and the corner that they
   were written from. The strip's own SDC needs the sign-off's SDC library
-  (section 8.1).
+  (section 8.1), and so do the partition's, of which no resolved copy is
+  written.
 - The hand-off holds no abstract and no timing view of the strip itself.
   The chip places the strip from its GDS, and times it flat.
 - The static IR drop has not been measured on R24.
