@@ -522,7 +522,7 @@ pin-tables:
 	@mkdir -p $(HANDOFF_CHECKS)
 	! $(OPENROAD) -python -exit scripts/pin_table.py --top-odb $(PIN_TOP_ODB) --partition-lef $(PIN_DEC_LEF) \
 	    --run $(PIN_RUN) --out $(HANDOFF_CHECKS)/pins_fault.rst --fault drop-pin > $(HANDOFF_CHECKS)/pins_fault.log 2>&1
-	grep -q "^pin_table: mullion_dec has no pin for clk_core" $(HANDOFF_CHECKS)/pins_fault.log
+	grep -q "^pin_table: mullion_dec has 0 pins for clk_core, expected 1" $(HANDOFF_CHECKS)/pins_fault.log
 
 # ----------------------------------------------------------------------------
 # Sign-off

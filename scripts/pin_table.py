@@ -14,7 +14,26 @@ from collections import defaultdict
 import odb
 
 SIDES = ("west", "north", "south", "east")
-PITCH_TOLERANCE = 0.005
+
+# Ports and widths of both levels, as the specifications list them
+TOP_PORTS = {
+    "clk_core": 1, "clk_reg": 1, "rst_core_n": 1, "rst_reg_n": 1,
+    "seg_valid": 1, "seg_data": 32, "seg_last": 1, "seg_ready": 1,
+    "coef_valid": 1, "coef_data": 128, "coef_tag": 24, "coef_ready": 1,
+    "reg_req": 1, "reg_we": 1, "reg_addr": 8, "reg_wdata": 32, "reg_ack": 1, "reg_rdata": 32,
+    "test_mode": 1, "test_se": 1, "scan_in": 10, "scan_out": 10,
+}
+PARTITION_PORTS = {
+    "clk_core": 1, "rst_core_n": 1,
+    "block_valid": 1, "block_half": 1, "block_number": 17, "block_lcup": 11, "block_lref": 11,
+    "block_planes": 4, "block_passes": 2, "block_words": 9,
+    "block_release": 1, "block_release_half": 1, "block_error": 1,
+    "segmem_rd_en": 1, "segmem_rd_addr": 9, "segmem_rd_data": 32,
+    "coefmem_wr_en": 1, "coefmem_wr_addr": 9, "coefmem_wr_data": 32,
+    "coefmem_rd_en": 1, "coefmem_rd_addr": 9, "coefmem_rd_data": 32,
+    "out_valid": 1, "out_data": 32, "out_tag": 24, "out_ready": 1,
+    "test_mode": 1, "test_se": 1, "scan_in": 2, "scan_out": 2,
+}
 
 
 class Pin:
@@ -240,44 +259,15 @@ def partition_supply_table(supplies):
 
 
 def check_ports(level, pins, expected):
-    names = {pin.base for pin in pins}
-    missing = sorted(set(expected) - names)
-    if missing:
-        sys.exit(f"pin_table: {level} has no pin for {', '.join(missing)}")
-
-
-# ----------------------------------------------------------------------------
-# Document
-# ----------------------------------------------------------------------------
-
-parser = argparse.ArgumentParser(description="pin tables of the strip and the partition, as reStructuredText")
-parser.add_argument("--top-odb", required=True)
-parser.add_argument("--partition-lef", required=True)
-parser.add_argument("--run", required=True, help="run that the layouts belong to, named in the tables")
-parser.add_argument("--section", default="2", help="number of the including section")
-parser.add_argument("--out", default="doc/pins.rst")
-parser.add_argument("--fault", choices=["drop-pin"], help="drop the partition's clk_core pin, which must fail")
-arguments = parser.parse_args()
-
-top_name, top_outline, top_pins, top_supplies = read_top(arguments.top_odb)
-dec_name, dec_outline, dec_pins, dec_supplies = read_lef(arguments.partition_lef)
-if arguments.fault == "drop-pin":
-    dec_pins = [pin for pin in dec_pins if pin.name != "clk_core"]
-
-# Every port of the interface and of the partition must have a pin, so that a
-# stage that dropped one stops here rather than leaving a short table.
-check_ports(top_name, top_pins, ["clk_core", "clk_reg", "rst_core_n", "rst_reg_n", "seg_valid", "seg_data",
-                                 "seg_last", "seg_ready", "coef_valid", "coef_data", "coef_tag", "coef_ready",
-                                 "reg_req", "reg_we", "reg_addr", "reg_wdata", "reg_ack", "reg_rdata",
-                                 "test_mode", "test_se", "scan_in", "scan_out"])
-check_ports(dec_name, dec_pins, ["clk_core", "rst_core_n", "block_valid", "block_release", "segmem_rd_addr",
-                                 "segmem_rd_data", "coefmem_wr_data", "coefmem_rd_data", "out_data", "out_ready",
-                                 "test_mode", "test_se", "scan_in", "scan_out"])
-for level, supplies in ((top_name, top_supplies), (dec_name, dec_supplies)):
-    for net in ("VDD", "VSS"):
-        if not supplies.get(net):
-            sys.exit(f"pin_table: {level} has no {net} pin")
-
+    widths = defaultdict(int)
+    for pin in pins:
+        widths[pin.base] += 1
+    for port, width in expected.items():
+        if widths.get(port, 0) != width:
+            sys.exit(f"pin_table: {level} has {widths.get(port, 0)} pins for {port}, expected {width}")
+    extra = sorted(set(widths) - set(expected))
+    if extra:
+        sys.exit(f"pin_table: {level} has pins of unknown ports: {', '.join(extra)}")
 
 
 def order_text(pins):
@@ -303,6 +293,34 @@ def order_text(pins):
 
 def paragraph(text):
     return textwrap.fill(text, width=76, break_on_hyphens=False)
+
+
+# ----------------------------------------------------------------------------
+# Document
+# ----------------------------------------------------------------------------
+
+parser = argparse.ArgumentParser(description="pin tables of the strip and the partition, as reStructuredText")
+parser.add_argument("--top-odb", required=True)
+parser.add_argument("--partition-lef", required=True)
+parser.add_argument("--run", required=True, help="run that the layouts belong to, named in the tables")
+parser.add_argument("--section", default="2", help="number of the including section")
+parser.add_argument("--out", default="doc/pins.rst")
+parser.add_argument("--fault", choices=["drop-pin"], help="drop the partition's clk_core pin, which must fail")
+arguments = parser.parse_args()
+
+top_name, top_outline, top_pins, top_supplies = read_top(arguments.top_odb)
+dec_name, dec_outline, dec_pins, dec_supplies = read_lef(arguments.partition_lef)
+if arguments.fault == "drop-pin":
+    dec_pins = [pin for pin in dec_pins if pin.name != "clk_core"]
+
+# Every port of both levels must have its pins, so that a stage that dropped
+# one stops here rather than leaving a short table.
+check_ports(top_name, top_pins, TOP_PORTS)
+check_ports(dec_name, dec_pins, PARTITION_PORTS)
+for level, supplies in ((top_name, top_supplies), (dec_name, dec_supplies)):
+    for net in ("VDD", "VSS"):
+        if not supplies.get(net):
+            sys.exit(f"pin_table: {level} has no {net} pin")
 
 
 def heading(number, title):
