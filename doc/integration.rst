@@ -109,7 +109,10 @@ than its other sinks by that mean arrival.
 
 The arrivals measured flat on R24 in func are given in the following
 table, with the top as routed before its ECO rounds (section 8.2). They
-are not final. The mean is the figure that the SDC counts from.
+are not final. Earliest and latest are the early and late arrivals with
+the SDC's derates, skew is the spread of their means without derate, as
+the Design Specification defines it in section 8, and the mean is the
+figure that the SDC counts from.
 
 ========  ============  ======  =============  ===========  =========  =========
 Clock     Corner        Sinks   Earliest (ns)  Latest (ns)  Mean (ns)  Skew (ns)
@@ -122,8 +125,8 @@ clk_reg   ff_n40C_1v95  73      0.624          0.739        0.674      0.047
 
 At ss_100C_1v60 the latest sinks are the merger's lane registers, and the
 insertion and skew miss the budget of 6.0 ns and 0.7 ns. The registers of
-each partition copy arrive between 4.842 and 5.874 ns, within 0.257 ns of
-one another in each copy.
+the four partition copies arrive between 4.842 ns (early) and 5.874 ns
+(late), with a skew of 0.257 ns within each copy.
 
 4 Port budgets
 ==============
