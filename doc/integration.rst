@@ -266,8 +266,8 @@ both            3.0%          the sum, checked by ``make own-checks``
 The strip is a hard block whose routing uses met1 to met5 over its whole
 outline, so the chip routes no signal over it. Its standard-cell rows
 stand 2.76 um inside the west and east edges and 2.72 um inside the north
-and south edges, and its pins stand on the die boundary. No keep-out
-beyond the outline is required by the strip.
+and south edges, and its pins stand on the die boundary. The Design
+Specification sets no keep-out around the outline.
 
 The strip abuts the packet parser at its north edge and the wavelet stage
 at its south edge. At both edges the supply pins of section 6.1 join the
