@@ -9,6 +9,7 @@
 
 YOSYS      ?= yosys
 OPENROAD   ?= openroad
+STA        ?= sta
 TCLSH      ?= tclsh
 PYTHON_EXE ?= /opt/eda/bin/python3
 PDK_ROOT   ?= /opt/pdk
@@ -418,27 +419,110 @@ $(TOP)/3_place.png: $(TOP)/3_place_image.stamp
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-HANDOFF := build/handoff
+HANDOFF ?= build/handoff
 
+# Both corners' parasitics go with each netlist, since the hand-off SPEF of
+# final.tcl is the nominal one and timing is signed off at ss and ff.
 HANDOFF_FILES := \
-    $(TOP)/final.gds $(TOP)/final.v $(TOP)/final.spef \
-    $(DEC)/final.gds $(DEC)/final.v $(DEC)/final.spef $(DEC)/mullion_dec.lef \
-    $(DEC)/mullion_dec_slow.lib $(DEC)/mullion_dec_fast.lib $(DEC)/mullion_dec_typical.lib
+    $(TOP)/final.gds $(TOP)/final.v $(TOP)/final.spef $(TOP)/final_slow.spef $(TOP)/final_fast.spef \
+    $(DEC)/final.gds $(DEC)/final.v $(DEC)/final.spef $(DEC)/final_slow.spef $(DEC)/final_fast.spef \
+    $(DEC)/mullion_dec.lef $(DEC)/mullion_dec_slow.lib $(DEC)/mullion_dec_fast.lib \
+    $(DEC)/mullion_dec_typical.lib $(SRAM_LIB) $(SRAM_LEF)
 
-.PHONY: handoff signoff
+.PHONY: handoff handoff-script signoff
 handoff: $(HANDOFF_FILES)
 	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/mullion_t1 $(HANDOFF)/mullion_dec
+	mkdir -p $(HANDOFF)/mullion_t1 $(HANDOFF)/mullion_dec $(HANDOFF)/sram
 	cp $(TOP)/final.gds $(HANDOFF)/mullion_t1/mullion_t1.gds
 	cp $(TOP)/final.v $(HANDOFF)/mullion_t1/mullion_t1.v
 	cp $(TOP)/final.spef $(HANDOFF)/mullion_t1/mullion_t1.spef
+	cp $(TOP)/final_slow.spef $(HANDOFF)/mullion_t1/mullion_t1_slow.spef
+	cp $(TOP)/final_fast.spef $(HANDOFF)/mullion_t1/mullion_t1_fast.spef
 	cp constraints/mullion_t1.*.sdc $(HANDOFF)/mullion_t1/
 	cp $(DEC)/final.gds $(HANDOFF)/mullion_dec/mullion_dec.gds
 	cp $(DEC)/final.v $(HANDOFF)/mullion_dec/mullion_dec.v
 	cp $(DEC)/final.spef $(HANDOFF)/mullion_dec/mullion_dec.spef
+	cp $(DEC)/final_slow.spef $(HANDOFF)/mullion_dec/mullion_dec_slow.spef
+	cp $(DEC)/final_fast.spef $(HANDOFF)/mullion_dec/mullion_dec_fast.spef
 	cp $(DEC)/mullion_dec.lef $(DEC)/mullion_dec_*.lib $(HANDOFF)/mullion_dec/
 	cp constraints/mullion_dec.*.sdc $(HANDOFF)/mullion_dec/
+	cp $(SRAM_LIB) $(SRAM_LEF) $(HANDOFF)/sram/
+	$(MAKE) HANDOFF=$(HANDOFF) handoff-script handoff-sdc
 	ls -l $(HANDOFF)/*
+	$(MAKE) HANDOFF=$(HANDOFF) handoff-check
+
+# The flat OpenSTA script of the hand-off, from its template with the kit's
+# cell views filled in.
+handoff-script: scripts/read_strip.tcl.in
+	mkdir -p $(HANDOFF)
+	sed -e 's|@SLOW_LIB@|$(SLOW_LIB)|' -e 's|@FAST_LIB@|$(FAST_LIB)|' -e 's|@SRAM@|$(SRAM)|' \
+	    scripts/read_strip.tcl.in > $(HANDOFF)/read_strip.tcl
+	! grep -n '@[A-Z_]*@' $(HANDOFF)/read_strip.tcl
+
+# The strip's constraints as read in each mode and corner, with the
+# reference pins of their port budgets resolved, so that a tool without the
+# sign-off's SDC library can read them. Each session also reports the flat
+# timing of its mode and corner.
+HANDOFF_CHECKS := build/handoff_checks
+HANDOFF_MODES  := func bist shift
+
+.PHONY: handoff-sdc handoff-check
+handoff-sdc:
+	@mkdir -p $(HANDOFF_CHECKS) $(HANDOFF)/mullion_t1/resolved
+	for mode in $(HANDOFF_MODES); do \
+	    for corner in slow fast; do \
+	        log=$(HANDOFF_CHECKS)/read_strip_$${mode}_$$corner.log; \
+	        env MODE=$$mode CORNER=$$corner WRITE_SDC=$(HANDOFF)/mullion_t1/resolved/mullion_t1.$$mode.$$corner.sdc \
+	            $(STA) -no_init -no_splash -threads $(THREADS) -exit $(HANDOFF)/read_strip.tcl > $$log 2>&1 || exit 1; \
+	        grep -q "^tns max" $$log || { echo "handoff-sdc: no report in $$log"; exit 1; }; \
+	        echo "$$mode $$corner $$(grep -E '^(worst slack|tns)' $$log | tr '\n' ' ')"; \
+	    done; \
+	done
+
+# The resolved constraints of func at ss must time the strip exactly as
+# the SDC that they came from, and a copy with the core clock at 11 ns must
+# not. A copy of the script that reads the partition's Liberty view beside
+# its netlist must stop.
+slack_lines = grep -E '^(worst slack|tns)' $(HANDOFF_CHECKS)/$(1).log > $(HANDOFF_CHECKS)/$(1).slack
+
+handoff-check:
+	@mkdir -p $(HANDOFF_CHECKS)
+	env MODE=func CORNER=slow SDC=$(HANDOFF)/mullion_t1/resolved/mullion_t1.func.slow.sdc \
+	    $(STA) -no_init -no_splash -threads $(THREADS) -exit $(HANDOFF)/read_strip.tcl > $(HANDOFF_CHECKS)/resolved.log 2>&1
+	$(call slack_lines,read_strip_func_slow)
+	$(call slack_lines,resolved)
+	diff $(HANDOFF_CHECKS)/read_strip_func_slow.slack $(HANDOFF_CHECKS)/resolved.slack
+	sed 's/-name clk_core -period 12.0000/-name clk_core -period 11.0000/' \
+	    $(HANDOFF)/mullion_t1/resolved/mullion_t1.func.slow.sdc > $(HANDOFF_CHECKS)/resolved_fault.sdc
+	! cmp -s $(HANDOFF)/mullion_t1/resolved/mullion_t1.func.slow.sdc $(HANDOFF_CHECKS)/resolved_fault.sdc
+	env MODE=func CORNER=slow SDC=$(abspath $(HANDOFF_CHECKS))/resolved_fault.sdc \
+	    $(STA) -no_init -no_splash -threads $(THREADS) -exit $(HANDOFF)/read_strip.tcl > $(HANDOFF_CHECKS)/resolved_fault.log 2>&1
+	$(call slack_lines,resolved_fault)
+	! diff $(HANDOFF_CHECKS)/read_strip_func_slow.slack $(HANDOFF_CHECKS)/resolved_fault.slack
+	sed -e 's|^set here .*|set here $(abspath $(HANDOFF))|' \
+	    -e 's|^    read_verilog \$$here/mullion_dec/mullion_dec.v|    read_liberty $$here/mullion_dec/mullion_dec_$$corner.lib\n&|' \
+	    $(HANDOFF)/read_strip.tcl > $(HANDOFF_CHECKS)/read_strip_fault.tcl
+	grep -B1 'read_verilog .here/mullion_dec/' $(HANDOFF_CHECKS)/read_strip_fault.tcl | grep -q read_liberty
+	! env MODE=func CORNER=slow $(STA) -no_init -no_splash -threads $(THREADS) -exit $(HANDOFF_CHECKS)/read_strip_fault.tcl \
+	    > $(HANDOFF_CHECKS)/read_strip_fault.log 2>&1
+	grep -q "u_dec0 is not linked to the partition's netlist view" $(HANDOFF_CHECKS)/read_strip_fault.log
+
+# Pin tables of doc/integration.rst, from the top's routed database and the
+# partition's abstract. PIN_RUN names the run that they belong to. A copy
+# without the partition's clock pin must then fail.
+PIN_TOP_ODB ?= $(TOP)/final.odb
+PIN_DEC_LEF ?= $(DEC)/mullion_dec.lef
+PIN_RUN     ?=
+
+.PHONY: pin-tables
+pin-tables:
+	test -n "$(PIN_RUN)" || { echo "pin-tables: PIN_RUN must name the run of the layouts"; exit 1; }
+	$(OPENROAD) -python -exit scripts/pin_table.py --top-odb $(PIN_TOP_ODB) --partition-lef $(PIN_DEC_LEF) \
+	    --run $(PIN_RUN) --section 2 --out doc/pins.rst
+	@mkdir -p $(HANDOFF_CHECKS)
+	! $(OPENROAD) -python -exit scripts/pin_table.py --top-odb $(PIN_TOP_ODB) --partition-lef $(PIN_DEC_LEF) \
+	    --run $(PIN_RUN) --out $(HANDOFF_CHECKS)/pins_fault.rst --fault drop-pin > $(HANDOFF_CHECKS)/pins_fault.log 2>&1
+	grep -q "^pin_table: mullion_dec has 0 pins for clk_core, expected 1" $(HANDOFF_CHECKS)/pins_fault.log
 
 # ----------------------------------------------------------------------------
 # Sign-off
