@@ -83,27 +83,13 @@ if {$repair_on_routes} {
 # Antennas
 # ----------------------------------------------------------------------------
 
-# Diodes on the long nets, with a margin because detailed routing lengthens
-# some of them and the macros' pins carry only an estimated gate area. At
-# the top this repair too routes the strip again after each diode, and it
-# ran for over 20 minutes without finishing, so the top takes its diodes
-# in the detailed router's antenna pass only, and keeps the guides of its
-# first global route.
-#
-# The diodes load the long nets that they protect. On the partition they
-# left drivers 1.1 ns over the slew limit, so those nets are repaired once
-# more and the moved wires checked again.
-if {$repair_on_routes} {
-    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
-
-    global_route -start_incremental
-    estimate_parasitics -global_routing
-    repair_design -slew_margin 20 -cap_margin 20
-    repair_timing -setup -skip_last_gasp -max_passes 10
-    detailed_placement
-    global_route -end_incremental -guide_file $level_dir/route.guide \
-        -congestion_report_file $report_dir/5_1_congestion_antenna.rpt -allow_congestion
-}
+# Both levels take their diodes in the detailed router's antenna passes and
+# keep the guides of their global route. At the top, repair_antennas here
+# routed the strip again after each diode and ran for over 20 minutes
+# without finishing. On the partition, with the clock tree of R25, the
+# incremental route after its diodes stopped with GRT-0229 (vertical edge
+# usage 65535 at one gcell, an underflow of the router's own count), with
+# jumpers or without.
 check_antennas -report_file $report_dir/5_1_antenna.rpt
 check_placement -verbose -report_file_name $report_dir/5_1_check.rpt
 

@@ -15,6 +15,7 @@ patience = 4
 # partition.
 [vars]
 stage = "final"
+dec   = "build/mullion_dec"
 
 [files]
 synth = "build/mullion_t1/synth.v"
@@ -50,9 +51,9 @@ model = ["tb/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
 [[macro]]
 name = "mullion_dec"
-lef  = "build/mullion_dec/mullion_dec.lef"
-gds  = "build/mullion_dec/final.gds"
-lib  = { slow = "build/mullion_dec/mullion_dec_slow.lib", typical = "build/mullion_dec/mullion_dec_typical.lib", fast = "build/mullion_dec/mullion_dec_fast.lib" }
+lef  = "$dec/mullion_dec.lef"
+gds  = "$dec/final.gds"
+lib  = { slow = "$dec/mullion_dec_slow.lib", typical = "$dec/mullion_dec_typical.lib", fast = "$dec/mullion_dec_fast.lib" }
 
 # ----------------------------------------------------------------------------
 # Timing
