@@ -122,17 +122,6 @@ set_max_delay 12.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_cl
 set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
 
-# The checkers' pass flags and signatures change only during a BIST run and
-# reach the read data without a synchronizer. The sequencer raises its
-# acknowledge a cycle after the last fold. The register block sets DONE at
-# the third clk_reg edge after it, behind its two-stage synchronizer, and
-# returns zero for them until DONE is set. A change therefore reaches the
-# read data at least two clk_reg periods before it is taken, and these paths
-# are bounded to one clk_reg period instead of one core period.
-set_max_delay 40.0 -ignore_clock_latency \
-    -from [get_cells {u_segmem*.u_check*.misr*_reg u_segmem*.u_check*.pass_reg u_coefmem*.u_check*.misr*_reg u_coefmem*.u_check*.pass_reg}] \
-    -to [get_cells {u_regs.reg_rdata*_reg}]
-
 # ----------------------------------------------------------------------------
 # Resets
 # ----------------------------------------------------------------------------
