@@ -87,9 +87,9 @@ if {$repair_on_routes} {
 # keep the guides of their global route. At the top, repair_antennas here
 # routed the strip again after each diode and ran for over 20 minutes
 # without finishing. On the partition, with the clock tree of R25, the
-# incremental route after its diodes stopped with GRT-0229 (vertical edge
-# usage 65535 at one gcell, an underflow of the router's own count), with
-# jumpers or without.
+# global route after its diodes stopped with GRT-0229 (vertical edge usage
+# 65535 at one gcell, an underflow of the router's own count), routed
+# incrementally or whole, with jumpers or without.
 check_antennas -report_file $report_dir/5_1_antenna.rpt
 check_placement -verbose -report_file_name $report_dir/5_1_check.rpt
 

@@ -100,6 +100,14 @@ R24    d584820  mullion_t1   global rte   -1.16    -4.33    -0.15     236       
 R24    d584820  mullion_t1   detail rte   --       --       --        --        0      --            (seven iterations; 91 antenna nets left)
 R24    d584820  mullion_t1   routed       -2.80    -17.03   -0.10     --        0      4,546,785     (extracted, before the ECO; lane crossing)
 R24    782cf10  mullion_dec  RTL bench    --       --       --        --        --     --            partition testbench, BIST faults, capture
+R25    939cfd4  mullion_t1   global rte   -1.34    -1.34    -0.49     187       --     4,541,035     top through ECO and sign-off
+R25    939cfd4  mullion_t1   routed       -1.52    -4.20    -0.16     --        0      4,547,228     (extracted, before the ECO)
+R25    939cfd4  mullion_t1   ECO round 2  -0.19    -0.20    +0.09     --        0      --            (extracted; read-back lane bound at 40 ns)
+R25    939cfd4  mullion_t1   sign-off     -0.192   --       +0.094    --        0      266,720       (whole run: FAIL, 20 checks pass, DRC and LVS clean)
+R25    939cfd4  strip        flat timing  -1.231   -10.29   +0.094    --        --     --            (all three modes; insertion 6.026 ns, skew 0.572 ns)
+R25    0c549e3  mullion_dec  clock tree   --       --       --        --        --     --            (leaf buffer behind each gate; 2.40 to 2.67 ns)
+R25    1f0523d  mullion_dec  global rte   -0.60    -12.26   +0.09     0         --     282,268       (no antenna repair at global route)
+R25    1f0523d  mullion_dec  routed       -1.15    -11.49   +0.10     --        0      283,279       (extracted, before the ECO)
 =====  =======  ===========  ===========  =======  =======  ========  ========  =====  ============  ==================================
 
 Rows of R3, R11 and R16 count the SRAMs and the partitions in the area. The placed top's hold figure is

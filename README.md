@@ -7,18 +7,17 @@ code-block every 512 cycles, so the array delivers 8 samples per cycle
 (667 Msample/s). The top (`mullion_t1`) holds the dispatcher, the output
 merger, the memory BIST, the register block and eight 512x32 1RW+1R SRAMs.
 
-![Placed top level with its four partitions and eight SRAMs; red marks the global-route overflow in the gap of column 0, run R23](runs/img/r23_mullion_t1_congestion.png)
+![Routed top level with its four partitions and eight SRAMs, run R25](runs/img/r25_mullion_t1_final.png)
 
-The design is **not signed off** at either level on the RTL after the
-closure changes (R22). The partition `mullion_dec`, rebuilt with its new
-clock tree, routes with no violation but misses setup by 0.61 ns on
-extracted wires, and its ECO round, which repairs that to +0.11 ns on
-estimated wires, leaves 297 router violations on the nets that it routes
-again (R23). Its SIGNOFF PASS of R21 belongs to the older RTL. The top
-`mullion_t1` has been placed and routed globally on the new RTL (R23) but
-not routed in detail, because global routing still leaves 409 edges over,
-all of those that the router's report lists in the gap of column 0. The
-misses are listed in `signoff/pending`.
+The design is **not signed off** at either level. The partition's whole
+sign-off run gives SIGNOFF OPEN: every check passes but the clock-pin slew
+at the typical corner, 315.88 ps against 150 ps behind its clock gates
+(R24, flow of fbb6cbb). The top is routed with no violation, and its whole
+sign-off run passes DRC, LVS, routing, macros, IR drop and power but gives
+SIGNOFF FAIL on setup (-0.192 ns), slew, clock-pin slew at tt, one antenna
+net, the gate-level runs and its record (R25). Flat through both levels,
+setup misses by 1.231 ns on the BIST read-back lane and the insertion
+delay by 26 ps (R25). The misses are listed in `signoff/pending`.
 
 ## RTL freeze
 
@@ -48,81 +47,83 @@ Each figure names the run record in `runs/` and the commit it was made on.
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Array throughput | at least 8.0 samples per cycle | 8.000 | R22, 4e046d4 |
-| Read request to input register | at most 4 cycles | 4, held by assertion on segment reads | R22, 4e046d4 |
+| Read request to input register | at most 4 cycles | 4 on every segment and coefficient read, measured at the partitions' pins by a probe that the sign-off's bench may not hold (9,449 and 22,631 reads in the workload); the sign-off's workload prints the bound | R24, 0488fa0 |
 | BIST run | at most 12,000 cycles | 5,150 | R22, 4e046d4 |
-| Dense block, last word to last beat | reported; at most 1,024 cycles (plan 2.7) | 800 | R22, 4e046d4 |
-| Mutants caught by the bench | 26 of 30, and 14 of 20 in control logic | top 28 of 30 and 19 of 20 (R22); each survivor shown to change no output that the bench can give (listed below); the partition's own draw has not run on the RTL of R22 (30 of 30 and 17 of 20 on the RTL of R21) | R22, 4e046d4 |
-| Coverage of lines and branches | 90% each | partition 100% of lines and branches, strip 99.6% of lines and 99.5% of branches, CxtVLC table left out | R22, 4e046d4 |
+| Dense block, last word to last beat | reported; at most 1,024 cycles (plan 2.7) | 800 in the strip, 740 at the partition's own ports | R22, R24 |
+| Mutants caught by the bench | 26 of 30, and 14 of 20 in control logic | top 28 of 30 and 19 of 20; partition 30 of 30 and 18 of 20 on its own testbench; each survivor traced (below) | R24, 0488fa0 and fbb6cbb |
+| Coverage of lines and branches | 90% each | partition 100% and 100% on its own testbench, strip 99.63% and 99.50%, CxtVLC table left out | R24, fbb6cbb |
 | Partition cells | about 17,000 (ceiling 34,000) | 30,951 | R22, 87d0eb4 |
 | Top cells of its own | about 12,000 (ceiling 24,000) | 10,841 | R23, 4e046d4 |
 | Flops per partition, per top | at most 4,400 each | 4,328 and 2,988 | R23, 4e046d4 |
 | Scan chains | ten of at most 2,200 flops | 2,164 and 2,164 in each partition, 1,496 and 1,492 at the top; the shift simulation passes through all ten on the top's clock-tree netlist with the partition's (R23), and fails on a cut chain (R21) | R23, dad34f6 |
+| Scan capture | patterns through all chains, one capture | 8 random patterns on the partition and 4 on the strip match a zero-delay evaluation of the synthesized netlists; fails on a flipped bit or a held net | R24, fbb6cbb |
 | Control outputs known after reset (four-state) | no unknown | pass on the top's clock-tree netlist (348 samples); fails with a planted unknown (R21) | R23, dad34f6 |
-| Partition utilization | 50% at RTL freeze | 50% set at freeze, 50.4% of the core synthesized, 53.9% placed, 58% routed | R23, dad34f6 |
+| Partition utilization | 50% at RTL freeze | 50% set at freeze, 50.4% of the core synthesized, 58% routed | R24, fbb6cbb |
 | Channels between hard objects | at most 80 um | 78.2 um, column gaps 73.4 um | R20, ca7f153 |
 | Capture flops beside their SRAM pins | within the pin's 27.6 fF | placed by script beside their pins; at most 13.1 um on the routed top of R21 | R21, 63748c4 |
-| Partition clock insertion, plan budget | 2.4 ns to its latest register | 2.164 to 2.378 ns at ss at the clock-tree stage, on placement estimates; not yet measured on extracted wires | R23, 34c54d7 |
-| Partition clock skew | 0.3 ns, useful skew included | 0.214 ns at the clock-tree stage, on placement estimates; the ECO adds no useful skew | R23, 34c54d7 |
-| Top trunk to the partition pins | 3.2 ns, the four pins within 0.1 ns | 2.333 to 2.338 ns on placement estimates; 3.04 to 3.25 ns in a trial on global routes (miss) | R23, 9cb18aa |
-| Clock insertion through the hierarchy | at most 6.0 ns | not measured on the RTL of R22 (the top is not routed); 8.45 ns on the strip of R21 | R21, 63748c4 |
-| Clock skew | at most 0.7 ns | not measured on the RTL of R22; 1.62 ns on the strip of R21 | R21, 63748c4 |
-| Partition setup and hold, ss and ff, func and shift | met | setup -0.61 ns at ss on extracted wires after routing, +0.11 ns on estimates after the ECO's repair, whose route leaves 297 violations; not signed off on the RTL of R22 (+0.121 and +0.102 ns on the RTL of R21) (miss) | R23, 1a619a3 |
-| Top global routing | no overflow | 409 edges over after repair on the routes (305 before), all listed ones in the gap of column 0 (miss) | R23, dad34f6 |
-| Core clock 12.0 ns, three modes, flat | met after routing | not run on the RTL of R22; the strip of R21 missed setup by 3.388 ns | R21, 63748c4 |
-| Static IR drop | partition 1.0%, top 2.0%, 3% per rail | not run on the RTL of R22; partition 0.010%, top 0.736% on the strip of R21 | R21, 63748c4 |
-| DRC, LVS, antennas | clean | partition: router clean after detailed routing (R23), 297 router violations after its ECO round (miss), the kit's deck not run on the RTL of R22; top not routed in detail on the RTL of R22 | R23, 1a619a3 |
-| Partition power, workload at tt | reported | not run on the RTL of R22; 25.24 mW on the RTL of R21 | R21, 8fce7ba |
-| Strip power, workload at tt | reported | 227.3 mW on the strip of R21 | R21, 63748c4 |
+| Partition clock insertion, plan budget | 2.4 ns to its latest register | 2.34 to 2.57 ns at ss at the clock-tree stage on placement estimates; port registers at 2.36 ns on average, latest 2.46 ns, at sign-off (miss) | R24, fbb6cbb |
+| Partition clock skew | 0.3 ns, useful skew included | 0.23 ns at the clock-tree stage; port registers within 0.098 ns of their mean at sign-off; no useful skew | R24, fbb6cbb |
+| Clock insertion through the hierarchy | at most 6.0 ns | 6.026 ns at ss, 2.320 ns at ff, flat on the routed strip (miss) | R25, 939cfd4 |
+| Clock skew | at most 0.7 ns | 0.572 ns at ss and 0.192 ns at ff, nominal; 1.117 and 0.404 ns with the derates | R25, 939cfd4 |
+| Partition setup and hold, ss and ff, func and shift | met | setup +0.116 ns, hold +0.103 ns at sign-off | R24, fbb6cbb |
+| Partition clock-pin slew at tt | 150 ps (sign-off) | 315.88 ps on 1,425 of 4,328 pins, all behind clock gates (miss) | R24, fbb6cbb |
+| Top global routing | no overflow | 34 edges over in gap 0 and 187 overflows by layer after repair (409 in R23); detailed route with no violation (miss) | R25, 939cfd4 |
+| Top setup and hold at sign-off | met | setup -0.192 ns (a merger word enable), hold +0.094 ns; run with a 40 ns bound on the read-back lane that the limits forbid, since withdrawn (miss) | R25, 939cfd4 |
+| Core clock 12.0 ns, three modes, flat | met after routing | func and bist setup -1.231 ns (the read-back lane) and hold +0.094 ns; shift setup +0.125 ns and hold +0.094 ns (miss) | R25, 939cfd4 |
+| Static IR drop | partition 1.0%, top 2.0%, 3% per rail | partition 0.0093% (R24), top 0.773% (R25) | R24, R25 |
+| DRC, LVS, antennas | clean | partition clean; top DRC and LVS clean, one antenna net on met5 (miss) | R24, R25 |
+| Partition power, workload at tt | reported | 27.38 mW | R24, fbb6cbb |
+| Strip power, workload at tt | reported | 240 mW | R25, 939cfd4 |
 
 ## Open items
 
-- The partition's ECO round routes again the nets of the cells that it
-  repairs and leaves 297 violations, mostly shorts between signal nets on
-  met1 to met4, that 64 iterations and a second route of the named nets
-  do not remove (R23); its detailed route before the ECO had none. The
-  repair itself stops on RSZ-0074 at one net (net2675, whose global route
-  reaches one of its five pins), and the router stops on DRT-1231 at
-  u_refine.refine_patch[0]_reg until that cell's nets are routed again.
-  The cause of the shorts is not found, and a round that removes every
-  wire after the repair and routes the partition again from its guides
-  has not been tried. The partition is therefore not signed off on the
-  RTL of R22, and the top has no routed partition view of it.
-- The top's global route leaves 409 edges over after repair (R23). Every
-  cell that the router's report lists lies in the gap of column 0, where
-  the slice's own clock nets, its port 1 checkers and the signature lanes
-  meet the traffic from the west region; the other three gaps hold the
-  same logic without overflow. A trial with the trunk's wide rule on met5
-  alone changed nothing. The cause is not yet found, so the top has not
-  been routed in detail on the RTL of R22, and its ECO rounds, which run
-  by make, have not run on a routed top.
-- The top's clock trunk routes on met3 and met4 around the partitions
-  instead of over them on met5, and a trial on global routes read the
-  partition pins at 3.04 to 3.25 ns against 3.2 ns and 0.1 ns of spread.
-- The worst path at the top's global route is the crossing from the far
-  checker's MISR through the byte-wide read-back lane into the register
-  block, -0.40 ns against its 12.0 ns bound; the lane turns into a gap and
-  back at every column.
-- The merger's lane registers stand in bands over the east half, so each
-  partition output bit reaches registers up to 2.8 mm apart (2.27 ns of
-  slew at global route before the ECO rounds).
-- The flat timing, the flat insertion and skew and the IR split have not
-  run on the RTL of R22; their last figures (R21) belong to the old RTL
-  and tree.
-- The flow's repairs run in func with the mode controls free, which times
-  the scan and BIST paths at the core clock, and each other mode is then
-  read with its own SDC for a hold repair after the second ECO round
-  (`flow/mode_hold.tcl`). Setup in the other modes is left to the
-  sign-off. That stage has run once, on the partition's route of R21
-  (shift hold +0.103 ns, so no repair), and its repair path has not run.
-- Without placement regions, which made global placement diverge, a few
-  cells of some port 0 checkers (u_coefmem0's, u_segmem2's) land in the
-  column gap instead of beside their capture flops (R23).
+- The partition's designed clock tree puts its clock gates in place of
+  leaf buffers, and a gate (sdlclkp_4 at most) gives 111 to 316 ps of
+  clock-pin slew at tt with 2 to 24 registers, against the sign-off's
+  150 ps (R24). A tree with a leaf buffer behind every gate meets it at
+  the clock-tree stage (135 ps, R25) and is being routed; it moves the
+  registers to 2.40 to 2.67 ns, and its first route reads -1.15 ns on the
+  context loop before the ECO rounds.
+- The top's setup misses on two kinds of long net that the data-flow
+  placement creates. The read-back lane from the checkers to the register
+  block passes every column (-1.231 ns flat against its 12 ns bound, R25),
+  and the merger's word enables reach the word gate clones over up to
+  4 mm (-0.192 ns, R25). 121 pins exceed the slew limit at ss (1.639 ns
+  worst), and 18 clock pins exceed 150 ps at tt (279.6 ps).
+- The top's global route keeps 34 edges over in gap 0 and 187 overflows
+  by layer after its repair, after three attempts (the trunk's rule on
+  met5, the test pins level with the south margin, the merger's word
+  gates cloned). Its detailed route has no violation (R25).
+- One antenna net remains at the top, on met5 at u_dec0's block_lref[6]
+  pin (R25).
+- The gate-level runs of the top stop at the first clock edge under
+  random initial state, because the partition's RTL assertion on the
+  unpacker's stripe lead has no reset guard (R25). The partition's own
+  gate-level runs pass (R24).
+- The insertion delay through the hierarchy misses 6.0 ns by 26 ps at ss
+  (R25). The top's trunk routes on met3 and met4 around the partitions
+  rather than over them on met5, and its arrival at each partition pin
+  was not measured on the routed top.
+- The pin order of both levels' buses is arbitrary: `port_bits` in each
+  floorplan script sorts the tool's port handles, not the port names.
+  The fix waits for the next floorplan of each level.
+- The top of R25 was built with a 40 ns bound on the read-back lane,
+  which the limits forbid (withdrawn); its final stage ran by make with
+  its ECO database and the partition's views of R24 held, because the
+  flow's global-route script and the partition changed after its ECO
+  rounds. `runs/signoff.csv` still holds the top's figures of R21.
+- The flow's ECO rounds route every signal net again on kept guides,
+  about 25 minutes at the partition and 15 at the top on 8 threads, since
+  routing only the changed nets left 297 and 332 shorts (R23, R24).
 - Three mutants survive the top's bench (R22). Each was traced by a probe
   in a copy of the RTL over all thirteen runs: bit 52 of the SigProp
   reader's valid mask, which no append reaches at a count of 52 (top 23);
   the fetch unit's slot release two blocks back, which no stream reaches
   (top 30); and bit 7 of the refinement's lead, which never exceeds 6
-  (top 105). The partition's own draw has not run on the RTL of R22.
+  (top 105). Two survive the partition's own testbench (R24): an entry
+  that has taken padding also loads data (93), and a stream offset
+  reloaded with the value that it holds (108). The unpacker's ring gate
+  never holds the unpacker in any run.
 - Of the 28 BIST fault runs (a fault on each port and a stuck cell in
   every SRAM, three coupling faults, one transition fault), the design's
   bench holds one and the extra bench twenty, which the coverage and
@@ -135,10 +136,13 @@ Each figure names the run record in `runs/` and the commit it was made on.
   sign-off the workload still prints the bound of 4, and the arbitration
   wait of segment reads is a stated figure that no run measures.
 - Capture has been simulated with random patterns only (8 on the
-  partition, 4 at the top, R23), and no ATPG pattern set exists, so
-  stuck-at coverage is unknown. Fault (fault-dft 0.9.4) detected 55.0% of
-  the partition's stuck-at faults with eight random vectors in 17
-  minutes, and is too slow for more.
+  partition, 4 at the top, on R23's netlists), and no ATPG pattern set
+  exists, so stuck-at coverage is unknown. Fault (fault-dft 0.9.4)
+  detected 55.0% of the partition's stuck-at faults with eight random
+  vectors in 17 minutes, and is too slow for more.
+- The shift simulation, the capture run and the four-state reset run have
+  not run on the netlists of R24 and R25, and `make handoff` has not run
+  on a final top that make built from a clean checkout.
 
 ## Using the repository
 
