@@ -82,3 +82,10 @@ proc report_stage {stage} {
     tee -append -file $path {report_checks -path_delay max -scenes slow -group_path_count 3 -sort_by_slack -fields {slew capacitance fanout} -digits 3}
     tee -append -file $path {report_checks -path_delay min -scenes fast -group_path_count 5 -format end}
 }
+
+# Port names that match a pattern, in bus order. The names are sorted, not
+# the port objects, whose order is that of their handles and put the bits
+# of every bus at random places along the edge (up to R25).
+proc port_bits {pattern} {
+    return [lsort -dictionary [lmap port [get_ports $pattern] {get_name $port}]]
+}

@@ -65,14 +65,6 @@ set coef_bottom $margin_y
 set gap_bottom  [expr {$coef_bottom + $sram_height}]
 set gap_top     [expr {$gap_bottom + $column_gap}]
 
-proc port_bits {pattern} {
-    set names {}
-    foreach port [lsort -dictionary [get_ports $pattern]] {
-        lappend names [get_name $port]
-    }
-    return $names
-}
-
 proc pin_group {names edge from to} {
     set_io_pin_constraint -pin_names $names -region [format "%s:%.2f-%.2f" $edge $from $to] -group -order
 }

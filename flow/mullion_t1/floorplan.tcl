@@ -148,14 +148,6 @@ foreach slice {0 1 2 3} {
 # Pins
 # ----------------------------------------------------------------------------
 
-proc port_bits {pattern} {
-    set names {}
-    foreach port [lsort -dictionary [get_ports $pattern]] {
-        lappend names [get_name $port]
-    }
-    return $names
-}
-
 proc pin_group {names edge from to} {
     set_io_pin_constraint -pin_names $names -region [format "%s:%.2f-%.2f" $edge $from $to] -group -order
 }

@@ -104,9 +104,10 @@ Each figure names the run record in `runs/` and the commit it was made on.
   (R25). The top's trunk routes on met3 and met4 around the partitions
   rather than over them on met5, and its arrival at each partition pin
   was not measured on the routed top.
-- The pin order of both levels' buses is arbitrary: `port_bits` in each
-  floorplan script sorts the tool's port handles, not the port names.
-  The fix waits for the next floorplan of each level.
+- The pin order of both levels' buses was arbitrary in every layout up to
+  R25, because `port_bits` sorted the tool's port handles, not the port
+  names. The flow now sorts the names, and no layout has been built with
+  it yet.
 - The top of R25 was built with a 40 ns bound on the read-back lane,
   which the limits forbid (withdrawn); its final stage ran by make with
   its ECO database and the partition's views of R24 held, because the
