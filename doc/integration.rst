@@ -386,9 +386,8 @@ unannotated (71 in func at ss_100C_1v60), none has a load. They are the
 - The hand-off holds no abstract and no timing view of the strip itself.
   The chip places the strip from its GDS, and times it flat.
 - The static IR drop has not been measured on R24.
-- The bits of most buses do not stand in the order of their index along
-  the edge (section 2), so a neighbour's bus crosses itself unless it
-  follows the pin tables bit by bit. The floorplan scripts of both levels
-  sort each bus by its ports' object handles instead of their names, so
-  the order can change whenever a floorplan is made again, and the pin
-  tables must then be generated again.
+- In the layouts of R24 and R25 the bits of most buses do not stand in
+  the order of their index along the edge (section 2), because the
+  floorplan scripts sorted each bus by its ports' object handles. The
+  flow now sorts the names, and the pin tables must be generated again
+  from the next layout of each level.
