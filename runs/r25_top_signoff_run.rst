@@ -143,3 +143,25 @@ antennas at global route any more (commit 1f0523d), and the diodes come in
 the detailed router's passes, as they did at the top. The route then read
 -0.60 ns (R24: -0.02 ns) on the context loop, whose launching register is
 clocked 0.27 ns after the capturing one, and the extracted route -1.15 ns.
+
+==========================  =========  =========  =========  ==========
+Stage                       WNS ns     TNS ns     hold ns    area um2
+==========================  =========  =========  =========  ==========
+global route, repaired      -0.60      -12.26     +0.09      282,268
+detailed route, extracted   -1.15      -11.49     +0.10      283,279
+ECO round 1, extracted      -0.16      -0.60      +0.10      283,519
+==========================  =========  =========  =========  ==========
+
+Detailed routing ended with no violation, and the first ECO round with no
+router violation after two antenna passes (25 nets, then 6, then none).
+The second round, which sized two cells to +0.127 ns on estimated wires,
+was still routing when this record was written, so the partition of R25
+has no final database, views or sign-off run yet.
+
+5 Not run
+=========
+
+The top was not built on the partition of R25, the shift, capture and
+reset simulations did not run on the netlists of R25, and ``make
+handoff`` did not run.
+

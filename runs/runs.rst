@@ -108,6 +108,7 @@ R25    939cfd4  strip        flat timing  -1.231   -10.29   +0.094    --        
 R25    0c549e3  mullion_dec  clock tree   --       --       --        --        --     --            (leaf buffer behind each gate; 2.40 to 2.67 ns)
 R25    1f0523d  mullion_dec  global rte   -0.60    -12.26   +0.09     0         --     282,268       (no antenna repair at global route)
 R25    1f0523d  mullion_dec  routed       -1.15    -11.49   +0.10     --        0      283,279       (extracted, before the ECO)
+R25    1f0523d  mullion_dec  ECO round 1  -0.16    -0.60    +0.10     --        0      283,519       (extracted; two antenna passes)
 =====  =======  ===========  ===========  =======  =======  ========  ========  =====  ============  ==================================
 
 Rows of R3, R11 and R16 count the SRAMs and the partitions in the area. The placed top's hold figure is

@@ -81,9 +81,10 @@ Each figure names the run record in `runs/` and the commit it was made on.
   leaf buffers, and a gate (sdlclkp_4 at most) gives 111 to 316 ps of
   clock-pin slew at tt with 2 to 24 registers, against the sign-off's
   150 ps (R24). A tree with a leaf buffer behind every gate meets it at
-  the clock-tree stage (135 ps, R25) and is being routed; it moves the
-  registers to 2.40 to 2.67 ns, and its first route reads -1.15 ns on the
-  context loop before the ECO rounds.
+  the clock-tree stage (135 ps, R25) and moves the registers to 2.40 to
+  2.67 ns. The partition built on it routes clean and reads -1.15 ns
+  extracted before its ECO rounds and -0.16 ns after the first (R25); its
+  second round, final stage and sign-off run have not finished.
 - The top's setup misses on two kinds of long net that the data-flow
   placement creates. The read-back lane from the checkers to the register
   block passes every column (-1.231 ns flat against its 12 ns bound, R25),
