@@ -76,3 +76,29 @@ proc loads_of {net driver} {
     return $points
 }
 
+# Clock gates whose clock pin is on the named net
+proc clock_gates {net_name} {
+    set gates {}
+    foreach pin [get_pins -of_objects [get_nets $net_name] -filter "direction == input"] {
+        set cell [get_cells -of_objects $pin]
+        if {[get_property $cell is_clock_gate]} {
+            lappend gates [sta::sta_to_db_inst $cell]
+        }
+    }
+    return $gates
+}
+
+# A gate and one copy for each further group of its registers, each among
+# its own group; returns the gate and its copies
+proc clone_gate {gate limit side} {
+    set output [[$gate findITerm GCLK] getNet]
+    set groups [split_sinks [loads_of $output $gate] $limit $side]
+    place_near $gate [centroid [lindex $groups 0]]
+    set copies [list $gate]
+    set index 0
+    foreach group [lrange $groups 1 end] {
+        lappend copies [clone_driver $gate $output $group clone[incr index]]
+    }
+    return $copies
+}
+

@@ -23,24 +23,10 @@ source $::env(FLOW_DIR)/clock_groups.tcl
 set gate_sinks 24
 set gate_side  [expr {100 * $dbu}]
 
-set gates {}
-foreach pin [get_pins -of_objects [get_nets clk_core] -filter "direction == input"] {
-    set cell [get_cells -of_objects $pin]
-    if {[get_property $cell is_clock_gate]} {
-        lappend gates [sta::sta_to_db_inst $cell]
-    }
-}
-
+set gates [clock_gates clk_core]
 set gate_insts {}
 foreach gate $gates {
-    set output [[$gate findITerm GCLK] getNet]
-    set groups [split_sinks [loads_of $output $gate] $gate_sinks $gate_side]
-    place_near $gate [centroid [lindex $groups 0]]
-    lappend gate_insts $gate
-    set index 0
-    foreach group [lrange $groups 1 end] {
-        lappend gate_insts [clone_driver $gate $output $group clone[incr index]]
-    }
+    lappend gate_insts {*}[clone_gate $gate $gate_sinks $gate_side]
 }
 puts "clock: [llength $gates] gates, [expr {[llength $gate_insts] - [llength $gates]}] clones"
 

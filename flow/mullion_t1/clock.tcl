@@ -115,27 +115,14 @@ source $::env(FLOW_DIR)/clock_groups.tcl
 set clone_spread [expr {1000 * $dbu}]
 set clone_side   [expr {600 * $dbu}]
 set clones 0
-foreach pin [get_pins -of_objects [get_nets clk_core] -filter "direction == input"] {
-    set cell [get_cells -of_objects $pin]
-    if {![get_property $cell is_clock_gate]} {
-        continue
-    }
-    set gate   [sta::sta_to_db_inst $cell]
-    set output [[$gate findITerm GCLK] getNet]
-    set points [loads_of $output $gate]
+foreach gate [clock_gates clk_core] {
+    set points [loads_of [[$gate findITerm GCLK] getNet] $gate]
     set xs [lmap point $points {lindex $point 0}]
     set ys [lmap point $points {lindex $point 1}]
     set spread [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs],
                           [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
-    if {$spread <= $clone_spread} {
-        continue
-    }
-    set groups [split_sinks $points 24 $clone_side]
-    place_near $gate [centroid [lindex $groups 0]]
-    set index 0
-    foreach group [lrange $groups 1 end] {
-        clone_driver $gate $output $group clone[incr index]
-        incr clones
+    if {$spread > $clone_spread} {
+        incr clones [expr {[llength [clone_gate $gate 24 $clone_side]] - 1}]
     }
 }
 puts "clock: $clones gate clones"
