@@ -165,7 +165,7 @@ synthesized netlists of commit 4e046d4 hold 64 gates in the partition and
 sinks (204 gates in its layout, R23), and from R25 on each gate drives a
 leaf buffer of its own in front of its registers. The top clones a gate
 whose registers spread over more than 1 mm (the merger's word gates, 145
-clones in R24 and R25). The capture flops of each SRAM are
+clones in R24 and 159 in R25). The capture flops of each SRAM are
 on gates of its wrapper, and the MISR of each port's checker is on a gate
 of its own.
 
