@@ -216,10 +216,24 @@ module mullion_dec_fetch #(
         end
     end
 
+    // The checks below judge the design only once a reset has acted: from a
+    // random start, as in gate-level runs, the registers hold no reachable
+    // state until the first reset. The flag feeds the checks alone, so
+    // synthesis removes it with them.
+    reg checks_armed = 1'b0;
+
+    always @(posedge clk_core or negedge rst_core_n) begin
+        if (!rst_core_n) begin
+            checks_armed <= 1'b0;
+        end else begin
+            checks_armed <= 1'b1;
+        end
+    end
+
     // The dispatcher sends a descriptor only for a free half, so a slot is
     // always free when one arrives.
     always @(posedge clk_core) begin
-        if (descriptor_valid) begin
+        if (checks_armed && descriptor_valid) begin
             assert (!slot_valid[allocate_slot] || slot_release[allocate_slot]);
         end
     end
@@ -625,7 +639,7 @@ module mullion_dec_fetch #(
     end
 
     always @(posedge clk_core) begin
-        if (segmem_rd_en) begin
+        if (checks_armed && segmem_rd_en) begin
             assert (segmem_rd_addr[8] == issue_half);
         end
     end
@@ -657,7 +671,7 @@ module mullion_dec_fetch #(
     end
 
     always @(posedge clk_core) begin
-        if (stage_valid[4] && !stage_flush[4]) begin
+        if (checks_armed && stage_valid[4] && !stage_flush[4]) begin
             assert ((cycle - issue_cycle[4] == 3'd4) && (cycle - data_cycle == 3'd1));
         end
     end

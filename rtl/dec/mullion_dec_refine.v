@@ -531,6 +531,20 @@ module mullion_dec_refine (
 
     wire [3:0] read_lead = unpack_stripes - read_position[9:6];
 
-    always @(posedge clk_core) if (read_issue) assert ((read_lead != 4'd0) && (read_lead <= 4'd8));
+    // The checks below judge the design only once a reset has acted: from a
+    // random start, as in gate-level runs, the registers hold no reachable
+    // state until the first reset. The flag feeds the checks alone, so
+    // synthesis removes it with them.
+    reg checks_armed = 1'b0;
+
+    always @(posedge clk_core or negedge rst_core_n) begin
+        if (!rst_core_n) begin
+            checks_armed <= 1'b0;
+        end else begin
+            checks_armed <= 1'b1;
+        end
+    end
+
+    always @(posedge clk_core) if (checks_armed && read_issue) assert ((read_lead != 4'd0) && (read_lead <= 4'd8));
 
 endmodule

@@ -646,8 +646,22 @@ module mullion_dec_unpack (
     wire [3:0] write_stripe = write_first ? {y_parity, y_position[7:5]} : {second_parity, second_line[3:1]};
     wire [3:0] write_lead   = write_stripe - refine_stripes;
 
-    always @(posedge clk_core) if (coefmem_wr_en && coefmem_rd_en) assert (coefmem_wr_addr != coefmem_rd_addr);
+    // The checks below judge the design only once a reset has acted: from a
+    // random start, as in gate-level runs, the registers hold no reachable
+    // state until the first reset. The flag feeds the checks alone, so
+    // synthesis removes it with them.
+    reg checks_armed = 1'b0;
 
-    always @(posedge clk_core) if (write_first || second_pending) assert ((write_lead < 4'd8) && (write_stripe == unpack_stripes));
+    always @(posedge clk_core or negedge rst_core_n) begin
+        if (!rst_core_n) begin
+            checks_armed <= 1'b0;
+        end else begin
+            checks_armed <= 1'b1;
+        end
+    end
+
+    always @(posedge clk_core) if (checks_armed && coefmem_wr_en && coefmem_rd_en) assert (coefmem_wr_addr != coefmem_rd_addr);
+
+    always @(posedge clk_core) if (checks_armed && (write_first || second_pending)) assert ((write_lead < 4'd8) && (write_stripe == unpack_stripes));
 
 endmodule

@@ -297,16 +297,30 @@ module mullion_dispatch (
         end
     end
 
+    // The checks below judge the design only once a reset has acted: from a
+    // random start, as in gate-level runs, the registers hold no reachable
+    // state until the first reset. The flag feeds the checks alone, so
+    // synthesis removes it with them.
+    reg checks_armed = 1'b0;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            checks_armed <= 1'b0;
+        end else begin
+            checks_armed <= 1'b1;
+        end
+    end
+
     // A half is written only while it is allocated to the segment on the
     // input and no decoder holds it.
     always @(posedge clk) begin
-        if (header_accept) begin
+        if (checks_armed && header_accept) begin
             assert (available[{target_decoder, target_half}]);
         end
     end
 
     always @(posedge clk) begin
-        if (payload_write) begin
+        if (checks_armed && payload_write) begin
             assert (~free[{current_decoder, current_half}] & ~release_mask[{current_decoder, current_half}]);
         end
     end
