@@ -57,6 +57,20 @@ report_stage 5_1_grt_before_repair
 # nets.
 set repair_on_routes [expr {$level ne "mullion_t1"}]
 
+# The read-back lanes cross the strip from the far checkers to the register
+# block under the crossing bound of 12 ns. In R24 the worst of them read
+# -0.31 ns here and -2.80 ns on the extracted detailed route, where the
+# lanes detour around the partitions. At the top the repair here works to
+# a bound 2 ns tighter; the stage's report and every later stage use the
+# constraints' own bound again.
+proc crossing_bound {bound} {
+    set_max_delay $bound -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core]
+    set_max_delay $bound -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg]
+}
+if {$level eq "mullion_t1"} {
+    crossing_bound 10.0
+}
+
 # An incremental route after the repair's buffers can end with a few edges
 # over where the first route had none (the partition, with its built clock
 # tree). It goes on, its report lists them, and the detailed router's
@@ -77,6 +91,9 @@ if {$repair_on_routes} {
     global_route -guide_file $level_dir/route.guide \
         -congestion_iterations $congestion_iterations \
         -congestion_report_file $report_dir/5_1_congestion_repair.rpt -verbose {*}$congestion_flags
+}
+if {$level eq "mullion_t1"} {
+    crossing_bound 12.0
 }
 
 # ----------------------------------------------------------------------------

@@ -426,6 +426,25 @@ foreach net $trunk_nets {
 # to 1.1 mm from the tap.
 set gates_per_buffer 6
 
+# A band's registers far from their tap get a second buffer at their centre.
+# The tree builder adds no buffer above a few sinks, and in R25 the tap
+# buffer of slice 3's north registers drove u_segmem3.read0_issued_reg
+# alone over 1.1 mm (279.6 ps of clock-pin slew at tt_025C_1v80 against
+# 150 ps).
+set leaf_reach [expr {300 * $dbu}]
+
+proc centre_of {iterms} {
+    set total_x 0
+    set total_y 0
+    foreach iterm $iterms {
+        lassign [pin_location $iterm] x y
+        set total_x [expr {$total_x + $x}]
+        set total_y [expr {$total_y + $y}]
+    }
+    set count [llength $iterms]
+    return [list [expr {$total_x / $count}] [expr {$total_y / $count}]]
+}
+
 proc west_to_east {iterms} {
     set placed {}
     foreach iterm $iterms {
@@ -462,6 +481,11 @@ foreach slice [lsort [array names sink_root_net]] {
         if {[string match *mem_* $kind]} {
             lassign [beside_pin [lindex $iterms 0]] x y
             set net [clock_buffer pin${slice}_$kind $light $x $y $net]
+        } elseif {[string match registers_* $kind]} {
+            lassign [centre_of $iterms] x y
+            if {abs($x - $tap_x($slice)) + abs($y - $trunk_y) > $leaf_reach} {
+                set net [clock_buffer pin${slice}_$kind $light $x $y $net]
+            }
         }
         move_iterms $iterms $net
         lappend clock_taps [list $slice $kind]
@@ -507,16 +531,8 @@ set register_root [clock_buffer register_root $strong $root_x $register_y $regis
 set register_group_nets {}
 
 foreach group [lsort [array names register_sinks]] {
-    set total_x 0
-    set total_y 0
-    foreach iterm $register_sinks($group) {
-        lassign [pin_location $iterm] x y
-        set total_x [expr {$total_x + $x}]
-        set total_y [expr {$total_y + $y}]
-    }
+    lassign [centre_of $register_sinks($group)] x y
     set count [llength $register_sinks($group)]
-    set x [expr {$total_x / $count}]
-    set y [expr {$total_y / $count}]
 
     set input $register_root
     if {abs($x - $root_x) + abs($y - $register_y) > 1000 * $dbu} {

@@ -33,7 +33,7 @@ the fifth.
 | d3bc87a | the core reset through one register stage per partition and one for the top, each with a test-mode bypass, released at the third edge | R21 flat timing: 226 recovery endpoints in u_dec3 missing by up to 0.50 ns |
 | fc32a05 | a compare and MISR for each SRAM port beside its capture flops, byte-wide read-back lanes, SIGNATURE0 and SIGNATURE1 per SRAM | R21 congestion: 828 of 1,717 global-route edges over coefmem2, where port 0 read data ran to the collar in the gap |
 | f89ce96 | the lanes' byte select and capture as case statements | mutant run baseline: Yosys read bytes 1 and 2 of each signature as zero |
-| (this change) | the RTL assertions of the unpacker, fetch, refinement and dispatcher judged only after a first reset (a flag that feeds the assertions alone; synthesis removes both) | R25 top gate-level runs, 0 of 24: `mullion_dec_unpack.v:651: Assertion failed` at 6 ns under random initial state, before the testbench asserts the core reset |
+| 5449328 | the RTL assertions of the unpacker, fetch, refinement and dispatcher judged only after a first reset (a flag that feeds the assertions alone; synthesis removes both) | R25 top gate-level runs, 0 of 24: `mullion_dec_unpack.v:651: Assertion failed` at 6 ns under random initial state, before the testbench asserts the core reset |
 
 The partition's outline stays at its size at freeze, 548.32 x 897.60 um,
 set from 50% of its synthesized cell area then (241,836 um2); after the
