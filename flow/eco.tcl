@@ -71,9 +71,15 @@ repair_design -slew_margin 10 -cap_margin 10
 # A repair that stops on an error keeps what it did until then, and the
 # sign-off's slack decides. The setup repair then runs once more with the
 # moves that build no buffered tree.
-if {![repair_step "eco: setup repair" {repair_timing -setup -setup_margin 0.1 -max_passes 20 -skip_pin_swap}]} {
+# The top's repaired nets are estimated on placement here and routed
+# around the macros afterwards. In R25 a merger word enable read +0.099 ns
+# after the repair and -0.192 ns at sign-off, so the top repairs to a
+# margin of 0.3 ns.
+set setup_margin [expr {$level eq "mullion_t1" ? 0.3 : 0.1}]
+if {![repair_step "eco: setup repair" \
+          "repair_timing -setup -setup_margin $setup_margin -max_passes 20 -skip_pin_swap"]} {
     repair_step "eco: setup repair by sizing and cloning" \
-        {repair_timing -setup -setup_margin 0.1 -max_passes 20 -sequence "sizeup,clone"}
+        "repair_timing -setup -setup_margin $setup_margin -max_passes 20 -sequence {sizeup,clone}"
 }
 repair_step "eco: hold repair" {repair_timing -hold -hold_margin 0.1 -max_buffer_percent 5}
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
