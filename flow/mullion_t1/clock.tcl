@@ -426,11 +426,12 @@ foreach net $trunk_nets {
 # to 1.1 mm from the tap.
 set gates_per_buffer 6
 
-# A band's registers far from their tap get a second buffer at their centre.
-# The tree builder adds no buffer above a few sinks, and in R25 the tap
-# buffer of slice 3's north registers drove u_segmem3.read0_issued_reg
-# alone over 1.1 mm (279.6 ps of clock-pin slew at tt_025C_1v80 against
-# 150 ps).
+# A group of registers or clock gates far from its tap gets a second buffer
+# at its centre. The tree builder adds no buffer above a few sinks, and in
+# R25 the tap buffer of slice 3's north registers drove
+# u_segmem3.read0_issued_reg alone over 1.1 mm (279.6 ps of clock-pin slew
+# at tt_025C_1v80 against 150 ps). In R26 the tap buffer of six merger
+# gates in slice 2's south margin drove 1.5 mm of wire (0.92 ns at ss).
 set leaf_reach [expr {300 * $dbu}]
 
 proc centre_of {iterms} {
@@ -481,7 +482,7 @@ foreach slice [lsort [array names sink_root_net]] {
         if {[string match *mem_* $kind]} {
             lassign [beside_pin [lindex $iterms 0]] x y
             set net [clock_buffer pin${slice}_$kind $light $x $y $net]
-        } elseif {[string match registers_* $kind]} {
+        } else {
             lassign [centre_of $iterms] x y
             if {abs($x - $tap_x($slice)) + abs($y - $trunk_y) > $leaf_reach} {
                 set net [clock_buffer pin${slice}_$kind $light $x $y $net]
