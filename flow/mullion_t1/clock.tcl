@@ -426,8 +426,9 @@ foreach net $trunk_nets {
 # to 1.1 mm from the tap.
 set gates_per_buffer 6
 
-# A group of registers or clock gates far from its tap gets a second buffer
-# at its centre. The tree builder adds no buffer above a few sinks, and in
+# A group of registers or clock gates far from its tap gets a second strong
+# buffer at its centre (a clkbuf_8 there left 0.80 ns of slew at the gates
+# of slice 0's north margin). The tree builder adds no buffer above a few sinks, and in
 # R25 the tap buffer of slice 3's north registers drove
 # u_segmem3.read0_issued_reg alone over 1.1 mm (279.6 ps of clock-pin slew
 # at tt_025C_1v80 against 150 ps). In R26 the tap buffer of six merger
@@ -485,7 +486,7 @@ foreach slice [lsort [array names sink_root_net]] {
         } else {
             lassign [centre_of $iterms] x y
             if {abs($x - $tap_x($slice)) + abs($y - $trunk_y) > $leaf_reach} {
-                set net [clock_buffer pin${slice}_$kind $light $x $y $net]
+                set net [clock_buffer pin${slice}_$kind $strong $x $y $net]
             }
         }
         move_iterms $iterms $net
