@@ -418,13 +418,15 @@ foreach net $trunk_nets {
 
 # Below a slice's sink buffer every kind of sink gets a buffer of its own:
 # each SRAM clock pin, the plain registers of each band, and the clock gates
-# of each band in groups of at most six, taken from west to east. The kinds
-# can then be brought to one arrival once the leaf trees stand. The clock
-# gates are driven straight from their buffers, since a leaf tree ahead of
-# the gates would add two buffers to the path of the registers behind them.
-# An SRAM clock pin gets a second buffer beside it, because its pin lies up
-# to 1.1 mm from the tap.
+# of each band in groups of at most six within 300 um, taken from west to
+# east. The kinds can then be brought to one arrival once the leaf trees
+# stand. The clock gates are driven straight from their buffers, since a
+# leaf tree ahead of the gates would add two buffers to the path of the
+# registers behind them. Gates spread under a whole SRAM of the gap saw
+# 0.68 ns of slew at ss on global routes (R26). An SRAM clock pin gets a
+# second buffer beside it, because its pin lies up to 1.1 mm from the tap.
 set gates_per_buffer 6
+set gates_span       [expr {300 * $dbu}]
 
 # A group of registers or clock gates far from its tap gets a second strong
 # buffer at its centre (a clkbuf_8 there left 0.80 ns of slew at the gates
@@ -469,13 +471,21 @@ foreach slice [lsort [array names sink_root_net]] {
         if {![info exists sinks($slice,gates_$band)]} {
             continue
         }
-        set gates [west_to_east $sinks($slice,gates_$band)]
-        set count [expr {([llength $gates] + $gates_per_buffer - 1) / $gates_per_buffer}]
-        set size  [expr {([llength $gates] + $count - 1) / $count}]
-        for {set group 0} {$group < $count} {incr group} {
-            set first [expr {$group * $size}]
-            lappend groups gates_${band}_$group [lrange $gates $first [expr {$first + $size - 1}]]
+        set group   0
+        set members {}
+        foreach gate [west_to_east $sinks($slice,gates_$band)] {
+            set x [lindex [pin_location $gate] 0]
+            if {[llength $members] == $gates_per_buffer || ([llength $members] > 0 && $x - $first_x > $gates_span)} {
+                lappend groups gates_${band}_$group $members
+                incr group
+                set members {}
+            }
+            if {[llength $members] == 0} {
+                set first_x $x
+            }
+            lappend members $gate
         }
+        lappend groups gates_${band}_$group $members
     }
 
     foreach {kind iterms} $groups {
