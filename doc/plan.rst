@@ -473,6 +473,14 @@ local top flops. Trunk buffers stand in the channels. ``clk_reg`` drives
 only the west region, through a tree of its own within the kit's clock-pin
 slew.
 
+Below a tap, each SRAM clock pin has a buffer beside it, the clock gates of
+a margin or gap are driven in groups of at most six within 300 um, and a
+group of registers or gates whose centre lies more than 300 um from the tap
+gets a buffer at that centre. Global routing does not take the trunk over
+the partitions on met5. Each trunk segment runs around a partition on met3
+and met4, about 2.6 mm of wire for 1.3 mm of distance, and its inverters
+see up to 0.67 ns of slew at ss (R25).
+
 The budgets below are measured flat, through both levels, at
 ss_100C_1v60 and ff_n40C_1v95. Skew is the spread of propagated clock
 arrival with extracted parasitics and without derate, as a tree's skew is
