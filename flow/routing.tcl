@@ -14,8 +14,11 @@ if {$level eq "mullion_t1"} {
 }
 
 # Detailed routing, then antenna passes: a net that the router lengthened
-# past the rule gets a diode and is routed again. The reports are named
-# after the stage.
+# past the rule gets a diode. After each repair the nets of the diodes and
+# of the cells that they moved take fresh guides, every other net keeps its
+# own, and the level is routed again whole. Started on the routed partition
+# after 444 diodes, the router stalled at 200 met1 shorts with iterations of
+# 17 minutes on one thread (R26). The reports are named after the stage.
 proc route_with_antenna_pass {stage {passes 1}} {
     set drc_report     $::report_dir/${stage}_drc.rpt
     set antenna_report $::report_dir/${stage}_antenna.rpt
@@ -23,17 +26,28 @@ proc route_with_antenna_pass {stage {passes 1}} {
     route_in_place $drc_report
     check_antennas -report_file $antenna_report
     for {set pass 0} {$pass < $passes && [ant::antenna_violation_count] > 0} {incr pass} {
+        set kept   [guide_lines]
+        set placed [dict create]
+        foreach inst [[ord::get_db_block] getInsts] {
+            dict set placed [$inst getName] [$inst getLocation]
+        }
+
         repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10
+
+        set changed {}
+        foreach inst [[ord::get_db_block] getInsts] {
+            set name [$inst getName]
+            if {![dict exists $placed $name] || [dict get $placed $name] ne [$inst getLocation]} {
+                lappend changed $inst
+            }
+        }
+        puts "route: [llength $changed] cells added or moved by the antenna repair"
+        reroute_on_guides $stage $kept [nets_of_cells $changed]
         route_in_place $drc_report
         check_antennas -report_file $antenna_report
     }
 }
 
-# On a routed database the router can stop with DRT-1231, a pin without an
-# access point, on a cell that the ECO resized or moved (R23, partition).
-# The nets of that pin's cell lose their wires too, and the route runs
-# again. The error names the pin only in the
-# router's output, which is captured for that.
 proc route_retrying_access {drc_report} {
     for {set attempt 0} {$attempt < 8} {incr attempt} {
         utl::teeStringBegin
