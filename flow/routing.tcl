@@ -16,12 +16,13 @@ if {$level eq "mullion_t1"} {
 # Detailed routing, then antenna passes: a net that the router lengthened
 # past the rule gets a diode and is routed again. Started on the routed
 # partition after 444 diodes, the router stalled at 200 met1 shorts with
-# iterations of 17 minutes on one thread (R26). After a repair that adds or
-# moves more than 100 cells, the nets of those cells therefore take fresh
-# guides, every other net keeps its own, and the level is routed again
-# whole. Smaller repairs are routed in place, since whole routes move every
-# net and left 25 of the top's nets over the rule after three passes, where
-# passes in place had left one (R26, R25). The reports are named after the
+# iterations of 17 minutes on one thread (R26), where passes in place after
+# 11 to 404 diodes had converged (R25). After a repair that adds or moves
+# more than 400 cells, the nets of those cells therefore take fresh guides,
+# every other net keeps its own, and the level is routed again whole.
+# Smaller repairs are routed in place, since whole routes move every net:
+# three whole passes left 25 of the top's nets over the rule (R26), where
+# passes in place had left one (R25). The reports are named after the
 # stage.
 proc route_with_antenna_pass {stage {passes 1}} {
     set drc_report     $::report_dir/${stage}_drc.rpt
@@ -46,7 +47,7 @@ proc route_with_antenna_pass {stage {passes 1}} {
             }
         }
         puts "route: [llength $changed] cells added or moved by the antenna repair"
-        if {[llength $changed] > 100} {
+        if {[llength $changed] > 400} {
             reroute_on_guides $stage $kept [nets_of_cells $changed]
         }
         route_in_place $drc_report
