@@ -37,6 +37,11 @@ proc route_with_antenna_pass {stage {passes 1}} {
             dict set placed [$inst getName] [$inst getLocation]
         }
 
+        # The diodes are legalized with the tie cells' padding, as in every
+        # other stage: the routing stage set none, and its repair put a diode
+        # against a tie cell of the top, which the next placement check
+        # stopped on (DPL-0033, R27).
+        set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
         repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10
 
         set changed {}
