@@ -134,7 +134,7 @@ place-dec:     $(DEC)/3_place.odb $(DEC)/3_place.png
 cts-dec:       $(DEC)/4_cts.odb
 grt-dec:       $(DEC)/5_1_grt.odb
 route-dec:     $(DEC)/5_2_route.odb
-eco-dec:       $(DEC)/5_4_eco3.odb
+eco-dec:       $(DEC)/5_4_leaf.odb
 final-dec:     $(DEC)/final.odb
 gds-dec:       $(DEC)/final.gds
 views-dec:     $(DEC)/mullion_dec.lef $(DEC)/mullion_dec_slow.lib $(DEC)/mullion_dec_fast.lib \
@@ -249,13 +249,24 @@ $$(DEC)/5_4_eco$(1).odb: $$(DEC)/5_4_eco$(1).stamp
 endef
 $(eval $(call dec_late_round,3,5_4_eco))
 
+# The seven window registers of the quad context loop are put on the one
+# clock leaf that clocks most of them, and the two leaf nets routed again
+# in place (flow/mullion_dec/leaf.tcl gives the reason).
+DEC_LEAF_IN := $(DEC_COMMON) flow/routing.tcl flow/extract.tcl $(RCX_RULES) flow/mullion_dec/leaf.tcl \
+    $(DEC)/5_4_eco3.odb
+$(DEC)/5_4_leaf.stamp: $(DEC_LEAF_IN) FORCE
+	$(call stamp,$(DEC_LEAF_IN),$(DEC_ENV))
+$(DEC)/5_4_leaf.odb: $(DEC)/5_4_leaf.stamp
+	env $(DEC_ENV) RCX_RULES_DIR=$(RCX_RULES_DIR) STAGE=5_4_eco3 $(call run_openroad,flow/extract.tcl,5_4_eco3_extract)
+	env $(DEC_ENV) LEAF_INPUT=5_4_eco3 $(call run_openroad,flow/mullion_dec/leaf.tcl,5_4_leaf)
+
 # Abutting cell pairs that the kit's deck reports under npc.2 are pulled
 # apart on the routed database, and their nets routed again.
-DEC_ABUT_IN := $(DEC_COMMON) flow/routing.tcl flow/abutment.tcl $(DEC)/5_4_eco3.odb
+DEC_ABUT_IN := $(DEC_COMMON) flow/routing.tcl flow/abutment.tcl $(DEC)/5_4_leaf.odb
 $(DEC)/5_5_abutment.stamp: $(DEC_ABUT_IN) FORCE
 	$(call stamp,$(DEC_ABUT_IN),$(DEC_ENV))
 $(DEC)/5_5_abutment.odb: $(DEC)/5_5_abutment.stamp
-	env $(DEC_ENV) ABUT_INPUT=5_4_eco3 $(call run_openroad,flow/abutment.tcl,5_5_abutment)
+	env $(DEC_ENV) ABUT_INPUT=5_4_leaf $(call run_openroad,flow/abutment.tcl,5_5_abutment)
 
 DEC_FINAL_IN := $(DEC_COMMON) flow/final.tcl flow/extract.tcl $(RCX_RULES) $(DEC)/5_5_abutment.odb
 $(DEC)/final.stamp: $(DEC_FINAL_IN) FORCE
