@@ -37,10 +37,6 @@ proc route_with_antenna_pass {stage {passes 1}} {
             dict set placed [$inst getName] [$inst getLocation]
         }
 
-        # The diodes are legalized with the tie cells' padding, as in every
-        # other stage: the routing stage set none, and its repair put a diode
-        # against a tie cell of the top, which the next placement check
-        # stopped on (DPL-0033, R27).
         set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
         repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10
 
@@ -52,6 +48,13 @@ proc route_with_antenna_pass {stage {passes 1}} {
             }
         }
         puts "route: [llength $changed] cells added or moved by the antenna repair"
+        # The repair places its diodes without the tie cells' padding, even
+        # with the padding set: at the top it put ANTENNA_1262 against the
+        # tie cell u_segmem1.u_macro_30, and the ECO round's placement check
+        # stopped on it (DPL-0033, R27 and R28). The added and moved cells
+        # are therefore legalized again with every other cell locked; that
+        # diode then moved by one site and the check passed (R28 trial).
+        legalize_only [lmap inst $changed {$inst getName}]
         if {[llength $changed] > [whole_reroute_threshold]} {
             reroute_on_guides $stage $kept [nets_of_cells $changed]
         } else {
