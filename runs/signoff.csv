@@ -11,7 +11,7 @@ mullion_dec,hold_slack_ns,0.103702
 mullion_dec,max_delays_ns,7
 mullion_dec,period_ns,12
 mullion_dec,power_mw,26.7796
-mullion_dec,setup_slack_ns,-0.039196
+mullion_dec,setup_slack_ns,0.022515
 mullion_dec,synth_cells,30916
 mullion_dec,timed_endpoints,18806
 mullion_dec,wire_length_um,1.27488e+06
