@@ -127,6 +127,9 @@ R27    7a586e7  mullion_dec  sign-off     -0.384   -6.66    +0.104    --        
 R27    ea8e758  mullion_dec  ECO round 3  +0.26    0        --        --        0      --            (estimated; routed in place; rounds 1 and 2 held)
 R27    d4bbe84  mullion_dec  sign-off     -0.426   -1.47    +0.104    --        0      --            (after a fourth round, taken out)
 R27    1508e3e  mullion_dec  sign-off     -0.039   -0.07    +0.104    --        0      274,195       (whole run: FAIL on setup only, 28 checks pass)
+R28    78ede7c  mullion_dec  ECO round 3  -0.04    -0.07    +0.10     --        0      --            window leaf; rounds 1 to 3 by make, as R27's
+R28    9332140  mullion_dec  final        +0.02    0        +0.10     --        0      --            (extracted; window registers on one leaf)
+R28    9332140  mullion_dec  sign-off     +0.0225  0        +0.104    --        0      274,195       (whole run: SIGNOFF PASS, 29 checks)
 =====  =======  ===========  ===========  =======  =======  ========  ========  =====  ============  ==================================
 
 Rows of R3, R11 and R16 count the SRAMs and the partitions in the area. The placed top's hold figure is

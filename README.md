@@ -9,16 +9,14 @@ merger, the memory BIST, the register block and eight 512x32 1RW+1R SRAMs.
 
 ![Routed top level with its four partitions and eight SRAMs, run R25](runs/img/r25_mullion_t1_final.png)
 
-The design is **not signed off** at either level. The partition's whole
-sign-off run gives SIGNOFF FAIL on setup alone: -0.039 ns at ss on 2 of
-8,852 endpoints in its quad context loop, with every other check passing,
-among them DRC, LVS, antennas, hold (+0.104 ns), the clock-pin slew at tt
-(112.46 ps against 150 ps) and the gate-level runs (R27, commit 1508e3e).
-The top's last whole sign-off run (R25) gave SIGNOFF FAIL on setup
-(-0.192 ns), slew, clock-pin slew at tt, one antenna net, the gate-level
-runs and its record; flat through both levels, setup missed by 1.231 ns
-on the BIST read-back lane and the insertion delay by 26 ps (R25). The
-misses are listed in `signoff/pending`.
+The partition is **signed off**: its whole sign-off run gives SIGNOFF
+PASS with 29 checks, setup +0.0225 ns at ss and hold +0.104 ns at ff
+(R28, commit 4d91604). The top is **not signed off**. Its last whole
+sign-off run (R25) gave SIGNOFF FAIL on setup (-0.192 ns), slew,
+clock-pin slew at tt, one antenna net, the gate-level runs and its
+record; flat through both levels, setup missed by 1.231 ns on the BIST
+read-back lane and the insertion delay by 26 ps (R25). The misses are
+listed in `signoff/pending`.
 
 ## RTL freeze
 
@@ -64,45 +62,41 @@ Each figure names the run record in `runs/` and the commit it was made on.
 | Partition utilization | 50% at RTL freeze | 50% set at freeze, 50.4% of the core synthesized, 58% routed | R24, fbb6cbb |
 | Channels between hard objects | at most 80 um | 78.2 um, column gaps 73.4 um | R20, ca7f153 |
 | Capture flops beside their SRAM pins | within the pin's 27.6 fF | placed by script beside their pins; at most 13.1 um on the routed top of R21 | R21, 63748c4 |
-| Partition clock insertion, plan budget | 2.4 ns to its latest register | port registers at 2.401 ns on average at ss and the latest port register at 2.56 ns, at sign-off; the latest of all registers is not reported (miss on the port registers) | R27, 1508e3e |
-| Partition clock skew | 0.3 ns, useful skew included | port registers within 0.160 ns of their mean at sign-off; 0.249 ns over all registers; no useful skew | R27, 1508e3e |
+| Partition clock insertion, plan budget | 2.4 ns to its latest register | port registers at 2.401 ns on average at ss and the latest port register at 2.561 ns, at sign-off; the latest of all registers is not reported (miss on the port registers) | R28, 4d91604 |
+| Partition clock skew | 0.3 ns, useful skew included | port registers within 0.160 ns of their mean at sign-off; 0.249 ns over all registers; no useful skew (the window registers of the context loop share one leaf, R28) | R28, 4d91604 |
 | Clock insertion through the hierarchy | at most 6.0 ns | 6.026 ns at ss, 2.320 ns at ff, flat on the routed strip (miss) | R25, 939cfd4 |
 | Clock skew | at most 0.7 ns | 0.572 ns at ss and 0.192 ns at ff, nominal; 1.117 and 0.404 ns with the derates | R25, 939cfd4 |
-| Partition setup and hold, ss and ff, func and shift | met | setup -0.039 ns on 2 of 8,852 endpoints (u_vlc.window[1] to window[2]), hold +0.104 ns at sign-off (miss) | R27, 1508e3e |
-| Partition clock-pin slew at tt | 150 ps (sign-off) | 112.46 ps, no pin over (315.88 ps on 1,425 pins in R24) | R27, 1508e3e |
+| Partition setup and hold, ss and ff, func and shift | met | setup +0.0225 ns (u_vlc.window[1] to u_context.g_ring[0].entry[24]), hold +0.104 ns at sign-off | R28, 4d91604 |
+| Partition clock-pin slew at tt | 150 ps (sign-off) | 112.46 ps, no pin over (315.88 ps on 1,425 pins in R24) | R28, 4d91604 |
 | Top global routing | no overflow | 34 edges over in gap 0 and 187 overflows by layer after repair (409 in R23); detailed route with no violation (miss) | R25, 939cfd4 |
 | Top setup and hold at sign-off | met | setup -0.192 ns (a merger word enable), hold +0.094 ns; run with a 40 ns bound on the read-back lane that the limits forbid, since withdrawn (miss) | R25, 939cfd4 |
 | Core clock 12.0 ns, three modes, flat | met after routing | func and bist setup -1.231 ns (the read-back lane) and hold +0.094 ns; shift setup +0.125 ns and hold +0.094 ns (miss) | R25, 939cfd4 |
-| Static IR drop | partition 1.0%, top 2.0%, 3% per rail | partition 0.011% (R27), top 0.773% (R25) | R27, R25 |
-| DRC, LVS, antennas | clean | partition clean (R27); top DRC and LVS clean, one antenna net on met5 (R25, miss) | R27, R25 |
-| Partition power, workload at tt | reported | 26.78 mW | R27, 1508e3e |
+| Static IR drop | partition 1.0%, top 2.0%, 3% per rail | partition 0.011% (R28), top 0.773% (R25) | R28, R25 |
+| DRC, LVS, antennas | clean | partition clean (R28); top DRC and LVS clean, one antenna net on met5 (R25, miss) | R28, R25 |
+| Partition power, workload at tt | reported | 26.78 mW | R28, 4d91604 |
 | Strip power, workload at tt | reported | 240 mW | R25, 939cfd4 |
 
 ## Open items
 
-- The partition misses setup by 0.039 ns on 2 endpoints of its quad
-  context loop (R27). The loop's region (x 400 to 540 um, y 300 to
-  700 um) is crowded, and the global router removes its overflow by
-  routing nets round it: 155 nets run more than 300 um beyond their half
-  perimeter, many of them carrying a diode. Layer assignment with the
-  wires' resistance in view took the global route from -1.12 to -0.27 ns,
-  and ECO rounds routed in place from -1.50 ns extracted to -0.039 ns at
-  sign-off after three rounds; each round met its margin on estimates and
-  lost 0.1 to 0.7 ns on the nets that its routes touched, and a fourth
-  round read -0.426 ns and was taken out (R27). Every ECO round's setup
-  repair stops on RSZ-0074 at one net (`net3723`, a route to 1 of 16
-  pins) and falls back to sizing.
-- The top's first ECO round on the partition's final views of R27
-  inserted 58 buffers and 111 hold buffers, routed the level again whole,
-  left 11 antenna nets after three passes (140, 73, 45 before them) and
-  stopped at its placement check (DPL-0033: two conb_1 tie cells within
-  each other's padding). The routing stage sets no tie-cell padding, and
-  its antenna repair had already put a diode against one of them. The
-  top was not signed off on R27's partition; its figures are R25's.
-- The partition's third ECO round was built with its first two rounds'
-  databases held by `make -o` (the flow's ECO script changed after them
-  only in a setting that they do not read), and a clean build runs them
-  again (R27).
+- The partition meets setup by only 0.0225 ns (R28). Its context loop's
+  region (x 400 to 540 um, y 300 to 700 um) is crowded, and the global
+  router removes its overflow by routing nets round it (155 nets more
+  than 300 um beyond their half perimeter in R27); each ECO round met its
+  margin on estimates and lost 0.1 to 0.7 ns on the nets that its routes
+  touched. The last 0.06 ns came from putting the window registers on one
+  clock leaf (R28), not from shorter wires. Every ECO round's setup repair
+  still stops on RSZ-0074 at one net (`net3723`, a route to 1 of 16 pins)
+  and falls back to sizing; holding that net dont_touch did not avoid the
+  stop (R28 trial).
+- The partition's databases of R28 were built by make on the flow of
+  commit 9332140. The next commit (8efd520) made the antenna pass legalize
+  its diodes again, so a clean build routes the partition again from its
+  global route; the top's build of R28 held the partition's stages with
+  `make -o`.
+- The top's first ECO round stopped at its placement check in R27 and
+  again in R28 (DPL-0033), because the antenna repair puts diodes against
+  tie cells even with their padding set; the repair's cells are now
+  legalized again (8efd520).
 - The top's setup misses on two kinds of long net that the data-flow
   placement creates. The read-back lane from the checkers to the register
   block passes every column (-1.231 ns flat against its 12 ns bound, R25),
