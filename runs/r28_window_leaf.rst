@@ -122,3 +122,128 @@ budget 0.3 ns. The run renewed ``runs/signoff.csv``.
 
 Routed partition, R28 (make's final database; signal wires drawn, met4
 uppermost).
+
+5 Top again
+===========
+
+The top's first ECO round on the partition's final views stopped at its
+placement check, as in R27:
+
+.. code-block:: text
+
+   [WARNING DPL-0011] Padding check failed (2).
+    u_dec_reset_stage1.released_reg_22
+    u_segmem1.u_macro_30
+   [ERROR DPL-0033] detailed placement checks failed.
+
+Commit 78ede7c had set the tie cells' padding before the routing stage's
+antenna repair. The routed top still held ``ANTENNA_1262`` abutting the
+tie cell ``u_segmem1.u_macro_30``: the repair places its diodes without
+the padding even when it is set. Legalizing that diode alone with every
+other cell locked (a trial on the routed top) moved it by one site and
+the check passed. Commit 8efd520 legalizes every cell that an antenna
+repair adds or moves in this way. On the routed top the routing stage's
+legalization then moved one cell by 0.5 um; on the partition, in a clean
+build of that commit in a separate folder, none.
+
+The partition's stages were held with ``make -o`` for this build, since
+its databases came from the flow of commit 9332140 and 8efd520 changed
+the routing script that they read. The top was built again from its
+global route (commit 8efd520):
+
+==========================================  =========  =========  =========  ==========
+Stage                                       WNS ns     TNS ns     hold ns    overflow
+==========================================  =========  =========  =========  ==========
+global route, before repair                 -0.67      -1.79      -0.02      --
+global route, repaired                      +0.27      0          -0.01      34
+detailed route (2,590 diodes, 146 left)     --         --         --         --
+extracted, before the ECO                   +0.21      0          -0.04      --
+ECO round 1, extracted                      +0.20      0          +0.09      --
+ECO round 2, extracted, func                +0.21      0          +0.10      --
+ECO round 2, shift, after hold repair       +0.55      0          +0.10      --
+final, extracted                            +0.21      0          +0.10      --
+==========================================  =========  =========  =========  ==========
+
+The first round inserted 58 buffers and 111 hold buffers (519 changed
+cells), routed the level again whole, and its antenna passes went 140,
+73, 52 and 12 nets (856, 477 and 297 diodes). The second inserted 27
+buffers and 6 hold buffers (738 changed cells), routed whole again, and
+its passes went 28, 7 and 10 nets, leaving 7. Neither bist nor shift
+needed a hold repair. Abutment found no pair.
+
+6 Top sign-off
+==============
+
+The whole run (``signoff run signoff/mullion_t1.toml -j 8``, on the
+partition's sign-off of section 4) gave SIGNOFF FAIL with 25 checks
+passed. Setup and the gate-level runs failed only because their pending
+rows had nothing left under them; those rows were removed.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          11 of 11 items passed
+   PASS  routing      5 of 5 items passed
+   PASS  ir           drop/VDD 0.75594 % (at most 2), 13.6 mV at u_segmem3.u_macro
+   PASS  power        234.12 mW on the workload at tt
+   PASS  levels       1 of 1 items passed
+   FAIL  slack        nothing fails under the pending row mullion_t1:slack
+                      (setup +0.2055 ns, hold +0.0963 ns)
+   FAIL  gatesim      24 of 25 items passed: nothing fails under the pending
+                      row mullion_t1:gatesim (12 runs on each netlist pass)
+   OPEN  antenna      7 nets break an antenna rule: net17560 on met3 at
+                      u_dec3/block_number[5] (ratio 14082.13, at most 11319.92), ...
+   OPEN  electrical   slew/func/ss_100C_1v60: 230 pins over; worst _12168_/A
+                      1.096 ns (at most 0.5); 24 pins at tt, 5 at ff
+   OPEN  clocks       port_skew/func/ss_100C_1v60/clk_core: 1.0702 ns (at most 0.5),
+                      u_merge.coef_valid_reg/CLK at 5.011, mean 6.081;
+                      152 of 305 port registers over
+                      slew/func/tt_025C_1v80: 188.11 ps (at most 150),
+                      u_coefmem2.read0_issued_reg/CLK; 26 of 2995 pins over
+   OPEN  record       the top's figures of R21 in runs/signoff.csv
+
+Against R25, setup went from -0.192 to +0.2055 ns with the read-back
+lane held to its 12 ns bound, and the gate-level runs from 0 to 24 of 24.
+The port skew, which R25 met (0.196 ns), is now missed, and the
+clock-pin slew still is. The top's tree changed in R26 (far register and
+gate groups buffered at their centre, gates grouped by six); which of
+those changes moved the merger's branches later was not measured. The
+slews sit on long top-level nets routed round the macros; the worst,
+``net22202``, is a buf_16 driving two loads 909 um apart. The second
+round's ``repair_design`` found 114 slew violations and left none on its
+own estimates, while the extracted route keeps 230 pins over; that the
+repair times these nets on placement estimates rather than on their
+extracted wires is the likely cause, not yet shown.
+
+7 Flat timing
+=============
+
+``make flat-timing`` on the netlists and parasitics of the two sign-off
+runs (``DEC_RUN``, ``TOP_RUN`` set to them):
+
+=======  ======  =========  =========  ==========  ==========  =========
+Mode     Corner  setup ns   hold ns    insertion   skew ns     result
+=======  ======  =========  =========  ==========  ==========  =========
+func     ss      +0.023     +0.048     7.063       1.715       FAIL
+func     ff      +4.083     -0.083     2.716       0.628       FAIL
+bist     ss      +0.023     +0.048     7.063       1.715       FAIL
+bist     ff      +4.083     -0.083     2.716       0.628       FAIL
+shift    ss      +0.052     +0.048     7.063       1.715       FAIL
+shift    ff      +7.524     -0.083     2.716       0.628       FAIL
+=======  ======  =========  =========  ==========  ==========  =========
+
+No endpoint is unconstrained or unannotated. Setup passes flat in every
+mode for the first time (R25: -1.231 ns on the read-back lane). The
+partitions' registers arrive between 4.815 and 5.805 ns at ss, the top's
+from 4.760 (u_merge.coef_valid_reg) to 7.063 ns (a tag register of the
+merger's lane 0); the plan puts the top's registers between the
+partitions' earliest and latest. The 35 hold misses at ff are input ports
+into ``u_dispatch.segmem_wr_data`` registers, whose clock arrives 0.13 ns
+after the port registers' mean from which the input delays count.
+
+8 Own checks
+============
+
+On the final databases of both levels: the floorplan checks pass
+(partition 10 of 10, top 35 of 35), and the IR split passes (partition
+0.011 %, top 0.756 %, sum 0.767 % against 3 % per rail).

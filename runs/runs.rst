@@ -130,6 +130,11 @@ R27    1508e3e  mullion_dec  sign-off     -0.039   -0.07    +0.104    --        
 R28    78ede7c  mullion_dec  ECO round 3  -0.04    -0.07    +0.10     --        0      --            window leaf; rounds 1 to 3 by make, as R27's
 R28    9332140  mullion_dec  final        +0.02    0        +0.10     --        0      --            (extracted; window registers on one leaf)
 R28    9332140  mullion_dec  sign-off     +0.0225  0        +0.104    --        0      274,195       (whole run: SIGNOFF PASS, 29 checks)
+R28    8efd520  mullion_t1   global rte   +0.27    0        -0.01     34        --     --            (repaired; partition's clock-tree views)
+R28    8efd520  mullion_t1   ECO round 1  +0.20    0        +0.09     --        0      --            (extracted; routed whole, 519 cells)
+R28    8efd520  mullion_t1   final        +0.21    0        +0.10     --        0      --            (extracted; 7 antenna nets)
+R28    8efd520  mullion_t1   sign-off     +0.2055  0        +0.096    --        0      253,552       (whole run: FAIL on port skew, slews, antennas)
+R28    8efd520  both         flat         +0.023   0        -0.083    --        --     --            (insertion 7.063 ns, skew 1.715 ns at ss)
 =====  =======  ===========  ===========  =======  =======  ========  ========  =====  ============  ==================================
 
 Rows of R3, R11 and R16 count the SRAMs and the partitions in the area. The placed top's hold figure is

@@ -11,12 +11,14 @@ merger, the memory BIST, the register block and eight 512x32 1RW+1R SRAMs.
 
 The partition is **signed off**: its whole sign-off run gives SIGNOFF
 PASS with 29 checks, setup +0.0225 ns at ss and hold +0.104 ns at ff
-(R28, commit 4d91604). The top is **not signed off**. Its last whole
-sign-off run (R25) gave SIGNOFF FAIL on setup (-0.192 ns), slew,
-clock-pin slew at tt, one antenna net, the gate-level runs and its
-record; flat through both levels, setup missed by 1.231 ns on the BIST
-read-back lane and the insertion delay by 26 ps (R25). The misses are
-listed in `signoff/pending`.
+(R28, commit 4d91604). The top is **not signed off**: its whole run
+(R28, flow of commit 8efd520) passes setup (+0.2055 ns), hold, DRC, LVS,
+IR drop and the gate-level runs, and misses on port skew (1.070 ns
+against 0.5 ns), clock-pin slew at tt (188 ps on 26 pins), slew on 230
+pins at ss and 7 antenna nets. Flat through both levels, setup is met in
+every mode; hold misses by 0.083 ns at ff on 35 input ports, the
+insertion delay is 7.063 ns against 6.0 and the skew 1.715 ns against 0.7
+at ss (R28). The misses are listed in `signoff/pending`.
 
 ## RTL freeze
 
@@ -64,17 +66,17 @@ Each figure names the run record in `runs/` and the commit it was made on.
 | Capture flops beside their SRAM pins | within the pin's 27.6 fF | placed by script beside their pins; at most 13.1 um on the routed top of R21 | R21, 63748c4 |
 | Partition clock insertion, plan budget | 2.4 ns to its latest register | port registers at 2.401 ns on average at ss and the latest port register at 2.561 ns, at sign-off; the latest of all registers is not reported (miss on the port registers) | R28, 4d91604 |
 | Partition clock skew | 0.3 ns, useful skew included | port registers within 0.160 ns of their mean at sign-off; 0.249 ns over all registers; no useful skew (the window registers of the context loop share one leaf, R28) | R28, 4d91604 |
-| Clock insertion through the hierarchy | at most 6.0 ns | 6.026 ns at ss, 2.320 ns at ff, flat on the routed strip (miss) | R25, 939cfd4 |
-| Clock skew | at most 0.7 ns | 0.572 ns at ss and 0.192 ns at ff, nominal; 1.117 and 0.404 ns with the derates | R25, 939cfd4 |
+| Clock insertion through the hierarchy | at most 6.0 ns | 7.063 ns at ss (a merger tag register; the partitions' registers end at 5.805 ns), 2.716 ns at ff, flat on the routed strip (miss) | R28, 8efd520 |
+| Clock skew | at most 0.7 ns | 1.715 ns at ss and 0.628 ns at ff, nominal; 2.302 and 0.856 ns with the derates (miss at ss) | R28, 8efd520 |
 | Partition setup and hold, ss and ff, func and shift | met | setup +0.0225 ns (u_vlc.window[1] to u_context.g_ring[0].entry[24]), hold +0.104 ns at sign-off | R28, 4d91604 |
 | Partition clock-pin slew at tt | 150 ps (sign-off) | 112.46 ps, no pin over (315.88 ps on 1,425 pins in R24) | R28, 4d91604 |
-| Top global routing | no overflow | 34 edges over in gap 0 and 187 overflows by layer after repair (409 in R23); detailed route with no violation (miss) | R25, 939cfd4 |
-| Top setup and hold at sign-off | met | setup -0.192 ns (a merger word enable), hold +0.094 ns; run with a 40 ns bound on the read-back lane that the limits forbid, since withdrawn (miss) | R25, 939cfd4 |
-| Core clock 12.0 ns, three modes, flat | met after routing | func and bist setup -1.231 ns (the read-back lane) and hold +0.094 ns; shift setup +0.125 ns and hold +0.094 ns (miss) | R25, 939cfd4 |
-| Static IR drop | partition 1.0%, top 2.0%, 3% per rail | partition 0.011% (R28), top 0.773% (R25) | R28, R25 |
-| DRC, LVS, antennas | clean | partition clean (R28); top DRC and LVS clean, one antenna net on met5 (R25, miss) | R28, R25 |
+| Top global routing | no overflow | 34 overflows by layer after repair (187 in R25); detailed route with no violation (miss) | R28, 8efd520 |
+| Top setup and hold at sign-off | met | setup +0.2055 ns, hold +0.0963 ns, with the read-back lane at its 12 ns bound | R28, 8efd520 |
+| Core clock 12.0 ns, three modes, flat | met after routing | setup met in every mode at ss (+0.023 ns func and bist, +0.052 ns shift); hold -0.083 ns at ff on 35 input ports into the dispatcher (miss) | R28, 8efd520 |
+| Static IR drop | partition 1.0%, top 2.0%, 3% per rail | partition 0.011%, top 0.756%, sum 0.767% | R28 |
+| DRC, LVS, antennas | clean | partition clean; top DRC and LVS clean, 7 antenna nets (miss) | R28 |
 | Partition power, workload at tt | reported | 26.78 mW | R28, 4d91604 |
-| Strip power, workload at tt | reported | 240 mW | R25, 939cfd4 |
+| Strip power, workload at tt | reported | 234.12 mW | R28, 8efd520 |
 
 ## Open items
 
@@ -97,35 +99,30 @@ Each figure names the run record in `runs/` and the commit it was made on.
   again in R28 (DPL-0033), because the antenna repair puts diodes against
   tie cells even with their padding set; the repair's cells are now
   legalized again (8efd520).
-- The top's setup misses on two kinds of long net that the data-flow
-  placement creates. The read-back lane from the checkers to the register
-  block passes every column (-1.231 ns flat against its 12 ns bound, R25),
-  and the merger's word enables reach the word gate clones over up to
-  4 mm (-0.192 ns, R25). 121 pins exceed the slew limit at ss (1.639 ns
-  worst), and 18 clock pins exceed 150 ps at tt (279.6 ps).
-- The top's global route keeps 34 edges over in gap 0 and 187 overflows
-  by layer after its repair, after three attempts (the trunk's rule on
-  met5, the test pins level with the south margin, the merger's word
-  gates cloned). Its detailed route has no violation (R25).
-- One antenna net remains at the top, on met5 at u_dec0's block_lref[6]
-  pin (R25).
-- The gate-level runs of the top stopped at the first clock edge under
-  random initial state (R25), because the partition's RTL assertions had
-  no reset guard. They now act only after a first reset (commit 5449328);
-  the partition's own gate-level runs pass on the new netlist (16 of 16,
-  R27), and the top's have not run on it.
-- The insertion delay through the hierarchy misses 6.0 ns by 26 ps at ss
-  (R25). The top's trunk routes on met3 and met4 around the partitions
-  rather than over them on met5, and its arrival at each partition pin
-  was not measured on the routed top.
-- The top of R25 was built with a 40 ns bound on the read-back lane,
-  which the limits forbid (withdrawn); its final stage ran by make with
-  its ECO database and the partition's views of R24 held, because the
-  flow's global-route script and the partition changed after its ECO
-  rounds. `runs/signoff.csv` still holds the top's figures of R21.
-- The flow's ECO rounds route every signal net again on kept guides,
-  about 25 minutes at the partition and 15 at the top on 8 threads, since
-  routing only the changed nets left 297 and 332 shorts (R23, R24).
+- The top's clock tree misses (R28): its port registers spread from
+  5.011 ns (u_merge.coef_valid_reg) to 6.43 ns at ss around a mean of
+  6.081 ns (port skew 1.070 ns against 0.5 ns; R25 met it at 0.196 ns),
+  and its gated merger branches and SRAM collars arrive up to 1.26 ns
+  after the partitions' latest register, so that the flat insertion is
+  7.063 ns and the skew 1.715 ns. The same spread gives the 35 flat hold
+  misses at ff, at input ports into the dispatcher. The tree changed in
+  R26 (far groups buffered at their centre, clock gates grouped by six);
+  which change moved the merger's branches was not measured. 26 clock
+  pins exceed 150 ps at tt (188.11 ps).
+- 230 pins exceed the SDC's 0.5 ns slew limit at ss on long top-level
+  nets routed round the macros (worst 1.096 ns); the ECO's repair found
+  114 and left none on its own estimates (R28).
+- 7 antenna nets remain at the top after the second ECO round's three
+  passes (28, 7, 10 nets), on partition input pins (R28).
+- The top's global route keeps 34 overflows by layer after its repair,
+  after three attempts (the trunk's rule on met5, the test pins level
+  with the south margin, the merger's word gates cloned). Its detailed
+  route has no violation (R28).
+- An ECO round routes a repair of at most 200 cells in place and a larger
+  one whole on kept guides. The top's rounds of R28 changed 519 and 738
+  cells and so routed the level whole, about 15 minutes each on 8
+  threads with their antenna passes; the partition's rounds routed in
+  place.
 - Three mutants survive the top's bench (R22). Each was traced by a probe
   in a copy of the RTL over all thirteen runs: bit 52 of the SigProp
   reader's valid mask, which no append reaches at a count of 52 (top 23);
