@@ -171,6 +171,12 @@ buffers and 6 hold buffers (738 changed cells), routed whole again, and
 its passes went 28, 7 and 10 nets, leaving 7. Neither bist nor shift
 needed a hold repair. Abutment found no pair.
 
+.. image:: img/r28_mullion_t1_final.png
+   :width: 100%
+
+Routed top, R28 (make's final database): SRAMs and partitions in grey,
+with the signal wires and the power straps.
+
 6 Top sign-off
 ==============
 

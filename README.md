@@ -7,7 +7,7 @@ code-block every 512 cycles, so the array delivers 8 samples per cycle
 (667 Msample/s). The top (`mullion_t1`) holds the dispatcher, the output
 merger, the memory BIST, the register block and eight 512x32 1RW+1R SRAMs.
 
-![Routed top level with its four partitions and eight SRAMs, run R25](runs/img/r25_mullion_t1_final.png)
+![Routed top level with its four partitions and eight SRAMs, run R28](runs/img/r28_mullion_t1_final.png)
 
 The partition is **signed off**: its whole sign-off run gives SIGNOFF
 PASS with 29 checks, setup +0.0225 ns at ss and hold +0.104 ns at ff
