@@ -148,7 +148,10 @@ build of that commit in a separate folder, none.
 
 The partition's stages were held with ``make -o`` for this build, since
 its databases came from the flow of commit 9332140 and 8efd520 changed
-the routing script that they read. The top was built again from its
+the routing script that they read. A clean clone of commit 4d91604 then
+built the partition from its sources in an empty build folder; its
+``5_4_leaf.odb``, ``final.odb`` and ``final.def`` are byte-identical to
+the held ones. The top was built again from its
 global route (commit 8efd520):
 
 ==========================================  =========  =========  =========  ==========

@@ -91,10 +91,11 @@ Each figure names the run record in `runs/` and the commit it was made on.
   and falls back to sizing; holding that net dont_touch did not avoid the
   stop (R28 trial).
 - The partition's databases of R28 were built by make on the flow of
-  commit 9332140. The next commit (8efd520) made the antenna pass legalize
-  its diodes again, so a clean build routes the partition again from its
-  global route; the top's build of R28 held the partition's stages with
-  `make -o`.
+  commit 9332140, and the top's build held them with `make -o` after
+  8efd520 changed the routing script. A clean clone of 4d91604 built the
+  partition from its sources in an empty build folder, and its
+  `5_4_leaf.odb`, `final.odb` and `final.def` are byte-identical to the
+  held ones (R28).
 - The top's first ECO round stopped at its placement check in R27 and
   again in R28 (DPL-0033), because the antenna repair puts diodes against
   tie cells even with their padding set; the repair's cells are now
