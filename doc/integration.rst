@@ -53,11 +53,11 @@ The SRAM's Liberty view is the kit's without the 0.04 ns slew limit on its
 address and mask pins, which the SDC replaces with 0.5 ns. Its LEF gives
 every input pin a gate area for antenna checks.
 
-The figures in this note are from run R24. The partition of R24 is routed
-and its views are written. The top of R24 is routed in detail, but its ECO
-rounds are still in progress, so the top is not signed off and its final
-database, GDS, netlist and parasitics do not exist yet. Section 9 lists
-what is not final.
+The figures in this note are from run R28, whose layouts ``make
+handoff`` turned into the hand-off. The partition of R28 is signed off.
+The top of R28 is routed through its ECO rounds and final stage, and its
+sign-off run misses on port skew, slew, clock-pin slew and antennas, so
+the top is not signed off. Section 9 lists what is not final.
 
 2 Pins
 ======
@@ -107,9 +107,9 @@ the mean arrival at the strip's registers (section 4.1), so the chip must
 balance its clock to those registers and drive each clock pin earlier
 than its other sinks by that mean arrival.
 
-The arrivals measured flat on R24 in func are given in the following
-table, with the top as routed before its ECO rounds (section 8.2). They
-are not final. Earliest and latest are the early and late arrivals with
+The arrivals measured flat on R28 in func are given in the following
+table (``make flat-timing`` on the netlists and parasitics of both levels'
+sign-off runs). Earliest and latest are the early and late arrivals with
 the SDC's derates, skew is the spread of their means without derate, as
 the Design Specification defines it in section 8, and the mean is the
 figure that the SDC counts from.
@@ -117,16 +117,17 @@ figure that the SDC counts from.
 ========  ============  ======  =============  ===========  =========  =========
 Clock     Corner        Sinks   Earliest (ns)  Latest (ns)  Mean (ns)  Skew (ns)
 ========  ============  ======  =============  ===========  =========  =========
-clk_core  ss_100C_1v60  20,250  4.796          6.415        5.312      1.061
-clk_core  ff_n40C_1v95  20,250  1.867          2.500        2.071      0.416
-clk_reg   ss_100C_1v60  73      1.677          1.950        1.801      0.091
-clk_reg   ff_n40C_1v95  73      0.624          0.739        0.674      0.047
+clk_core  ss_100C_1v60  20,250  4.760          7.062        5.381      1.715
+clk_core  ff_n40C_1v95  20,250  1.860          2.716        2.092      0.628
+clk_reg   ss_100C_1v60  73      1.580          1.885        1.751      0.132
+clk_reg   ff_n40C_1v95  73      0.590          0.714        0.657      0.059
 ========  ============  ======  =============  ===========  =========  =========
 
 At ss_100C_1v60 the latest sinks are the merger's lane registers, and the
 insertion and skew miss the budget of 6.0 ns and 0.7 ns. The registers of
-the four partition copies arrive between 4.842 ns (early) and 5.874 ns
-(late), with a skew of 0.257 ns within each copy.
+the four partition copies arrive between 4.815 ns (early) and 5.805 ns
+(late), with a skew of 0.249 ns within each copy. The trunk reaches the
+partitions' clock pins at about 3.16 ns at ss (3.157 ns at u_dec0).
 
 4 Port budgets
 ==============
@@ -143,11 +144,12 @@ path, as long as the chip balances its clock to the strip's registers
 the sign-off's SDC library (``/opt/signoff/sdc.tcl``). Before the tree is
 built it gives the clock alone. Once ``clock_tree_built`` is set it adds a
 register clock pin as ``-reference_pin``, picked in the session's corner,
-and the delay counts from that pin's arrival. On R24 it picked
-``u_dec0/u_fetch.stage_valid_bytes[3][1]_reg/CLK`` at ss_100C_1v60 and
-``u_segmem1.rd_data0[27]_reg/CLK`` at ff_n40C_1v95 for ``clk_core``, and
-``u_regs.done_reg/CLK`` and ``u_regs.access_addr[2]_reg/CLK`` for
-``clk_reg``, the same pins in every mode. A constraint set written out for
+and the delay counts from that pin's arrival. In the top's sign-off run
+of R28 it picked ``u_segmem1.rd_data0[4]_reg/CLK`` (6.081 ns) at
+ss_100C_1v60 and ``u_merge.coef_data[90]_reg/CLK`` (2.344 ns) at
+ff_n40C_1v95 for ``clk_core``, and ``u_regs.reg_rdata[13]_reg/CLK`` and
+``u_regs.signature_reading_reg/CLK`` for ``clk_reg``, the same pins in
+every mode. A constraint set written out for
 one corner therefore holds for that corner only.
 
 4.2 Strip
@@ -255,8 +257,8 @@ the chip's grid up to the strip's pins is outside these shares.
 ==============  ============  ==============================================
 Level           Share         Measured
 ==============  ============  ==============================================
-mullion_t1      2.0%          not run on R24; 0.736% on the strip of R21
-mullion_dec     1.0%          not run on R24; 0.010% on the partition of R21
+mullion_t1      2.0%          0.756% (R28)
+mullion_dec     1.0%          0.011% (R28)
 both            3.0%          the sum, checked by ``make own-checks``
 ==============  ============  ==============================================
 
@@ -319,75 +321,65 @@ and TNS as the SDC that they came from, and a copy with ``clk_core`` at
 11 ns must not. A copy of the script that reads the partition's Liberty
 view beside its netlist must stop.
 
-8.2 Results on R24
+8.2 Results on R28
 ------------------
 
-``make handoff-sdc`` and ``make handoff-check`` were run on a folder laid
-out as the hand-off, with the partition's final netlist and parasitics of
-R24 and the top's netlist written from its routed database of R24, before
-the ECO rounds, with the parasitics extracted from that route. What
-``read_strip.tcl`` reported is given in the following table. The figures
-describe a top that its ECO rounds have not yet repaired, and are no
-sign-off figures.
+``make handoff`` built the hand-off from the final databases of R28 and
+ran ``make handoff-sdc`` and ``make handoff-check`` on it. What
+``read_strip.tcl`` reported is given in the following table.
 
 =====  ============  ==============  ==============  =============
 Mode   Corner        Setup WNS (ns)  Setup TNS (ns)  Hold WNS (ns)
 =====  ============  ==============  ==============  =============
-func   ss_100C_1v60  -2.802          -15.903         -0.010
-func   ff_n40C_1v95  +4.028          0.000           -0.095
-bist   ss_100C_1v60  -2.802          -15.903         -0.010
-bist   ff_n40C_1v95  +4.028          0.000           -0.095
-shift  ss_100C_1v60  -0.139          -0.980          -0.010
-shift  ff_n40C_1v95  +7.425          0.000           -0.095
+func   ss_100C_1v60  +0.023          0.000           +0.048
+func   ff_n40C_1v95  +4.083          0.000           -0.083
+bist   ss_100C_1v60  +0.023          0.000           +0.048
+bist   ff_n40C_1v95  +4.083          0.000           -0.083
+shift  ss_100C_1v60  +0.052          0.000           +0.048
+shift  ff_n40C_1v95  +7.524          0.000           -0.083
 =====  ============  ==============  ==============  =============
 
-The worst setup path in func and bist at ss_100C_1v60 is the crossing from
-``u_coefmem2.u_check1.misr[1]_reg`` to ``u_regs.reg_rdata[1]_reg``,
-14.356 ns against its bound of 12.0 ns. Within ``clk_core`` the worst is
-``u_dec0/u_refine.out_valid_reg`` to a clock gate of the merger's lane 0,
--1.516 ns. The partition's part of it takes 1.72 ns from its register's
-clock to its output buffer, and the top's wire takes the rest, to a gate
-whose clock arrives 1.64 ns before the partition register's. In shift
-the worst is ``rst_core_n`` to ``u_dispatch.error_flags[0]_reg``,
-12.443 ns against 12.0 ns. Every worst hold path runs from
-``u_merge.g_lane[3].g_slot[1].g_word[2].word_data[27]_reg`` to
-``u_merge.last_lane[0]_reg``. Each session took about a minute and 1.6 GB
-at two threads, so the six of ``make handoff-sdc`` took 5 minutes 21 s.
-With ``PARTITION=liberty``, func at ss_100C_1v60 took 9 s and 0.26 GB and
-gave the same worst slacks, with a setup TNS of -16.028 ns.
+The worst setup path in func and bist at ss_100C_1v60 lies inside a
+partition copy, ``u_dec2/u_vlc.window[1]_reg`` to
+``u_dec2/u_context.g_ring[0].entry[24]_reg``, as in the partition's own
+sign-off (+0.0225 ns). The read-back lane from the checkers to the
+register block, ``u_coefmem3.u_check0.misr[2]_reg`` to
+``u_regs.reg_rdata[18]_reg``, meets its 12.0 ns bound by 0.206 ns. In
+shift the worst is ``rst_core_n`` to
+``u_dec3/u_refine.u_magref.count[2]_reg``. The hold misses at
+ff_n40C_1v95 are 35 input ports into the dispatcher's
+``segmem_wr_data`` registers, whose clock arrives 0.13 ns after the
+reference pin of section 4.1. The resolved constraints of func at
+ss_100C_1v60 gave the same worst slacks and TNS as the SDC, the copy with
+``clk_core`` at 11 ns did not, and the script reading the partition's
+Liberty view beside its netlist stopped, as ``make handoff-check``
+requires.
 
-The flat timing of ``make own-checks``, which reads the same netlists and
-parasitics through its own scripts, gave the same figures in func at
-ss_100C_1v60 (15 setup and 1 hold endpoints failing, no endpoint
-unconstrained and no loaded net without parasitics).
-
-Of the drivers that ``report_parasitic_annotation`` lists as
-unannotated (71 in func at ss_100C_1v60), none has a load. They are the
-31 unread bits of ``reg_wdata`` and 40 unused tie outputs.
+The flat timing of ``make own-checks``, which reads the netlists and
+parasitics of the sign-off runs through its own scripts, gave the same
+worst slacks in every mode and corner, with no endpoint unconstrained
+and no loaded net without parasitics. Of the drivers that
+``report_parasitic_annotation`` lists as unannotated (71 in func at
+ss_100C_1v60), none has a load in R24, where they were traced; in R28
+only their count was read.
 
 9 Open items
 ============
 
-- The top of R24 is not signed off. Its ECO rounds are in progress, so
-  ``make handoff`` cannot run yet, and no top GDS, final netlist or final
-  parasitics exist. Every top figure in this note is from the top's
-  detailed route of R24.
-- The partition's sign-off figures of R24 are not given in this note.
-- Flat setup misses at ss_100C_1v60 in every mode, and hold misses by up
-  to 0.095 ns at ff_n40C_1v95, on the top before its ECO rounds
-  (section 8.2).
-- The clock insertion and skew through both levels are measured here on
-  the top before its ECO rounds only. The budget of 6.0 ns and 0.7 ns has
-  not been met on any routed strip so far.
+- The top of R28 is not signed off: its port skew is 1.070 ns at
+  ss_100C_1v60 against 0.5 ns, 26 clock pins exceed 150 ps of slew at
+  tt_025C_1v80, 230 pins exceed the SDC's 0.5 ns slew limit at
+  ss_100C_1v60, and 7 nets into partition pins break the antenna rule.
+- Flat hold misses by up to 0.083 ns at ff_n40C_1v95 on 35 input ports
+  (section 8.2), and the clock insertion (7.062 ns) and skew (1.715 ns)
+  through both levels miss the budget of 6.0 ns and 0.7 ns at
+  ss_100C_1v60 (section 3.2).
 - The resolved constraints hold for the layout and the corner that they
   were written from. The strip's own SDC needs the sign-off's SDC library
   (section 8.1), and so do the partition's, of which no resolved copy is
   written.
 - The hand-off holds no abstract and no timing view of the strip itself.
   The chip places the strip from its GDS, and times it flat.
-- The static IR drop has not been measured on R24.
-- In the layouts of R24 and R25 the bits of most buses do not stand in
-  the order of their index along the edge (section 2), because the
-  floorplan scripts sorted each bus by its ports' object handles. The
-  flow now sorts the names, and the pin tables must be generated again
-  from the next layout of each level.
+- The hand-off of R28 was built with the partition's databases held by
+  ``make -o``; a clean build of the partition gives byte-identical final
+  databases.
