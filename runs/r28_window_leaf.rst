@@ -224,6 +224,13 @@ own estimates, while the extracted route keeps 230 pins over; that the
 repair times these nets on placement estimates rather than on their
 extracted wires is the likely cause, not yet shown.
 
+A second whole run on the same databases, with those two rows removed
+and ``--record``, gave SIGNOFF FAIL with 27 checks passed, open on
+antenna, clocks and electrical, and failed only on the record check,
+since the pending row of the stale record had nothing left under it.
+That run renewed the top's figures in ``runs/signoff.csv`` and the row
+was removed.
+
 7 Flat timing
 =============
 

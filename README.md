@@ -12,8 +12,9 @@ merger, the memory BIST, the register block and eight 512x32 1RW+1R SRAMs.
 The partition is **signed off**: its whole sign-off run gives SIGNOFF
 PASS with 29 checks, setup +0.0225 ns at ss and hold +0.104 ns at ff
 (R28, commit 4d91604). The top is **not signed off**: its whole run
-(R28, flow of commit 8efd520) passes setup (+0.2055 ns), hold, DRC, LVS,
-IR drop and the gate-level runs, and misses on port skew (1.070 ns
+(R28, flow of commit 8efd520) passes 27 checks, among them setup
+(+0.2055 ns), hold, DRC, LVS, IR drop and the gate-level runs, and misses
+on port skew (1.070 ns
 against 0.5 ns), clock-pin slew at tt (188 ps on 26 pins), slew on 230
 pins at ss and 7 antenna nets. Flat through both levels, setup is met in
 every mode; hold misses by 0.083 ns at ff on 35 input ports, the
