@@ -263,3 +263,27 @@ after the port registers' mean from which the input delays count.
 On the final databases of both levels: the floorplan checks pass
 (partition 10 of 10, top 35 of 35), and the IR split passes (partition
 0.011 %, top 0.756 %, sum 0.767 % against 3 % per rail).
+
+9 Slew on estimates and on extracted wires
+==========================================
+
+On the final top, the pins over the SDC's 0.5 ns slew limit at ss were
+counted in one session under three parasitic sources, each read in turn
+(``report_check_types -max_slew -violators``):
+
+==========================================  ==========  ==============================
+Parasitics                                  Pins over   u_dec3/block_release_half
+==========================================  ==========  ==============================
+placement estimate                          25          0.89 ns
+global routes of a fresh global route       99          0.73 ns
+extracted, slow corner (as sign-off)        230         0.91 ns
+==========================================  ==========  ==============================
+
+The placement estimate reads 25 of the 230 pins over the limit, and the
+global routes 99. The second ECO round's repair found 114 slew
+violations, left none on its own estimates, and its route ended with 230
+pins over. Estimates read the top's long nets well below their extracted
+wires, and the repair's margin (``repair_design -slew_margin 10`` in the
+ECO rounds, 20 in the earlier stages) does not cover the gap. A repair of
+the top to a slew margin of about 50%, ahead of the ECO rounds, is the
+next step; it was not run in R28.
