@@ -101,18 +101,19 @@ drives ``scan_out`` in functional mode too and must be known after reset.
 -----------
 
 The figures below come from ``reports/scan_chains.rpt`` of each level,
-written when the flow stitched the partition and the top of run R23 (the
-RTL of commit 4e046d4). Each full run of the flow writes the report again,
+written by the placement stage of the databases that run R28 routed and
+signed off. The floorplan check traced the same chains, with the same
+lengths, through the final databases of R28 (``check_floorplan.py``). Each full run of the flow writes the report again,
 with the chain list ``scan_chains.txt`` that the shift simulation reads,
 and this table is updated from them.
 
 =======  ==============  ======  ========  =================
 Chain    Level           Flops   Latches   Wire estimate um
 =======  ==============  ======  ========  =================
-0        mullion_dec     2,164   0         25,583
-1        mullion_dec     2,164   0         26,888
-8        mullion_t1      1,496   5         42,530
-9        mullion_t1      1,492   2         37,045
+0        mullion_dec     2,164   0         26,581
+1        mullion_dec     2,164   0         26,881
+8        mullion_t1      1,496   5         42,057
+9        mullion_t1      1,492   2         39,714
 =======  ==============  ======  ========  =================
 
 Chains 2 to 7 repeat chains 0 and 1. The array holds 20,300 scan flops
@@ -131,19 +132,19 @@ before it and is transparent while that clock is low. It passes the bit
 half a period after that flop's rising edge, which gives the next flop
 half a period of hold against a late clock, and adds no bit to the chain.
 
-The latches of the stitched top (run R23) are listed below. They are the
+The latches of the stitched top of R28 are listed below. They are the
 only latches in the netlist and are named ``scan_lockup_<chain>_<n>``.
 
 ================  =====  ======================  ============================================================
 Latch             Chain  After                   Clock net
 ================  =====  ======================  ============================================================
 scan_lockup_8_0   8      clk_reg flops           clk_reg
-scan_lockup_8_1   8      slice 0                 u_segmem0.u_check1.result_clk
+scan_lockup_8_1   8      slice 0                 clk_core
 scan_lockup_8_2   8      slice 1                 clk_core
-scan_lockup_8_3   8      slice 2                 u_merge.g_lane[0].g_slot[1].g_word[2].u_word_gate.gated_clk
-scan_lockup_8_4   8      slice 1                 clk_core
-scan_lockup_9_0   9      slice 2                 u_segmem2.u_check0.result_clk
-scan_lockup_9_1   9      slice 3                 u_merge.g_lane[0].g_slot[1].g_word[1].u_word_gate.gated_clk
+scan_lockup_8_3   8      slice 2                 u_merge.g_lane[0].g_slot[1].g_word[0].u_word_gate.gated_clk
+scan_lockup_8_4   8      slice 1                 u_segmem1.u_check1.result_clk
+scan_lockup_9_0   9      slice 2                 clk_core
+scan_lockup_9_1   9      slice 3                 u_merge.output_clk
 ================  =====  ======================  ============================================================
 
 3.4 Ports
@@ -507,9 +508,10 @@ on a netlist of three cells as on the partition.
 
 The runs so far are listed below, with the databases that they read. The
 fault runs of shift and reset were made once on databases of commit
-aadc5b8, and the capture fault runs on those of R23. Each of them must
-fail, and did. The runs on the final databases belong to ``make signoff``
-and have not been made.
+aadc5b8, the capture fault runs on those of R23, and the shift fault on a
+cut chain, both capture faults and the reset fault again on the final
+databases of R28 (``make scan-sim capture-sim reset-sim``, which
+``make own-checks`` runs). Each of them must fail, and did.
 
 ===================================  ======================  ===================  ========
 Run                                  Fault                   Databases            Result
@@ -526,7 +528,24 @@ reset, mullion_t1                    reg_ack forced unknown  aadc5b8, placed    
 capture, mullion_dec, 1 pattern      expected bit flipped    R23, final           FAIL
 capture, mullion_dec, 1 pattern      D net of one flop held  R23, final           FAIL
 capture, mullion_t1, 1 pattern       D net of one flop held  R23, global route    FAIL
+shift, mullion_dec, chains 0 and 1   none                    R28, final           PASS
+shift, mullion_t1, chains 0 to 9     none                    R28, final           PASS
+capture, mullion_dec, 8 patterns     none                    R28, final           PASS
+capture, mullion_t1, 4 patterns      none                    R28, final           PASS
+reset, mullion_t1                    none                    R28, final           PASS
+shift, mullion_dec                   chain 0 cut             R28, final           FAIL
+capture, mullion_dec, 1 pattern      expected bit flipped    R28, final           FAIL
+capture, mullion_dec, 1 pattern      D net of one flop held  R28, final           FAIL
+reset, mullion_t1                    reg_ack forced unknown  R28, final           FAIL
 ===================================  ======================  ===================  ========
+
+On R28's final netlists the strip's capture compared 8,656 bits in each
+partition chain, 5,984 and 5,968 in the top's chains and 2,572 output
+bits without an error, and the reset run read 348 samples with no
+unknown control output. The BIST runs on the final netlists are the
+sign-off's gate-level runs of the top: ``test=bist`` and ``test=bist_resets``
+with its planted SRAM fault pass on the final netlist of R28, with the
+other ten runs (24 of 24 over both netlists).
 
 The partition's shift takes about 1.5 minutes and the top's about 9.
 ``make capture-sim`` runs the two passing capture runs and the two capture

@@ -59,9 +59,9 @@ Each figure names the run record in `runs/` and the commit it was made on.
 | Partition cells | about 17,000 (ceiling 34,000) | 30,951 | R22, 87d0eb4 |
 | Top cells of its own | about 12,000 (ceiling 24,000) | 10,841 | R23, 4e046d4 |
 | Flops per partition, per top | at most 4,400 each | 4,328 and 2,988 | R23, 4e046d4 |
-| Scan chains | ten of at most 2,200 flops | 2,164 and 2,164 in each partition, 1,496 and 1,492 at the top; the shift simulation passes through all ten on the top's clock-tree netlist with the partition's (R23), and fails on a cut chain (R21) | R23, dad34f6 |
-| Scan capture | patterns through all chains, one capture | 8 random patterns on the partition and 4 on the strip match a zero-delay evaluation of the synthesized netlists; fails on a flipped bit or a held net | R24, fbb6cbb |
-| Control outputs known after reset (four-state) | no unknown | pass on the top's clock-tree netlist (348 samples); fails with a planted unknown (R21) | R23, dad34f6 |
+| Scan chains | ten of at most 2,200 flops | 2,164 and 2,164 in each partition, 1,496 and 1,492 at the top; the shift simulation passes through all ten on the final netlists, and fails on a cut chain | R28, 8efd520 |
+| Scan capture | patterns through all chains, one capture | 8 random patterns on the partition and 4 on the strip match a zero-delay evaluation of the synthesized netlists, on the final netlists; fails on a flipped bit or a held net | R28, 8efd520 |
+| Control outputs known after reset (four-state) | no unknown | pass on the final netlists (348 samples); fails with a planted unknown | R28, 8efd520 |
 | Partition utilization | 50% at RTL freeze | 50% set at freeze, 50.4% of the core synthesized, 58% routed | R24, fbb6cbb |
 | Channels between hard objects | at most 80 um | 78.2 um, column gaps 73.4 um | R20, ca7f153 |
 | Capture flops beside their SRAM pins | within the pin's 27.6 fF | placed by script beside their pins; at most 13.1 um on the routed top of R21 | R21, 63748c4 |
@@ -150,9 +150,8 @@ Each figure names the run record in `runs/` and the commit it was made on.
   exists, so stuck-at coverage is unknown. Fault (fault-dft 0.9.4)
   detected 55.0% of the partition's stuck-at faults with eight random
   vectors in 17 minutes, and is too slow for more.
-- The shift simulation, the capture run and the four-state reset run have
-  not run on the netlists of R24 and R25, and `make handoff` has not run
-  on a final top that make built from a clean checkout.
+- `make handoff` ran on the final databases of R28 with the partition's
+  stages held by `make -o`; it has not yet run from a clean checkout.
 
 ## Using the repository
 
