@@ -66,13 +66,7 @@ global_route -congestion_iterations 10 -resistance_aware {*}$congestion_flags
 # No useful skew is added. The partition's skew budget of 0.3 ns includes
 # it, and useful skew had spread its registers over 1.26 ns (R21) before
 # the context loop was built to close without it.
-# The top's long nets read far lower slew on estimates than extracted: on
-# R28's final top 25 pins were over the SDC's 0.5 ns at ss on placement
-# estimates, 99 on global routes and 230 on the extraction, after the
-# second round's repair had found 114 and left none. The top therefore
-# repairs to a slew margin of 50%, the partition to 10% as before.
-set slew_margin [expr {$level eq "mullion_t1" ? 50 : 10}]
-repair_design -slew_margin $slew_margin -cap_margin 10
+repair_design -slew_margin 10 -cap_margin 10
 
 # A repair that stops on an error keeps what it did until then, and the
 # sign-off's slack decides. The setup repair then runs once more with the
