@@ -285,5 +285,9 @@ violations, left none on its own estimates, and its route ended with 230
 pins over. Estimates read the top's long nets well below their extracted
 wires, and the repair's margin (``repair_design -slew_margin 10`` in the
 ECO rounds, 20 in the earlier stages) does not cover the gap. A repair of
-the top to a slew margin of about 50%, ahead of the ECO rounds, is the
-next step; it was not run in R28.
+the top to a slew margin of 50% in its ECO rounds (commit d4b0dd1) was
+tried by make on R28's routed top (trial R30): the first round's
+``repair_design`` stopped with a segmentation fault after its first
+iteration line, before it had repaired a net, and the change was taken
+out (30eb1fb). A margin between 10% and 50%, or the repair on a copy of
+the SDC with a lower limit, was not tried.
