@@ -135,6 +135,7 @@ R28    8efd520  mullion_t1   ECO round 1  +0.20    0        +0.09     --        
 R28    8efd520  mullion_t1   final        +0.21    0        +0.10     --        0      --            (extracted; 7 antenna nets)
 R28    8efd520  mullion_t1   sign-off     +0.2055  0        +0.096    --        0      253,552       (whole run: FAIL on port skew, slews, antennas)
 R28    8efd520  both         flat         +0.023   0        -0.083    --        --     --            (insertion 7.063 ns, skew 1.715 ns at ss)
+R30    d4b0dd1  mullion_t1   ECO round 1  --       --       --        --        --     --            (stopped: segfault in repair_design, slew margin 50%; R28 record, section 9)
 =====  =======  ===========  ===========  =======  =======  ========  ========  =====  ============  ==================================
 
 Rows of R3, R11 and R16 count the SRAMs and the partitions in the area. The placed top's hold figure is
