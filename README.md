@@ -160,11 +160,12 @@ Each figure names the run record in `runs/` and the commit it was made on.
 | `make test` | the test command: model tests, the sign-off function group on the RTL (design, bench, coverage, mutants), the BIST fault campaign and the read round-trip runs, the partition's flow through placement with its early, placement and floorplan checks |
 | `make test-bist`, `make test-reads` | every BIST fault record in a run of its own, and the workload, stalls and dense runs with the read probe bound in, each followed by its run on a bad input that must fail |
 | `make place-dec`, `make route-dec`, `make final-dec`, `make gds-dec` | the partition's flow through a stage (likewise `-top`); each stage is redone when the content of its inputs changes |
+| `make eco-dec` | the partition's ECO rounds on its routed database and the stage that puts the context loop's window registers on one clock leaf (`5_4_leaf`) |
 | `make views-dec` | the partition's abstract LEF and a Liberty view per corner, from the routed partition (`VIEW_STAGE=3_place` or `4_cts` for an earlier stage) |
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF at each corner and SDC of both levels, the SRAM's views and `read_strip.tcl`, an OpenSTA script that reads the strip flat, in `build/handoff/`, then `make handoff-sdc` and `make handoff-check` |
 | `make handoff-sdc` | `read_strip.tcl` in every mode and corner, each writing the strip's constraints with their reference pins resolved |
 | `make handoff-check` | the resolved func constraints at ss against the SDC that they came from, then a copy with the core clock at 11 ns and a script that reads the partition's Liberty view beside its netlist, both of which must fail |
-| `make pin-tables PIN_RUN=R24` | the pin tables of the integration note (`doc/pins.rst`) from the top's final database and the partition's abstract (`PIN_TOP_ODB`, `PIN_DEC_LEF` for others), then a run without the partition's clock pin, which must fail |
+| `make pin-tables PIN_RUN=R28` | the pin tables of the integration note (`doc/pins.rst`) from the top's final database and the partition's abstract (`PIN_TOP_ODB`, `PIN_DEC_LEF` for others), then a run without the partition's clock pin, which must fail |
 | `make signoff` | every level from its sources to GDS, the sign-off command on both levels, then the project's own checks |
 | `make own-checks` | floorplan and scan targets on the final databases, IR split, flat timing, scan shift, capture and reset simulations |
 | `make cases` | regenerates the test vectors in `tests/cases/` from the model |
