@@ -165,14 +165,18 @@ DR-15, DR-17, DR-19, DR-20              partition clock tree at placement; flat 
                                         insertion and skew script on the routed    0.214 ns at placement (R23, 34c54d7);
                                         strip                                      top trunk 2.333 to 2.338 ns at
                                                                                    placement, 3.04 to 3.25 ns on global
-                                                                                   routes (trial, R23, 9cb18aa); the flat
-                                                                                   script has not run on the strip of
-                                                                                   R22's RTL, which is not routed
+                                                                                   routes (trial, R23, 9cb18aa); flat on
+                                                                                   the routed strip of R28: insertion
+                                                                                   7.063 ns and skew 1.715 ns at ss
+                                                                                   (fail), 2.716 and 0.628 ns at ff,
+                                                                                   trunk 3.157 ns to u_dec0's pin
 DR-16, DR-23                            scan shift simulation through all ten      pass on the top's clock-tree netlist
-                                        chains                                     with the partition's (R23, dad34f6)
+                                        chains                                     with the partition's (R23, dad34f6),
+                                                                                   and on the final netlists of R28
 DR-18, DR-24                            bench runs bist and bist_resets            pass (R22, 4e046d4)
 DR-21                                   every bench run that decodes; port trace   pass, ports equal cycle for cycle in
                                         of the partition, old against new RTL      all twelve runs (R22, 87d0eb4)
-DR-22                                   sign-off recovery and removal at the top   not run: the top is not routed on the
-                                                                                   RTL of R22
+DR-22                                   sign-off recovery and removal at the top   pass, recovery +2.813 ns and removal
+                                                                                   +0.716 ns at ss, in the top's sign-off run of R28
+                                                                                   (8efd520)
 ======================================  =========================================  ==========================================

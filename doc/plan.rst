@@ -513,6 +513,18 @@ reported figure, covered by the OCV in every timing check. The trunk's
 change is judged at the clock-tree stage of the top. If it stays above
 3.2 ns, the partition's tree takes what is left of the 5.6 ns.
 
+Measured on the routed strip of R28 (flat, ss_100C_1v60): the trunk
+reaches u_dec0's clock pin at 3.157 ns (2.251 ns on placement estimates
+at the tree stage), within its 3.2 ns. The partition's port registers
+arrive at 2.401 ns on average behind its pin and the latest at 2.561 ns,
+with 0.249 ns of skew over all its registers and no useful skew. The
+top's own sinks arrive from 4.760 to 7.063 ns, up to 1.26 ns after the
+partitions' latest register at 5.805 ns, against the rule above: the
+merger's gated branches and the SRAM collars, balanced on placement
+estimates at the tree stage, came out slower once routed. Insertion is
+7.063 ns and skew 1.715 ns, against 6.0 and 0.7 ns; at ff_n40C_1v95 they
+are 2.716 and 0.628 ns.
+
 A partition has met1 rails and met4 straps, which are its supply pins. The
 top has met4 straps in the channels and the west region and met5 straps
 across the whole strip, joined to the partitions' met4 pins and to the SRAM
