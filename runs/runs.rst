@@ -135,6 +135,8 @@ R28    8efd520  mullion_t1   ECO round 1  +0.20    0        +0.09     --        
 R28    8efd520  mullion_t1   final        +0.21    0        +0.10     --        0      --            (extracted; 7 antenna nets)
 R28    8efd520  mullion_t1   sign-off     +0.2055  0        +0.096    --        0      253,552       (whole run: FAIL on port skew, slews, antennas)
 R28    8efd520  both         flat         +0.023   0        -0.083    --        --     --            (insertion 7.063 ns, skew 1.715 ns at ss)
+R29    1c2864d  mullion_dec  release      +0.0225  0        +0.104    --        0      274,195       release 1.0: make signoff, clean clone (SIGNOFF PASS)
+R29    1c2864d  mullion_t1   release      +0.2055  0        +0.096    --        0      253,552       (--release FAIL: antenna, clocks, electrical, record)
 R30    d4b0dd1  mullion_t1   ECO round 1  --       --       --        --        --     --            (stopped: segfault in repair_design, slew margin 50%; R28 record, section 9)
 =====  =======  ===========  ===========  =======  =======  ========  ========  =====  ============  ==================================
 

@@ -21,6 +21,25 @@ every mode; hold misses by 0.083 ns at ff on 35 input ports, the
 insertion delay is 7.063 ns against 6.0 and the skew 1.715 ns against 0.7
 at ss (R28). The misses are listed in `signoff/pending`.
 
+## Release 1.0
+
+Release 1.0 is run R29 (`runs/r29_release.rst`): `make signoff` on a
+clean clone whose build folder began empty, at commit 1c2864d (the
+partition was built in that folder at 4d91604; the commits between them
+change only records, this README and `signoff/pending`). Both levels came
+out byte-identical to R28's. Verdicts of `signoff run ... --release`:
+
+- `mullion_dec`: **SIGNOFF PASS**, 30 checks.
+- `mullion_t1`: **SIGNOFF FAIL**, 27 checks passed; antenna (7 nets),
+  clocks (port skew 1.070 ns, clock-pin slew 188.11 ps at tt), electrical
+  (230 slew pins at ss) and record (the top's figures of R21 in
+  `runs/signoff.csv` at that commit, renewed since) failed.
+
+`make signoff` ended with an error because the flat timing fails (hold
+-0.083 ns at ff, insertion 7.063 ns and skew 1.715 ns at ss); the
+hand-off, the floorplan checks, the IR split, and the scan shift, capture
+and reset runs passed, and their fault runs failed as required.
+
 ## RTL freeze
 
 The RTL was frozen at commit ea350e9. Later RTL changes need a reason from
@@ -151,7 +170,8 @@ Each figure names the run record in `runs/` and the commit it was made on.
   detected 55.0% of the partition's stuck-at faults with eight random
   vectors in 17 minutes, and is too slow for more.
 - `make handoff` ran on the final databases of R28 with the partition's
-  stages held by `make -o`; it has not yet run from a clean checkout.
+  stages held by `make -o`, and from a clean checkout in release 1.0
+  (R29).
 
 ## Using the repository
 
