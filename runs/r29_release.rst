@@ -23,7 +23,9 @@ both levels in the same clone.
 Both levels came out byte-identical to those of R28: the partition's
 ``5_4_leaf.odb``, ``final.odb`` and ``final.def``, and the top's
 ``final.odb``, ``final.def`` and ``final.v``. Every figure of R28 therefore
-holds for the release.
+holds for the release, and the layout pictures of R28's record
+(``img/r28_mullion_dec_final.png``, ``img/r28_mullion_t1_final.png``)
+show the release's layouts.
 
 2 Sign-off
 ==========
