@@ -371,7 +371,8 @@ $(TOP)/2_pdn.odb: $(TOP)/2_pdn.stamp
 	env $(TOP_ENV_EARLY) $(call run_openroad,flow/mullion_t1/pdn.tcl,2_pdn)
 
 TOP_PLACE_IN := $(TOP_COMMON_EARLY) flow/place.tcl flow/mullion_t1/capture.tcl flow/mullion_t1/merge.tcl \
-    flow/mullion_t1/reset.tcl flow/scan.tcl $(TOP)/2_pdn.odb
+    flow/mullion_t1/reset.tcl flow/mullion_t1/reset_lane.tcl flow/mullion_t1/pin_buffers.tcl flow/scan.tcl \
+    $(TOP)/2_pdn.odb
 $(TOP)/3_place.stamp: $(TOP_PLACE_IN) FORCE
 	$(call stamp,$(TOP_PLACE_IN),$(TOP_ENV_EARLY))
 $(TOP)/3_place.odb $(TOP)/3_place.def &: $(TOP)/3_place.stamp

@@ -138,9 +138,13 @@ proc drc_count {drc_report} {
     return $count
 }
 
+# The top is always routed whole: its routes in place left six of the
+# trunk's nets, which carry a non-default rule, open (the trial stage in
+# R34 and R35, and the second round of R37, 144 cells), where its whole
+# routes kept them connected (R31, R37's first round).
 set changed_nets [nets_of_cells $changed]
 set routed_whole 0
-if {[llength $changed] <= 200} {
+if {[llength $changed] <= 200 && $level ne "mullion_t1"} {
     merge_fresh_guides $eco_stage $kept $changed_nets
     puts "eco: [llength $changed] cells changed, [unroute_nets $changed_nets] of their nets routed again in place"
 } else {

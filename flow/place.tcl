@@ -29,6 +29,11 @@ set_routing_layers -signal met1-$::env(MAX_LAYER) -clock met3-$::env(MAX_LAYER)
 
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
 
+# The partitions' test-mode reset along the south margin
+if {$level eq "mullion_t1"} {
+    source $::env(FLOW_DIR)/mullion_t1/reset_lane.tcl
+}
+
 # ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
@@ -37,6 +42,11 @@ global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSIT
 # lock-up latches and the shift wires are legalized and repaired with the
 # rest.
 source $::env(FLOW_DIR)/scan.tcl
+
+# A buffer beside each partition input on the north and south edges
+if {$level eq "mullion_t1"} {
+    source $::env(FLOW_DIR)/mullion_t1/pin_buffers.tcl
+}
 
 # ----------------------------------------------------------------------------
 # Electrical repair

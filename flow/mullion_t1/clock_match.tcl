@@ -318,6 +318,26 @@ if {[llength $cm_inner] > 0} {
 puts [format "clock_match: a delay buffer adds %.3f ns (median of %d)" $cm_step [llength $cm_inner]]
 
 set cm_pads {}
+
+# The pins that stand for a pad's pin once the removals are made: the pin
+# itself, or, where its cell is removed, the pins that the cell drove, in
+# turn
+proc cm_pad_loads {name removed} {
+    set cell [get_cells -of_objects [get_pins $name]]
+    if {[lsearch -exact $removed [get_full_name $cell]] < 0} {
+        return [list $name]
+    }
+    set output [get_pins -of_objects $cell -filter "direction == output"]
+    set loads {}
+    foreach load [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+        lappend loads {*}[cm_pad_loads [get_full_name $load] $removed]
+    }
+    if {[llength $loads] == 0} {
+        error "clock_match: the removed buffer [get_full_name $cell] drives no pin"
+    }
+    return $loads
+}
+
 proc cm_pad {pin} {
     set sinks $::cm_sinks($pin)
     if {[llength $sinks] == 0 || ($::cm_partition($pin) && ![info exists ::cm_children($pin)])} {
@@ -403,6 +423,14 @@ if {!$cm_dry} {
                 error "clock_match: no buffer $name to remove"
             }
         }
+        # A pad planned ahead of a buffer that goes is put ahead of the pins
+        # that the buffer drove, which its input net takes over (R36: a pad
+        # ahead of clock_match22064/A, removed in the same round, stopped
+        # the round).
+        set cm_pads [lmap pad $cm_pads {
+            lassign $pad name count
+            list [cm_pad_loads $name $cm_remove] $count
+        }]
         set count_before [llength [$block getInsts]]
         remove_buffers {*}$cm_remove
         set count_after [llength [$block getInsts]]
@@ -411,10 +439,13 @@ if {!$cm_dry} {
         }
     }
     foreach pad $cm_pads {
-        lassign $pad name count
-        set head [get_pins $name]
+        lassign $pad names count
+        set head [get_pins $names]
+        if {[llength $head] != [llength $names]} {
+            error "clock_match: [llength $head] of the [llength $names] pins of a pad found"
+        }
         for {set index 0} {$index < $count} {incr index} {
-            set location [[sta::sta_to_db_inst [get_cells -of_objects $head]] getLocation]
+            set location [[sta::sta_to_db_inst [lindex [get_cells -of_objects $head] 0]] getLocation]
             insert_buffer -load_pins $head -buffer_cell $cm_delay_cell \
                 -location [list [expr {[lindex $location 0] / double([$block getDbUnitsPerMicron])}] \
                                [expr {[lindex $location 1] / double([$block getDbUnitsPerMicron])}]] \
