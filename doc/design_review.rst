@@ -117,6 +117,14 @@ DR-23  a stage cleared before the test-mode bypass     minor     each stage is c
 DR-24  a header taken in the cycle in which a BIST     moderate  the sequencer holds seg_ready low, waits until   bench run bist (start while busy)
        request is first seen would meet the March                the idle flags have seen it, then decides, so
        test at the input mux                                     the request is refused (plan section 3.3)
+DR-25  the reset stages stand halfway up the strip,    serious   the test-mode reset runs along the south         flat timing in shift
+       so the test-mode reset from the west pin is               margin level with its pin, one buffer below
+       estimated straight across the partitions and              each stage (plan section 7)
+       routed round each one (R31: -0.116 ns flat)
+DR-26  partition inputs carry 0.06 um2 of gate area,   moderate  each north and south input is driven by a        top antenna and slew checks of the sign-off
+       and the router placed their diodes round the              buffer at the top beside the pin (plan
+       partition's outline (R31: 8 antenna nets, 77              section 7)
+       diodes on one net)
 =====  ==============================================  ========  ===============================================  ==========================================
 
 Two further cases were examined and do not hold. One gave the partition

@@ -461,6 +461,17 @@ no pins. Partition pins face what they connect to: memory pins on the west
 edge, ``block_`` pins on the north part and ``out_`` pins on the south part.
 Partitions route on met1 to met4, and the top up to met5.
 
+Two nets cross the strip by design rather than by estimate. The test-mode
+reset, which the stages' shared gate carries from the rst_core_n pin to
+all five reset stages, runs along the south margin level with that pin,
+with a buffer below each stage and one spur up each channel; at the
+stages' own height it would have to pass round every partition (R36).
+Each partition input on the north and south edges is driven by a buffer
+at the top just outside the edge, so that the long run from the
+dispatcher or the merger ends on a standard cell's gate, where the
+router's diodes stand beside it, and not on the partition's pin, whose
+diodes the router placed round the partition's outline (R37).
+
 8 Clock tree and power grid
 ===========================
 

@@ -23,16 +23,16 @@ mullion_t1,bench_read_latency_cycles,4
 mullion_t1,bench_samples_per_cycle,8
 mullion_t1,bench_window_end_ns,125886
 mullion_t1,bench_window_start_ns,7146
-mullion_t1,cell_area_um2,253406
+mullion_t1,cell_area_um2,249855
 mullion_t1,core_area_um2,6.94084e+06
 mullion_t1,die_area_um2,6.97869e+06
-mullion_t1,excepted_endpoints,677
+mullion_t1,excepted_endpoints,653
 mullion_t1,exceptions,23
-mullion_t1,hold_slack_ns,0.076269
+mullion_t1,hold_slack_ns,0.064803
 mullion_t1,max_delays_ns,12
 mullion_t1,period_ns,12
-mullion_t1,power_mw,234.382
-mullion_t1,setup_slack_ns,0.285159
+mullion_t1,power_mw,234.363
+mullion_t1,setup_slack_ns,0.198821
 mullion_t1,synth_cells,10535
-mullion_t1,timed_endpoints,22084
-mullion_t1,wire_length_um,2.90698e+06
+mullion_t1,timed_endpoints,22072
+mullion_t1,wire_length_um,2.90513e+06

@@ -7,65 +7,22 @@ code-block every 512 cycles, so the array delivers 8 samples per cycle
 (667 Msample/s). The top (`mullion_t1`) holds the dispatcher, the output
 merger, the memory BIST, the register block and eight 512x32 1RW+1R SRAMs.
 
-![Routed top level with its four partitions and eight SRAMs, run R31](runs/img/r31_mullion_t1_final.png)
+![Routed top level with its four partitions and eight SRAMs, run R37](runs/img/r37_mullion_t1_final.png)
 
 The partition is **signed off**: its whole sign-off run gives SIGNOFF
 PASS with 29 checks, setup +0.0225 ns at ss and hold +0.104 ns at ff
 (R28, commit 4d91604). The top is **not signed off**: its whole run on
-the layout of R31 (flow of commit 59f0ded; run with the pending rows of
-commit 46130a1) gives SIGNOFF OPEN with 28 checks passed, among them
-every clock check (port
-skew 0.195 ns against 0.5 ns, clock-pin slew 128.19 ps at tt against
-150 ps), setup (+0.285 ns), hold (+0.076 ns), DRC, LVS, IR drop and the
-gate-level runs, and misses on slew (787 pins over 0.5 ns at ss, 679 of
-them antenna diodes) and 8 antenna nets. Flat through both levels
-(R31), insertion is 5.899 ns and skew 0.546 ns at ss (limits 6.0 and
-0.7 ns), func and bist meet setup and hold at ss and ff, and shift misses
-setup by 0.116 ns at ss on the test-mode reset into u_dec3. The misses are
-listed in `signoff/pending`. Release 1.0 (below) was made on R28's
-layouts, before these changes.
-
-## Release 1.0
-
-Release 1.0 is run R29 (`runs/r29_release.rst`): `make signoff` on a
-clean clone whose build folder began empty, at commit 1c2864d (the
-partition was built in that folder at 4d91604; the commits between them
-change only records, this README and `signoff/pending`). Both levels came
-out byte-identical to R28's. Verdicts of `signoff run ... --release`:
-
-- `mullion_dec`: **SIGNOFF PASS**, 30 checks.
-- `mullion_t1`: **SIGNOFF FAIL**, 27 checks passed; antenna (7 nets),
-  clocks (port skew 1.070 ns, clock-pin slew 188.11 ps at tt), electrical
-  (230 slew pins at ss) and record (the top's figures of R21 in
-  `runs/signoff.csv` at that commit, renewed since) failed.
-
-`make signoff` ended with an error because the flat timing fails (hold
--0.083 ns at ff, insertion 7.063 ns and skew 1.715 ns at ss); the
-hand-off, the floorplan checks, the IR split, and the scan shift, capture
-and reset runs passed, and their fault runs failed as required.
-
-## RTL freeze
-
-The RTL was frozen at commit ea350e9. Later RTL changes need a reason from
-a report, a review or a failing test. Five were made after the first full
-pass, each with its reason; the bench, coverage and mutants ran again
-after the first four (R22), and the partition's bench and coverage after
-the fifth.
-
-| Commit | Change | Reason |
-|---|---|---|
-| 87d0eb4 | the CxtVLC table read for every context that the left quad can give, the left rho selecting late | R12 sign-off slack -0.325 ns on the quad context loop without useful skew |
-| d3bc87a | the core reset through one register stage per partition and one for the top, each with a test-mode bypass, released at the third edge | R21 flat timing: 226 recovery endpoints in u_dec3 missing by up to 0.50 ns |
-| fc32a05 | a compare and MISR for each SRAM port beside its capture flops, byte-wide read-back lanes, SIGNATURE0 and SIGNATURE1 per SRAM | R21 congestion: 828 of 1,717 global-route edges over coefmem2, where port 0 read data ran to the collar in the gap |
-| f89ce96 | the lanes' byte select and capture as case statements | mutant run baseline: Yosys read bytes 1 and 2 of each signature as zero |
-| 5449328 | the RTL assertions of the unpacker, fetch, refinement and dispatcher judged only after a first reset (a flag that feeds the assertions alone; synthesis removes both) | R25 top gate-level runs, 0 of 24: `mullion_dec_unpack.v:651: Assertion failed` at 6 ns under random initial state, before the testbench asserts the core reset |
-
-The partition's outline stays at its size at freeze, 548.32 x 897.60 um,
-set from 50% of its synthesized cell area then (241,836 um2); after the
-loop change the same area holds 244,068 um2 (50.4%). With the top's
-margins of 150 um, channels of 78 um and column gaps of 73.36 um the die
-is 5,727.00 x 1,218.56 um (6.979 mm2, 4.70:1), within both die-area goals
-of the limits (492,200 and 6,980,000 um2).
+the layout of R37 (flow of commit 0d3ea8a, `runs/r36_reset_lane.rst`)
+gives SIGNOFF OPEN with 29 checks passed, among them antenna (no net
+over the rule; R31: 8), LVS, routing, slack (setup +0.199 ns), clocks, IR
+drop and the gate-level runs, and one miss: slew over 0.5 ns on 163 pins
+at ss, 25 at tt and 7 at ff (R31: 787). Flat through both levels (R37)
+every mode meets setup and hold at ss and ff (shift +1.225 ns, R31:
+-0.116 ns), insertion 5.979 ns and skew 0.524 ns at ss (limits 6.0 and
+0.7 ns). The misses are listed in `signoff/pending`. The figures in the
+table below that name R31 predate R37; the top's scan, capture and reset
+runs, the fault runs, the floorplan check, the IR split and the hand-off
+were not repeated on R37. Release 1.0 (below) was made on R28's layouts.
 
 ## Targets and results
 
