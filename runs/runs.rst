@@ -147,7 +147,7 @@ R33    --       mullion_t1   final        -0.26    -0.26    +0.08     --        
 R34    --       mullion_t1   final        +0.38    0        +0.07     --        0      --            (trial: sign-off stopped, 6 trunk nets open; 182 slew pins)
 R35    --       mullion_t1   final        +0.29    0        +0.08     --        0      --            (trial: no slew repair; the same 6 trunk nets open; 4 antenna nets)
 R36    0d3ea8a  mullion_t1   final        -0.32    -0.32    +0.08     44        0      --            reset lane alone (flow report; not signed off)
-R37    0d3ea8a  mullion_t1   sign-off     +0.199   0        --        39        0      249,850       reset lane and partition input buffers (OPEN: slew 163 pins; 0 antenna)
+R37    0d3ea8a  mullion_t1   sign-off     +0.199   0        +0.065    39        0      249,850       reset lane and partition input buffers (OPEN: slew 163 pins; 0 antenna)
 R37    0d3ea8a  both         flat         +0.023   0        +0.065    --        --     --            (all modes pass; shift +1.225 ns; insertion 5.979 ns, skew 0.524 ns)
 =====  =======  ===========  ===========  =======  =======  ========  ========  =====  ============  ==================================
 
