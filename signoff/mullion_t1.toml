@@ -142,6 +142,13 @@ from   = ["rst_reg_n"]
 to     = ["u_reg_reset_sync.stage1_reg", "u_reg_reset_sync.stage2_reg"]
 reason = "register reset, asserted asynchronously and released through its two-stage synchronizer"
 
+[[crossing]]
+scheme = "reset"
+modes  = ["func", "bist"]
+from   = ["u_core_reset_sync.stage2_reg"]
+to     = ["u_regs.u_core_reset_catch.stage1_reg", "u_regs.u_core_reset_catch.stage2_reg"]
+reason = "core reset caught in the register block by its assertion, however short, and released through two clk_reg stages"
+
 # BIST start handshake
 [[crossing]]
 scheme = "synchroniser"
@@ -157,7 +164,7 @@ reason = "four-phase acknowledge, a level held until the request falls, through 
 scheme = "qualified"
 from   = ["u_bist.start_completed_reg"]
 to     = ["u_regs.done_reg", "u_regs.refused_reg"]
-reason = "run outcome, changed only while the acknowledge is low and sampled only while the synchronized acknowledge is high"
+reason = "run outcome, held through core reset, cleared only while the synchronized request is low and set only at the end of a run; the register block samples it only while its own request is up, which it raises only after seeing the acknowledge low, so the outcome cannot change then"
 
 # status into the register block
 [[crossing]]
@@ -168,7 +175,7 @@ reason = "sticky ERROR bits, each through its own synchronizer, each rising at m
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_bist.startup[0]_reg"]
-reason = "core-out-of-reset level for the CORE_RESET status bit, through its own synchronizer"
+reason = "core-active level, which holds CORE_RESET until the core's registers have left reset; the reset's assertion reaches CORE_RESET through u_regs.u_core_reset_catch, so a low phase missed between two clk_reg edges loses nothing"
 
 # The lane select and byte index leave clk_reg registers and return, through
 # the lanes, to clk_reg registers, so they form no crossing.

@@ -54,7 +54,7 @@ module mullion_bist (
 
     reg  [2:0]   state;
     reg  [2:0]   startup;
-    reg          request_previous;
+    reg          request_armed;
     reg  [1:0]   check_count;
     reg  [2:0]   element;
     reg  [8:0]   address_count;
@@ -71,8 +71,11 @@ module mullion_bist (
     reg  [8:0]   issue_addr;
 
     wire         request_sync;
+    wire         request_valid;
+    wire         request_low;
     wire         request_first;
-    wire         request_rise;
+    wire         request_new;
+    wire         run_complete;
     wire         element_single;
     wire         element_descending;
     wire         operation_read;
@@ -96,22 +99,36 @@ module mullion_bist (
         .data_out (request_sync)
     );
 
-    // The synchronizer output is valid two cycles after reset. Its first
-    // valid level is taken as the previous one, so that a reset of either
+    // The synchronizer output is valid two cycles after reset. A request
+    // already high then is answered at once, so that a reset of either
     // domain never looks like a new request.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            startup          <= 3'd0;
-            request_previous <= 1'b0;
+            startup <= 3'd0;
         end else begin
-            startup          <= {startup[1:0], 1'b1};
-            request_previous <= request_sync;
+            startup <= {startup[1:0], 1'b1};
         end
     end
 
     assign core_active   = startup[0];
-    assign request_first = startup[1] & ~startup[2];
-    assign request_rise  = startup[2] & request_sync & ~request_previous;
+    assign request_valid = startup[1];
+    assign request_low   = request_valid & ~request_sync;
+    assign request_first = request_valid & ~startup[2] & request_sync;
+
+    // A request can fall and rise again while a stopped run drains, so a
+    // new request is a high level seen low since the last one was taken,
+    // not an edge.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            request_armed <= 1'b0;
+        end else if (request_low) begin
+            request_armed <= 1'b1;
+        end else if ((state == STATE_IDLE) & request_new) begin
+            request_armed <= 1'b0;
+        end
+    end
+
+    assign request_new = startup[2] & request_sync & request_armed;
 
     // March C- operation
     assign element_single     = (element == 3'd0) | (element == ELEMENT_LAST);
@@ -142,10 +159,10 @@ module mullion_bist (
         end else begin
             case (state)
                 STATE_IDLE: begin
-                    if (request_first & request_sync) begin
+                    if (request_first) begin
                         state             <= STATE_ANSWER;
                         start_acknowledge <= 1'b1;
-                    end else if (request_rise) begin
+                    end else if (request_new) begin
                         state       <= STATE_CHECK;
                         hold        <= 1'b1;
                         check_count <= 2'd0;
@@ -241,13 +258,16 @@ module mullion_bist (
         end
     end
 
-    // The outcome is not reset. It changes only while the acknowledge is
-    // low, so the register block can sample it for as long as it still sees
-    // the acknowledge high, even across a core reset.
+    // The outcome is not reset and holds through core reset. It is cleared
+    // while the request is seen low and set at the end of a run, so it never
+    // changes while the register block, which raises a request only after
+    // it has seen the acknowledge low, waits for an answer.
+    assign run_complete = (state == STATE_DRAIN) & (drain_count == DRAIN_LAST) & ~aborted & request_sync;
+
     always @(posedge clk) begin
-        if (state == STATE_IDLE) begin
+        if (request_low) begin
             start_completed <= 1'b0;
-        end else if ((state == STATE_DRAIN) & (drain_count == DRAIN_LAST) & ~aborted & request_sync) begin
+        end else if (run_complete) begin
             start_completed <= 1'b1;
         end
     end

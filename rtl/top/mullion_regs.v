@@ -6,6 +6,8 @@
 module mullion_regs (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        core_rst_n,
+    input  wire        test_mode,
 
     // register port
     input  wire        reg_req,
@@ -47,9 +49,12 @@ module mullion_regs (
     reg         done;
     reg         refused;
     reg         busy;
+    reg         request_reset;
 
     wire        acknowledge_sync;
     wire        core_active_sync;
+    wire        core_reset_caught_n;
+    wire        core_reset_seen_n;
     wire [6:0]  error_sync;
     wire        core_reset;
     wire        access_new;
@@ -97,7 +102,24 @@ module mullion_regs (
         end
     endgenerate
 
-    assign core_reset = ~core_active_sync;
+    // A core reset shorter than a clk_reg cycle can fall between two samples
+    // of core_active, so the reset is also caught by its assertion, held for
+    // two clk_reg edges after it ends, and synchronized before it is used.
+    mullion_reset_sync u_core_reset_catch (
+        .clk       (clk),
+        .rst_in_n  (core_rst_n),
+        .test_mode (test_mode),
+        .rst_out_n (core_reset_caught_n)
+    );
+
+    mullion_sync u_core_reset_seen_sync (
+        .clk      (clk),
+        .rst_n    (1'b1),
+        .data_in  (core_reset_caught_n),
+        .data_out (core_reset_seen_n)
+    );
+
+    assign core_reset = ~core_active_sync | ~core_reset_seen_n;
 
     // access
     assign access_new = reg_req & ~reg_ack & ~access_pending & ~signature_reading;
@@ -125,8 +147,9 @@ module mullion_regs (
     end
 
     // BIST start and its outcome. The outcome is taken without a
-    // synchronizer, because the core holds it stable while its acknowledge
-    // is high.
+    // synchronizer, because the core holds it stable while a request is up.
+    // An answer given during or after a core reset that met the request is
+    // taken as a refusal, whatever the outcome shows.
     assign start_write  = access_pending & access_write & (access_addr == ADDRESS_CONTROL) & access_start;
     assign start_refuse = start_write & (busy | core_reset);
     assign start_accept = start_write & ~busy & ~core_reset;
@@ -136,6 +159,7 @@ module mullion_regs (
         if (!rst_n) begin
             start_request <= 1'b0;
             busy          <= 1'b0;
+            request_reset <= 1'b0;
             done          <= 1'b0;
             refused       <= 1'b0;
         end else begin
@@ -148,15 +172,21 @@ module mullion_regs (
                 busy <= 1'b0;
             end
 
+            if (start_accept) begin
+                request_reset <= 1'b0;
+            end else if (start_request & core_reset) begin
+                request_reset <= 1'b1;
+            end
+
             if (start_accept | core_reset) begin
                 done <= 1'b0;
-            end else if (answer & start_completed) begin
+            end else if (answer & start_completed & ~request_reset) begin
                 done <= 1'b1;
             end
 
             if (start_accept) begin
                 refused <= 1'b0;
-            end else if (start_refuse | (answer & ~start_completed)) begin
+            end else if (start_refuse | (answer & (~start_completed | request_reset | core_reset))) begin
                 refused <= 1'b1;
             end
         end

@@ -560,6 +560,8 @@ module mullion_t1 (
     mullion_regs u_regs (
         .clk                   (clk_reg),
         .rst_n                 (reg_rst_n),
+        .core_rst_n            (core_rst_n),
+        .test_mode             (test_mode),
         .reg_req               (reg_req),
         .reg_we                (reg_we),
         .reg_addr              (reg_addr),
