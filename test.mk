@@ -7,11 +7,11 @@ SIGNOFF      ?= signoff
 SIGNOFF_JOBS := 8
 VENV         := build/venv
 
-.PHONY: test test-model test-function test-flow test-bist test-reads cases
+.PHONY: test test-model test-function test-flow test-bist test-reads test-outcome cases
 
 # The sign-off function group and the flow run side by side.
 test:
-	$(MAKE) -j 3 test-model test-function test-flow test-bist test-reads
+	$(MAKE) -j 3 test-model test-function test-flow test-bist test-reads test-outcome
 
 # ----------------------------------------------------------------------------
 # Model and vectors
@@ -60,6 +60,12 @@ test-reads:
 	! python3 scripts/bench_campaign.py reads --out build/reads_campaign_fault --fault \
 	    --binary build/reads_campaign/obj/bench > build/reads_campaign_fault.log
 	grep -q "coefficient read of word .* above 3" build/reads_campaign_fault.log
+
+# The BIST outcome crosses into the register block unsynchronized, so a
+# probe holds it still at every clk_reg edge that takes it, with core
+# resets placed around the answer.
+test-outcome:
+	python3 scripts/bench_campaign.py outcome --out build/outcome_campaign
 
 # ----------------------------------------------------------------------------
 # Flow through placement of the partition

@@ -100,6 +100,17 @@ def dense_block(rng, planes, passes, dense_rows):
     return htj2k.encode_block(values, planes, passes)
 
 
+def band_block(rng, rows, low_bits, high_bits):
+    """Cleanup-only block whose rows hold magnitudes of low_bits to
+    high_bits bits, with every other sample zero."""
+    values = [[0] * SIZE for _ in range(SIZE)]
+    for row in rows:
+        for column in range(SIZE):
+            magnitude = rng.randrange(1 << (low_bits - 1), 1 << high_bits)
+            values[row][column] = -magnitude if rng.random() < 0.5 else magnitude
+    return htj2k.encode_block(values, 0, 1)
+
+
 def region_density(block, rows):
     bits = sum(block.magsgn_bits[row][column] for row in rows for column in range(SIZE))
     return bits / (len(rows) * SIZE)
@@ -275,6 +286,39 @@ def dense_case():
               f"rows {rows[0]} to {rows[-1]} at {density:.2f} MagSgn bits per sample")
     blocks = [block for block, _ in blocks]
     write_case("dense", [block_segment(block) for block in blocks], "dense region beside normal blocks")
+
+
+# The single blocks come first, one for each magnitude width from 6 to 12
+# bits, and the bench sends each alone. The stream follows, back to back.
+BAND_SINGLE_BITS = range(6, 13)
+BAND_STREAM_BLOCKS = 60
+
+
+def band_case():
+    rng = random.Random(2718)
+    middle = range(8, 16)
+    blocks = [band_block(rng, middle, bits, bits) for bits in BAND_SINGLE_BITS]
+    for bits, block in zip(BAND_SINGLE_BITS, blocks):
+        print(f"band: single block, rows 8 to 15 of {bits} magnitude bits at "
+              f"{region_density(block, middle):.2f} MagSgn bits per sample")
+
+    densities = []
+    for _ in range(BAND_STREAM_BLOCKS):
+        height = rng.randrange(4, 9)
+        top = rng.randrange(SIZE - height + 1)
+        rows = range(top, top + height)
+        block = band_block(rng, rows, 9, 10)
+        densities.append(region_density(block, rows))
+        blocks.append(block)
+    segments = [block_segment(block) for block in blocks]
+    models = write_case("band", segments, "MagSgn bands below the stream's rate")
+
+    sizes = [len(words) for words in segments]
+    stream = sizes[len(BAND_SINGLE_BITS):]
+    print(f"band: stream words per segment with header average {sum(stream) / len(stream):.1f}, "
+          f"max {max(stream)}; bands at {min(densities):.2f} to {max(densities):.2f} MagSgn bits per sample")
+    if max(sizes) >= 128 or any(not model.checked for model in models):
+        raise SystemExit("band holds a segment of 128 words or more, or a malformed block")
 
 
 def malformed_case():
@@ -615,6 +659,9 @@ Case       Content
 workload   80 typical blocks of one, two and three passes, 64 to 160 words each
 dense      blocks whose rows 8 to 15, or 24 to 31, exceed 12.8 MagSgn bits
            per sample, between normal blocks
+band       cleanup-only blocks with 4 to 8 rows of 9 and 10 magnitude bits and
+           zeros elsewhere, after one block for each width of 6 to 12 bits in
+           rows 8 to 15
 malformed  overlong, clamped, short, late, bad Scup, PASSES 0, LCUP 0,
            PLANES 0 with refinement, magnitude overflow, among good blocks
 small      8 short typical segments
@@ -636,6 +683,7 @@ def main():
     os.makedirs(CASES, exist_ok=True)
     workload_case()
     dense_case()
+    band_case()
     malformed_case()
     small_case()
     sparse_case()

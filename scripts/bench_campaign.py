@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ============================================================================
 # bench_campaign.py
-# Bench runs beyond the sign-off's: BIST faults, read round trips
+# Bench runs beyond the sign-off's: BIST faults, reads, BIST outcome
 # ============================================================================
 
 import argparse
@@ -228,9 +228,48 @@ def reads(options, out, logs):
     return 0
 
 
+# Runs with BIST answers and core resets, with the probe of the outcome's
+# crossing bound in. The first places a core reset in every cycle around
+# the answer to a completed run.
+OUTCOME_RUNS = (
+    ("answer_resets", ["+test=answer_resets"]),
+    ("bist", ["+test=bist"]),
+    ("bist_resets", ["+test=bist_resets"]),
+)
+
+
+def outcome(options, out, logs):
+    binary = options.binary or build(out, options.jobs, ["tb/mullion_outcome_probe.sv"])
+    runs = [(name, arguments + [f"+period_ns={PERIOD_NS}"]) for name, arguments in OUTCOME_RUNS]
+
+    start = time.time()
+    results = run_all(binary, runs, REPOSITORY, logs, options.seed, options.jobs)
+    print(f"{'Result':6}  {'Run':42}  {'Plusargs':52}  {'s':>5}")
+    misses = report([(name, " ".join(arguments)) for name, arguments in runs], results)
+
+    answers = None
+    for line in results[0][3]:
+        words = line.split()
+        if len(words) == 3 and words[:2] == ["FIGURE", "outcome_answers"]:
+            answers = int(words[2])
+    for result in results:
+        for line in result[3]:
+            if line.startswith("INFO outcome probe"):
+                print(f"        {line}")
+    print(f"FIGURE outcome_answers {answers if answers is not None else 'missing'}")
+    if not answers:
+        misses += 1
+    print(f"INFO  {len(runs)} runs in {time.time() - start:.0f} s, logs in {logs}")
+    if misses:
+        print(f"OUTCOME FAIL  {misses} runs or figures missed")
+        return 1
+    print(f"OUTCOME PASS  {len(runs)} runs, the outcome held still at every answer")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("campaign", choices=["bist", "reads"])
+    parser.add_argument("campaign", choices=["bist", "reads", "outcome"])
     parser.add_argument("--out", default=None)
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--seed", type=int, default=1)
@@ -245,7 +284,8 @@ def main():
     logs = os.path.join(out, "runs")
     shutil.rmtree(logs, ignore_errors=True)
     os.makedirs(logs)
-    return bist(options, out, logs) if options.campaign == "bist" else reads(options, out, logs)
+    campaigns = {"bist": bist, "reads": reads, "outcome": outcome}
+    return campaigns[options.campaign](options, out, logs)
 
 
 if __name__ == "__main__":

@@ -76,6 +76,18 @@ module mullion_t1_tb;
     // only to finish within two block periods of its last word.
     localparam int DENSE_CYCLES     = 2 * BLOCK_CYCLES;
 
+    // A region within the MagSgn stream's rate keeps the decoder at one beat
+    // every four cycles. The band case starts with one block for each width
+    // of 6 to 12 magnitude bits. Its stream is measured in the workload's
+    // window, which opens and closes on a beat, so full rate reads 8.000,
+    // and 7.99 allows one empty output cycle in 800, far fewer than a stall
+    // in every band block would leave.
+    localparam int  BEAT_CYCLES            = 4;
+    localparam int  BAND_BLOCK_CYCLES      = (BEATS - 1) * BEAT_CYCLES;
+    localparam int  BAND_SINGLES           = 7;
+    localparam int  BAND_FIRST_BITS        = 6;
+    localparam real BAND_SAMPLES_PER_CYCLE = 7.99;
+
     // ========================================================================
     // Ports and instance
     // ========================================================================
@@ -230,6 +242,11 @@ module mullion_t1_tb;
     // a probe of the partitions' SRAM ports is bound in
     bit           read_probe_attached = 1'b0;
     int           read_latency_measured [2] = '{-1, -1};
+
+    // Answers in which the register block took the BIST outcome, counted
+    // only where the outcome probe is bound in
+    bit           outcome_probe_attached = 1'b0;
+    int           outcome_answers        = 0;
 
     // register master
     bit           reg_ack_previous;
@@ -1079,6 +1096,56 @@ module mullion_t1_tb;
         reg_edges_since_release = 0;
     endtask
 
+    // A reset of a few ns, placed by the caller between two clock edges
+    task automatic reg_reset_pulse(input real width_ns);
+        rst_reg_n               = 1'b0;
+        reg_edges_since_release = 0;
+        #(width_ns);
+        rst_reg_n               = 1'b1;
+        reg_edges_since_release = 0;
+    endtask
+
+    // A 1 ns core reset that starts 1 ps after a register clock edge, with
+    // the next core clock edge 3 ns after that register edge. The core then
+    // leaves reset at its third edge, 39 ns after the register edge, so no
+    // register clock edge finds the core in reset. The clocks are
+    // asynchronous, and one low phase of the core clock is stretched to
+    // place its edges so.
+    task automatic short_core_reset();
+        realtime reg_edge;
+        realtime core_edge;
+        real     nominal_ns;
+        real     stretch_ns;
+
+        @(posedge clk_reg);
+        reg_edge = $realtime;
+        @(posedge clk_core);
+        core_edge  = $realtime;
+        nominal_ns = period_ns;
+        stretch_ns = reg_edge + REG_PERIOD_NS + 3.0 - core_edge - nominal_ns;
+        while (stretch_ns >= nominal_ns)
+            stretch_ns -= nominal_ns;
+        #1;
+        period_ns = nominal_ns + 2.0 * stretch_ns;
+        @(negedge clk_core);
+        #1;
+        period_ns = nominal_ns;
+
+        @(posedge clk_reg);
+        reg_edge = $realtime;
+        #0.001;
+        rst_core_n               = 1'b0;
+        core_edges_since_release = 0;
+        clear_after_core_reset();
+        #1;
+        rst_core_n               = 1'b1;
+        core_edges_since_release = 0;
+        @(posedge clk_core);
+        if ($realtime - reg_edge < 2.999 || $realtime - reg_edge > 3.001)
+            fatal($sformatf("short core reset: core clock edge %0.3f ns after the register clock edge, 3 ns wanted",
+                            $realtime - reg_edge));
+    endtask
+
     // At the start of a run both resets fall before the first clock edge,
     // so that no edge meets the random start state that some runs have.
     // Later each falls a quarter period after a rising edge of its own clock.
@@ -1349,16 +1416,84 @@ module mullion_t1_tb;
         expect_status(5'b11111, none, "at the end", value);
     endtask
 
-    // resets_reg: register reset alone, twice, in mid-traffic
+    // START on an idle array, returned once the run holds seg_ready low
+    task automatic start_run(input string when, output longint start_cycle);
+        bist_watch    = 1'b1;
+        bist_low_seen = 1'b0;
+        reg_write(ADDRESS_CONTROL, 32'h1);
+        start_cycle = reg_ack_cycle;
+        while (!bist_low_seen) begin
+            @(negedge clk_core);
+            if (cycle - start_cycle > 400)
+                fatal({when, ": seg_ready never fell after START"});
+        end
+        bist_watch = 1'b0;
+    endtask
+
+    // Register reset of a few ns between two register clock edges, with a
+    // START raised in the first cycle after it or, when held, raised at the
+    // falling edge before it and kept up across it
+    task automatic short_reset_start(input real width_ns, input bit held);
+        if (held)
+            fork
+                reg_write(ADDRESS_CONTROL, 32'h1);
+                begin
+                    @(negedge clk_reg);
+                    #(REG_PERIOD_NS / 4.0);
+                    reg_reset_pulse(width_ns);
+                end
+            join
+        else begin
+            @(posedge clk_reg);
+            #(REG_PERIOD_NS / 4.0);
+            reg_reset_pulse(width_ns);
+            reg_write(ADDRESS_CONTROL, 32'h1);
+        end
+    endtask
+
+    // Only a register reset clears a START that is never answered, so one
+    // follows such a miss and the cases after it still run.
+    task automatic clear_unanswered();
+        reg_reset_assert();
+        repeat (3) @(posedge clk_reg);
+        reg_reset_release();
+    endtask
+
+    // The answer to a START on an idle array: a whole run, then DONE
+    task automatic expect_run_done(input string when, input longint start_cycle);
+        logic [31:0] value;
+        forever begin
+            reg_read(ADDRESS_STATUS, value);
+            if (value[DONE])
+                break;
+            if (!value[BUSY] || value[PASS] || value[REFUSED] || value[31:5] != 0)
+                fail($sformatf("%s: STATUS %h while the run is in progress", when, value));
+            if (cycle - start_cycle > BIST_LIMIT) begin
+                fail($sformatf("%s: STATUS %h, not answered within %0d core cycles", when, value, BIST_LIMIT));
+                clear_unanswered();
+                return;
+            end
+        end
+        $display("INFO %s: DONE read %0d core cycles after START", when, reg_ack_cycle - start_cycle);
+        poll_status(5'b01000, 5'b00000, 400, {when, ": BUSY after DONE"}, value);
+        if (value[4:0] != status_bits(1, expected_pass, 0, 0, 0))
+            fail($sformatf("%s: STATUS %h after the run, expected %s", when, value, done_text()));
+        expect_results_done(when);
+    endtask
+
+    // resets_reg: register reset alone, twice, in mid-traffic, then short
+    // ones that stop BIST runs
     task automatic run_resets_reg();
         int          error_segment;
         logic [31:0] value;
         logic [31:0] error_before;
         logic [4:0]  none;
+        longint      start_cycle;
 
         load_case("small");
+        load_signature();
         error_segment = add_error_segment();
-        start_watchdog(30000);
+        start_watchdog(60000);
         reset_both();
         none = 5'b00000;
 
@@ -1408,7 +1543,31 @@ module mullion_t1_tb;
 
         wait_traffic_done(20000);
         check_error_register("after the register resets");
-        expect_status(5'b11111, none, "at the end", value);
+        expect_status(5'b11111, none, "after the traffic", value);
+
+        // START right after a short reset that stopped a run
+        start_run("run stopped after 1000 cycles", start_cycle);
+        wait_cycles(1000);
+        short_reset_start(8.0, 1'b0);
+        expect_run_done("START after an 8 ns register reset that stopped a run", reg_ack_cycle);
+
+        // START held across such a reset. The run that it brings is stopped
+        // within its last 20 March operations.
+        start_run("run stopped after 1000 cycles", start_cycle);
+        wait_cycles(1000);
+        short_reset_start(8.0, 1'b1);
+        start_cycle = reg_ack_cycle;
+        wait_cycles(MARCH_MIN_CYCLES - 12 - int'(cycle - start_cycle));
+        if (seg_ready) begin
+            reg_read(ADDRESS_STATUS, value);
+            fail($sformatf("START held across an 8 ns register reset that stopped a run: no run %0d core cycles later, STATUS %h",
+                           cycle - start_cycle, value));
+            clear_unanswered();
+            start_run("run stopped at its end", start_cycle);
+            wait_cycles(MARCH_MIN_CYCLES - 12 - int'(cycle - start_cycle));
+        end
+        short_reset_start(8.0, 1'b0);
+        expect_run_done("START after an 8 ns register reset at the end of a run", reg_ack_cycle);
     endtask
 
     // A START just after DONE meets the end of the handshake with the core.
@@ -1487,7 +1646,7 @@ module mullion_t1_tb;
         expect_results_done({when, ": after the last run"});
     endtask
 
-    // bist: full run, reads around START, refusals
+    // bist: full run, reads around START, refusals, a short core reset
     task automatic run_bist();
         real         nominal_ns;
         logic [31:0] value;
@@ -1614,6 +1773,14 @@ module mullion_t1_tb;
         period_ns  = 3.0 * REG_PERIOD_NS;
         starts_around_done("STARTs around DONE");
         period_ns  = nominal_ns;
+
+        // a core reset shorter than a register cycle after DONE
+        short_core_reset();
+        wait_cycles(30);
+        repeat (8) @(posedge clk_reg);
+        expect_status(all, status_bits(0, 0, 0, 0, 0), "after a 1 ns core reset", value);
+        $display("INFO STATUS %h after a 1 ns core reset", value);
+        expect_results_zero("after a 1 ns core reset");
     endtask
 
     // bist_resets: resets of either domain after a completed run
@@ -1756,6 +1923,63 @@ module mullion_t1_tb;
         expect_results_done("after the run");
     endtask
 
+    // answer_resets: a core reset in every cycle around the answer to a
+    // completed run. The run's end shows as seg_ready rising, and the
+    // register block takes the answer within three register cycles of it.
+    task automatic run_answer_resets();
+        localparam int FIRST_OFFSET = -3;
+        localparam int LAST_OFFSET  = 14;
+        logic [31:0] value;
+        longint      start_cycle;
+        longint      run_cycles;
+
+        load_case("small");
+        load_signature();
+        start_watchdog((LAST_OFFSET - FIRST_OFFSET + 2) * (BIST_LIMIT + 2000));
+        reset_both();
+
+        // length of a whole run, seg_ready low to high
+        start_run("run without reset", start_cycle);
+        bist_watch = 1'b1;
+        expect_run_done("run without reset", start_cycle);
+        while (bist_watch)
+            @(negedge clk_core);
+        run_cycles = bist_low_cycles;
+
+        for (int offset = FIRST_OFFSET; offset <= LAST_OFFSET; offset++) begin
+            string when;
+            bit    busy_cleared;
+
+            when = $sformatf("core reset %0d cycles from the end of a run", offset);
+            start_run(when, start_cycle);
+            wait_cycles(int'(bist_low_start + run_cycles + offset - cycle));
+            core_reset_assert();
+            wait_cycles(10);
+            core_reset_release();
+
+            // one settled outcome, never DONE with REFUSED
+            busy_cleared = 1'b0;
+            start_cycle  = cycle;
+            while (!busy_cleared) begin
+                reg_read(ADDRESS_STATUS, value);
+                if (value[DONE] && value[REFUSED])
+                    fail($sformatf("%s: STATUS %h shows DONE and REFUSED together", when, value));
+                busy_cleared = !value[BUSY];
+                if (!busy_cleared && cycle - start_cycle > 800) begin
+                    fail($sformatf("%s: STATUS %h, BUSY still set %0d core cycles after release", when, value,
+                                   cycle - start_cycle));
+                    clear_unanswered();
+                    break;
+                end
+            end
+            $display("INFO %s: STATUS %h once BUSY cleared", when, value);
+        end
+
+        if (!outcome_probe_attached)
+            fail("the outcome probe is not bound in, so the outcome's crossing went unchecked");
+        $display("FIGURE outcome_answers %0d", outcome_answers);
+    endtask
+
     // malformed: faulty segments among good ones
     task automatic run_malformed();
         logic [31:0] value;
@@ -1812,8 +2036,8 @@ module mullion_t1_tb;
         check_error_register({"after the ", name, " case"});
     endtask
 
-    // dense: dense blocks and their cycles, then blocks at the corners of
-    // the byte streams
+    // dense: dense blocks and their cycles, blocks at the corners of the
+    // byte streams, then bands within the MagSgn stream's rate
     task automatic run_dense();
         longint longest;
         longint cycles;
@@ -1854,6 +2078,57 @@ module mullion_t1_tb;
         run_case_from_reset("sparse", 4);
         run_case_from_reset("refine", 4);
         run_case_from_reset("corners", 4);
+        run_band();
+    endtask
+
+    // band: rows of 9 and 10 magnitude bits back to back, measured in the
+    // workload's window, then single blocks of 6 to 12 bits one at a time
+    task automatic run_band();
+        real    samples_per_cycle;
+        longint cycles;
+        longint longest;
+        int     number;
+
+        load_case("band");
+        reset_both();
+        window_total_blocks = case_segments - BAND_SINGLES;
+        window_open         = 1'b0;
+        window_closed       = 1'b0;
+        window_beats        = 0;
+        for (int i = BAND_SINGLES; i < case_segments; i++)
+            schedule_segment(i);
+        gap_percent       = 0;
+        ready_low_percent = 0;
+        drive_enable      = 1'b1;
+        wait_traffic_done(window_total_blocks * 600 + 10000);
+        check_error_register("after the band stream");
+
+        if (!window_closed)
+            fatal("band stream too short for the throughput window");
+        samples_per_cycle = 8.0 * real'(window_beats) / real'(window_end_cycle - window_start_cycle + 1);
+        $display("INFO band window cycles %0d to %0d, %0d beats", window_start_cycle, window_end_cycle, window_beats);
+        $display("FIGURE band_samples_per_cycle %0.3f", samples_per_cycle);
+        if (samples_per_cycle < BAND_SAMPLES_PER_CYCLE)
+            fail($sformatf("band stream at %0.3f samples per cycle, below %0.2f", samples_per_cycle,
+                           BAND_SAMPLES_PER_CYCLE));
+
+        // each single block sent to an idle array
+        longest = 0;
+        for (int i = 0; i < BAND_SINGLES; i++) begin
+            schedule_segment(i);
+            wait_traffic_done(4000);
+            number = headers_accepted - 1;
+            cycles = block_last_beat_cycle[number] - block_first_beat_cycle[number];
+            $display("INFO band block of %0d magnitude bits: %0d cycles from first to last beat",
+                     BAND_FIRST_BITS + i, cycles);
+            if (cycles > longest)
+                longest = cycles;
+            if (cycles > BAND_BLOCK_CYCLES)
+                fail($sformatf("band block of %0d magnitude bits alone took %0d cycles from first to last beat, above %0d",
+                               BAND_FIRST_BITS + i, cycles, BAND_BLOCK_CYCLES));
+        end
+        $display("FIGURE band_block_cycles %0d", longest);
+        check_error_register("after the band blocks");
     endtask
 
     // registers: map, reset values, read-only and unmapped addresses
@@ -2089,6 +2364,8 @@ module mullion_t1_tb;
             run_bist_resets();
         else if (test_name == "bist_fault")
             run_bist_fault();
+        else if (test_name == "answer_resets")
+            run_answer_resets();
         else if (test_name == "malformed")
             run_malformed();
         else if (test_name == "dense")
