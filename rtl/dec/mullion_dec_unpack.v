@@ -432,7 +432,7 @@ module mullion_dec_unpack (
     end
 
     // n_left is zero while the last quad is still in the bound stage.
-    // Dense last quads make tail far longer than the 64-bit window, so it
+    // Dense last quads make tail far longer than the 120-bit window, so it
     // is summed in nine bits. It fits the window's count once finish rises.
     wire [8:0] k_left      = (k_valid && k_last) ? {2'd0, k_need} + {2'd0, n_valid ? n_need : 7'd0} : 9'd0;
     wire [8:0] tail        = {2'd0, x_left} + {2'd0, n_left} + k_left;
@@ -450,8 +450,11 @@ module mullion_dec_unpack (
         end
     end
 
+    // A dense band takes up to 0.8 words per cycle, and the other streams'
+    // reads delay this one's. The 120-bit window, the widest that the 7-bit
+    // count can hold, carries the band across those gaps at full rate.
     mullion_dec_bitbuf #(
-        .WIDTH      (64),
+        .WIDTH      (120),
         .VIEW       (32),
         .SHIFT_BITS (6),
         .AHEAD      (0),
