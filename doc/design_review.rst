@@ -148,7 +148,38 @@ bottom, so it is 897.60 um tall against the column's 906.44 um and stands
 4.4 um clear at each end (section 9.7 of the plan). The other counted 34
 segment pins, leaving out ``seg_last``, so the 35 pins of section 9.7 stand.
 
-4 Results
+4 Faults found in the frozen design
+===================================
+
+The faults below were found in the frozen RTL and constraints, each with
+its failing case. They were mended together, and both levels were laid
+out again.
+
+=====  ==============================================  ========  ===============================================  ==========================================
+ID     Failing case                                    Severity  Fix                                              Covered by
+=====  ==============================================  ========  ===============================================  ==========================================
+DR-30  a START raised at once after a register reset   serious   a request is armed whenever it is seen low and   bench run resets_reg (short reset
+       of 2 to 32 ns that stopped a run rose while               starts a check when high and armed, in any       mid-run, START held across it, reset at
+       the run drained; IDLE waited for an edge                  state (plan section 3.3)                         the end of a run)
+       already past, and BUSY stayed set
+DR-31  a core reset of 1 ns fell between two clk_reg   serious   the register block catches core reset by its     bench run bist (1 ns core reset after
+       samples of the core-active level; DONE, PASS              assertion in a flop that it clears, released     DONE)
+       and the signatures survived it                            through two clk_reg stages and synchronized
+DR-32  a core reset during the answer of a completed   moderate  the outcome holds through core reset, clears     test-outcome (probe on the crossing, core
+       run cleared the outcome 50 ps before the                  only while the request is seen low, and an       resets around the answer)
+       register block took it into two flops                     answer that met a core reset is a refusal
+DR-33  the 64-bit MagSgn window emptied above about    moderate  a 120-bit window                                 bench run dense (band case: single blocks
+       16 bits per cycle, so a band within the                                                                    and a stream)
+       stream's 0.8 words per cycle took up to 574
+       cycles and a stream of such blocks gave 7.77
+       samples per cycle
+DR-34  the partition's SDCs set no slew limit, so its  moderate  0.5 ns in both partition SDCs, repaired once on  partition sign-off, electrical check
+       repair and sign-off used the library's 1.5 ns            the final placement to the limit
+       and its outputs reached the top at up to
+       0.73 ns
+=====  ==============================================  ========  ===============================================  ==========================================
+
+5 Results
 =========
 
 The covering runs and their results are given below, each with its run

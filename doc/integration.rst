@@ -94,8 +94,9 @@ clk_core   12.0 ns      50.0 ns      partitions, dispatcher, merger, BIST, SRAMs
 clk_reg    40.0 ns      50.0 ns      register block
 =========  ===========  ===========  ==========================================
 
-``clk_reg`` is asynchronous to ``clk_core`` in func and bist. In shift the
-tester drives both pins at 20 MHz in phase, and they are timed together.
+In func and bist ``clk_reg`` is at most 25 MHz, any ratio to ``clk_core``,
+and asynchronous to it. In shift the tester drives both pins at 20 MHz in
+phase, and they are timed together.
 Every crossing between the two ends in a synchronizer or a qualified
 register, and the SDC bounds it to 12.0 ns without a hold check.
 
@@ -201,6 +202,8 @@ longest path across a channel, a capture flop to the partition's input
 register or the partition's address register through the collar's mux to
 the SRAM pin, which leaves the partition 6.64 ns of the period. The
 partition's ``rst_core_n`` is bounded to 7.0 ns as an asynchronous input.
+In both modes every net of the partition is held to the specification's
+slew limit of 0.5 ns, as in the strip's SDC.
 These budgets serve the partition's own sign-off. In the strip the
 partition is read as its netlist, and its ports are timed as internal
 paths of the strip.

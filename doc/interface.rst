@@ -30,7 +30,8 @@ The ports of ``mullion_t1`` are listed below. Budgets are in section 9.
 Port               Dir    Width  Clock     Function
 =================  =====  =====  ========  ==========================================
 clk_core           in     1      --        core clock, 83.3 MHz
-clk_reg            in     1      --        register clock, 25 MHz, asynchronous
+clk_reg            in     1      --        register clock, asynchronous, at most
+                                           25 MHz, any ratio to clk_core
 rst_core_n         in     1      async     core reset, active low
 rst_reg_n          in     1      async     register reset, active low
 seg_valid          in     1      clk_core  segment word valid
@@ -100,9 +101,11 @@ every beat's tag.
 ----------------------
 
 The dispatcher checks each segment and sets a sticky flag in the ERROR
-register (section 7) for each fault below. A malformed segment still yields
-exactly 1,024 samples in 128 beats with correct tags, and never disturbs
-another block. The values of its samples are not specified.
+register (section 7) for each fault below. A block's flags are set before
+its last beat is taken and show in ERROR two clk_reg cycles later. A
+malformed segment still yields exactly 1,024 samples in 128 beats with
+correct tags, and never disturbs another block. The values of its samples
+are not specified.
 
 ============  ============================================================================
 Flag          Condition and action
@@ -211,9 +214,10 @@ Address  Name          Type  Content
                              bit 4 CORE_RESET
 0x03     ERROR         RO    bit 0 OVERLONG, bit 1 CLAMPED, bit 2 SHORT,
                              bits 7:4 DECODE for decoders 3 to 0
-0x04     BIST_PASS     RO    bit n: both ports of SRAM n passed. Zero until DONE.
-0x08+n   SIGNATURE0 n  RO    MISR of port 0 of SRAM n. Zero until DONE.
-0x10+n   SIGNATURE1 n  RO    MISR of port 1 of SRAM n. Zero until DONE.
+0x04     BIST_PASS     RO    bit n: both ports of SRAM n passed. Zero while DONE is
+                             clear.
+0x08+n   SIGNATURE0 n  RO    MISR of port 0 of SRAM n. Zero while DONE is clear.
+0x10+n   SIGNATURE1 n  RO    MISR of port 1 of SRAM n. Zero while DONE is clear.
 =======  ============  ====  ========================================================
 
 SRAM numbers are 0 to 3 for the segment SRAMs of decoders 0 to 3 and 4 to 7
@@ -224,14 +228,18 @@ STATUS bits have the following meaning.
 ==========  ================================================================
 Bit         Meaning
 ==========  ================================================================
-DONE        the last requested run completed. Cleared by a START write that
-            is accepted, and by core reset.
+DONE        the last accepted run completed. Cleared by a START write that
+            is accepted, and by every core reset.
 PASS        DONE and all eight SRAMs passed.
 REFUSED     the last START was refused. Cleared by a START write that is
             accepted.
 BUSY        a START has been accepted and its handshake with the core is not
             finished.
-CORE_RESET  core reset is asserted, as seen through the synchronizer.
+CORE_RESET  the core is in reset. Set within three clk_reg cycles after
+            ``rst_core_n`` is asserted, however short the pulse, and cleared
+            at most six clk_reg cycles after the core logic leaves reset. A
+            read may show it with the DONE and PASS of a run that ended
+            before the reset, and the next read shows DONE clear.
 ==========  ================================================================
 
 ERROR bits are sticky and are cleared by core reset alone.
@@ -252,10 +260,14 @@ every decoder free, merger empty              pass flags and signatures
 busy decoding                                 REFUSED
 already high when core reset ends             REFUSED
 core reset during the run                     REFUSED
+core reset after the run, before BUSY clears  REFUSED, or DONE with the pass
+                                              flags, which the core reset
+                                              then clears
 ============================================  ===============================
 
 While a run is in progress ``seg_ready`` is low. A register reset during a
-run stops the run, and its result is not reported.
+run stops the run and ``seg_ready`` rises within 20 core cycles. The result
+of the run is not reported.
 
 6 Memory BIST
 =============
@@ -321,7 +333,7 @@ any segment it was sending and resume with a header. A word that the parser
 holds valid across the reset is taken as a header.
 
 Checker results are not reset. They are cleared at the start of a run and
-are read as zero until a run completes.
+are read as zero while DONE is clear.
 
 8 Orders where requests meet
 ============================

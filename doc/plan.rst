@@ -249,8 +249,8 @@ most D/5 words per cycle. The setting and its reason are in the trial
 synthesis record. At the setting of 4 the MagSgn stream sustains 0.8 words
 per cycle, about 12.8 bits per sample. A denser region of a legal block is
 decoded correctly at a lower rate, and the testbench reports the cycles of
-its slowest dense block. Such a block must still finish within two block
-periods (1,024 cycles) of its last payload word.
+its slowest dense block. Such a block, sent to an idle decoder, must still
+finish within two block periods (1,024 cycles) of its last payload word.
 
 2.8 Quad context loop
 ---------------------
@@ -321,14 +321,15 @@ fault reads the same on both ports in one cycle and would cancel in a
 combined signature. All eight SRAMs run in parallel.
 
 The start crosses from ``clk_reg`` as a four-phase request and
-acknowledge, each through a two-stage synchronizer, and the core starts a
-run only on a rising edge of the synchronized request. After a core reset
-the first valid level of the synchronized request is taken as the previous
-one, so a request that is still high is answered as refused and never
-starts a run. On a rising edge the sequencer first holds ``seg_ready`` low,
-waits until the idle flags have seen the hold, and only then decides, so a
-segment word taken in the same cycle as the request makes the array busy
-and the request is refused.
+acknowledge, each through a two-stage synchronizer. The core starts a check
+for every request that is high and has been seen low since its last answer
+or since core reset ended, whatever the sequencer was doing when the
+request rose. A request that is already high when core reset ends has not
+been seen low, so it is answered as refused and never starts a run. For
+each check the sequencer first holds ``seg_ready`` low, waits until the
+idle flags have seen the hold, and only then decides, so a segment word
+taken in the same cycle as the request makes the array busy and the
+request is refused.
 
 4 Clocks, resets and modes
 ==========================
