@@ -67,7 +67,7 @@ TOP_DENSITY     := 0.35
 # timing-driven iterations keep their repairs. Held to 0.5 ns, the partition
 # kept the repairs of its rough placement, was repaired again on the final
 # one to 0.4 ns and overflowed by 1,596 edges in global routing (R41). One
-# repair on the final placement to the limit itself left 6% less cell area
+# repair on the final placement to the limit itself left 4% less cell area
 # and no overflow.
 DEC_SLEW_MARGIN := 0
 DEC_KEEP_RESIZE := 0

@@ -157,6 +157,11 @@ R39    2811cf2  both         flat         +0.023   0        +0.065    --        
 R40    --       mullion_t1   global rte   +0.47    0        +0.07     17        --     --            global routes over the blocks on met5 (R37's flow: 39)
 R40    --       mullion_t1   detail rte   +0.46    0        +0.06     --        9      --            (extracted; 165 slew pins, R37's flow 174; 79 minutes)
 R40    --       mullion_t1   ECO round 1  --       --       --        --        --     --            (stopped: whole route 6 violations after 70 minutes, 200 on its reroute)
+R41    --       mullion_dec  global rte   --       --       --        1,596     --     336,419       0.5 ns slew limit, 96-bit window, R39's placement settings
+R41    --       mullion_dec  global rte   --       --       --        0         --     323,130       (repair on the final placement only, to the limit; setup -0.57 after repair)
+R41    e7a951d  mullion_dec  global rte   -3.00    -292.74  +0.04     8         --     325,731       (120-bit window; before repair; stopped in the repair)
+R41    e7a951d  mullion_t1   global rte   -0.01    -0.01    -0.06     129       --     --            (on the 120-bit partition's clock-tree views; 101 before repair)
+R41    e7a951d  mullion_t1   detail rte   --       --       --        --        0      --            (routed; no ECO round, extraction or sign-off)
 =====  =======  ===========  ===========  =======  =======  ========  ========  =====  ============  ==================================
 
 Rows of R3, R11 and R16 count the SRAMs and the partitions in the area. The placed top's hold figure is

@@ -9,6 +9,13 @@ merger, the memory BIST, the register block and eight 512x32 1RW+1R SRAMs.
 
 ![Routed top level with its four partitions and eight SRAMs, run R37](runs/img/r37_mullion_t1_final.png)
 
+The RTL was changed after its freeze to mend five faults (below). The
+layouts of record, R37 and R39, carry the RTL before those changes, and
+no layout of the current RTL is finished: run R41
+(`runs/r41_frozen_faults.rst`) reached the top's detailed route and the
+partition's global route and was stopped there. The sign-off figures
+below are those of the earlier RTL.
+
 The partition is **signed off**: its whole sign-off run gives SIGNOFF
 PASS with 29 checks, setup +0.0225 ns at ss and hold +0.104 ns at ff
 (R28, commit 4d91604; again in release R39). The top is **not signed
@@ -43,15 +50,16 @@ Each figure names the run record in `runs/` and the commit it was made on.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Array throughput | at least 8.0 samples per cycle | 8.000 | R22, 4e046d4 |
+| Array throughput | at least 8.0 samples per cycle | 8.000 on the workload, and 8.000 on a stream of blocks with MagSgn bands of 9 and 10 bits, on the RTL | R41, 65e4f91 |
 | Read request to input register | at most 4 cycles | 4 on every segment and coefficient read, measured at the partitions' pins by a probe that the sign-off's bench may not hold (9,449 and 22,631 reads in the workload); the sign-off's workload prints the bound | R24, 0488fa0 |
 | BIST run | at most 12,000 cycles | 5,150 | R22, 4e046d4 |
+| Block with a MagSgn band within 0.8 words per cycle, first to last beat | 508 cycles (full rate) | 508 at 6 to 12 magnitude bits in rows 8 to 15, on the RTL | R41, 65e4f91 |
 | Dense block, last word to last beat | reported; at most 1,024 cycles (plan 2.7) | 800 in the strip, 740 at the partition's own ports | R22, R24 |
 | Mutants caught by the bench | 26 of 30, and 14 of 20 in control logic | top 28 of 30 and 19 of 20; partition 30 of 30 and 18 of 20 on its own testbench; each survivor traced (below) | R24, 0488fa0 and fbb6cbb |
 | Coverage of lines and branches | 90% each | partition 100% and 100% on its own testbench, strip 99.63% and 99.50%, CxtVLC table left out | R24, fbb6cbb |
 | Partition cells | about 17,000 (ceiling 34,000) | 30,951 | R22, 87d0eb4 |
 | Top cells of its own | about 12,000 (ceiling 24,000) | 10,841 | R23, 4e046d4 |
-| Flops per partition, per top | at most 4,400 each | 4,328 and 2,988 | R23, 4e046d4 |
+| Flops per partition, per top | at most 4,400 each | 4,384 and 2,993 after synthesis and scan | R41, e7a951d |
 | Scan chains | ten of at most 2,200 flops | 2,164 and 2,164 in each partition, 1,496 and 1,492 at the top; the shift simulation passes through all ten on the final netlists, and fails on a cut chain | R39, 2811cf2 |
 | Scan capture | patterns through all chains, one capture | 8 random patterns on the partition and 4 on the strip match a zero-delay evaluation of the synthesized netlists, on the final netlists; fails on a flipped bit or a held net | R39, 2811cf2 |
 | Control outputs known after reset (four-state) | no unknown | pass on the final netlists (348 samples); fails with a planted unknown | R39, 2811cf2 |
@@ -70,12 +78,33 @@ Each figure names the run record in `runs/` and the commit it was made on.
 | Core clock 12.0 ns, three modes, flat | met after routing | func and bist: setup +0.023 ns at ss, +4.143 ns at ff; shift: setup +1.225 ns at ss; hold +0.408 ns at ss and +0.065 ns at ff | R39, 2811cf2 |
 | Static IR drop | partition 1.0%, top 2.0%, 3% per rail | partition 0.011%, top 0.757%, sum 0.768% | R39, 2811cf2 |
 | DRC, LVS, antennas | clean | partition clean; top DRC and LVS clean, no antenna net over the rule | R39, 2811cf2 |
-| Slew at sign-off | 0.5 ns (SDC) | partition clean; top 163 pins over at ss, 25 at tt, 7 at ff, worst 1.611 ns (miss) | R39, 2811cf2 |
+| Slew at sign-off | 0.5 ns (SDC) | partition: held to 0.5 ns in its SDC since e7a951d, no layout of it signed off (miss); R39's partition was repaired and signed off against the library's 1.5 ns; top 163 pins over at ss, 25 at tt, 7 at ff, worst 1.611 ns (miss) | R39, R41 |
 | Partition power, workload at tt | reported | 26.78 mW | R28, 4d91604 |
 | Strip power, workload at tt | reported | 234.36 mW | R39, 2811cf2 |
 
+## Changes after the RTL freeze
+
+The RTL was frozen at R22. The changes below were made after it, each to
+mend a fault with its failing case (plan review DR-30 to DR-34), and both
+levels were laid out again from their sources in R41.
+
+| Change | Reason | Test |
+|---|---|---|
+| BIST sequencer: a START request is armed whenever it is seen low and starts a check when high and armed, in any state (d1f12e2) | a START raised at once after a register reset of 2 to 32 ns that stopped a run rose while the run drained, and IDLE waited for an edge that had passed, so BUSY stayed set | bench run resets_reg |
+| Register block: core reset caught by its assertion in `u_regs.u_core_reset_catch`, released through two clk_reg stages and synchronized (d1f12e2) | a core reset of 1 ns could fall between two clk_reg samples of the core-active level, leaving DONE, PASS and the signatures set | bench run bist |
+| BIST outcome held through core reset and cleared only while the request is seen low; an answer that met a core reset is taken as REFUSED (d1f12e2) | a core reset during the answer cleared the outcome 50 ps before the register block took it into two flops | `make test-outcome` |
+| MagSgn reader window 64 to 120 bits (65e4f91) | the window emptied above about 16 bits per cycle, so a band within the stream's 0.8 words per cycle took up to 574 cycles and a stream of such blocks gave 7.77 samples per cycle | bench run dense, band case |
+| Partition SDCs hold every net to 0.5 ns (e7a951d) | the partition's repair and sign-off used the library's 1.5 ns, and its outputs reached the top at up to 0.73 ns | partition sign-off, electrical |
+
 ## Open items
 
+- No layout of the current RTL is finished (R41). The partition held to
+  0.5 ns grows by about 4% of cell area over R39's flow, its first global
+  route keeps 8 edges over in the context loop's region, and its context
+  loop read -0.57 ns on routed estimates in the 96-bit trial, where the
+  slew repair put four buffers in a row on the window nets. Whether the
+  loop closes with the limit is not known. The top was routed on the
+  partition's clock-tree views with 129 overflows after repair.
 - The partition meets setup by only 0.0225 ns (R28). Its context loop's
   region (x 400 to 540 um, y 300 to 700 um) is crowded, and the global
   router removes its overflow by routing nets round it (155 nets more
