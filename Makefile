@@ -63,14 +63,10 @@ DEC_DENSITY     := 0.60
 TOP_DENSITY     := 0.35
 
 # Slew margin of the electrical repair before routing, in percent of the
-# SDC's 0.5 ns, and the overflow of the global placement below which its
-# timing-driven iterations keep their repairs. Held to 0.5 ns, the partition
-# kept the repairs of its rough placement, was repaired again on the final
-# one to 0.4 ns and overflowed by 1,596 edges in global routing (R41). One
-# repair on the final placement to the limit itself left 4% less cell area
-# and no overflow.
-DEC_SLEW_MARGIN := 0
-DEC_KEEP_RESIZE := 0
+# slew limit, and the overflow of the global placement below which its
+# timing-driven iterations keep their repairs.
+DEC_SLEW_MARGIN := 20
+DEC_KEEP_RESIZE := 1.0
 TOP_SLEW_MARGIN := 20
 TOP_KEEP_RESIZE := 1.0
 SRAM_HEIGHT     := 416.54

@@ -30,14 +30,6 @@ set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports test_se]
 
 # ----------------------------------------------------------------------------
-# Design rules
-# ----------------------------------------------------------------------------
-
-# The top's slew limit holds inside the partition too, at its output pins
-# above all, whose wires continue at the top.
-set_max_transition 0.5 [current_design]
-
-# ----------------------------------------------------------------------------
 # Port environment
 # ----------------------------------------------------------------------------
 

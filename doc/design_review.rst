@@ -173,10 +173,10 @@ DR-33  the 64-bit MagSgn window emptied above about    moderate  a 120-bit windo
        stream's 0.8 words per cycle took up to 574
        cycles and a stream of such blocks gave 7.77
        samples per cycle
-DR-34  the partition's SDCs set no slew limit, so its  moderate  0.5 ns in both partition SDCs, repaired once on  partition sign-off, electrical check
-       repair and sign-off used the library's 1.5 ns            the final placement to the limit
-       and its outputs reached the top at up to
-       0.73 ns
+DR-34  the partition's SDCs set no slew limit, so its  moderate  open: with 0.5 ns in both partition SDCs the     partition sign-off, electrical check
+       repair and sign-off used the library's 1.5 ns             placed partition filled 62.8% of its core and
+       and its outputs reached the top at up to                  kept 8 global-route overflows (R41), so the
+       0.73 ns                                                   limit was taken out again
 =====  ==============================================  ========  ===============================================  ==========================================
 
 5 Results

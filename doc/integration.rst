@@ -202,8 +202,6 @@ longest path across a channel, a capture flop to the partition's input
 register or the partition's address register through the collar's mux to
 the SRAM pin, which leaves the partition 6.64 ns of the period. The
 partition's ``rst_core_n`` is bounded to 7.0 ns as an asynchronous input.
-In both modes every net of the partition is held to the specification's
-slew limit of 0.5 ns, as in the strip's SDC.
 These budgets serve the partition's own sign-off. In the strip the
 partition is read as its netlist, and its ports are timed as internal
 paths of the strip.

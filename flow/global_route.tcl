@@ -41,17 +41,13 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # partition; with it, -0.86 ns before repair and -0.27 ns after, on the
 # same clock-tree database and with no overflow (R27 trial). The ECO
 # rounds' routes take their fresh guides the same way (routing.tcl).
-# The partition held to the 0.5 ns slew limit keeps a few edges over in its
-# context loop's region after fifty rounds (R41: 8 edges, one track each),
-# so it goes on with them as the top does, and the detailed router's
-# violation count decides.
 source $::env(FLOW_DIR)/routing.tcl
 set congestion_iterations [expr {$level eq "mullion_t1" ? 40 : 50}]
 
 global_route -guide_file $level_dir/route.guide \
     -congestion_iterations $congestion_iterations \
     -congestion_report_file $report_dir/5_1_congestion.rpt \
-    -verbose -resistance_aware -allow_congestion
+    -verbose -resistance_aware {*}$congestion_flags
 
 estimate_parasitics -global_routing
 report_stage 5_1_grt_before_repair
@@ -89,14 +85,14 @@ if {$level eq "mullion_t1"} {
 # violation count decides.
 if {$repair_on_routes} {
     global_route -start_incremental
-    repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin 20
+    repair_design -slew_margin 20 -cap_margin 20
     repair_timing -setup -skip_last_gasp -max_passes 10
     repair_timing -hold -hold_margin 0.10 -max_buffer_percent 20
     detailed_placement
     global_route -end_incremental -guide_file $level_dir/route.guide \
         -congestion_report_file $report_dir/5_1_congestion_repair.rpt -allow_congestion -resistance_aware
 } else {
-    repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin 20
+    repair_design -slew_margin 20 -cap_margin 20
     repair_timing -setup -skip_last_gasp -max_passes 10
     repair_timing -hold -hold_margin 0.10 -max_buffer_percent 20
     detailed_placement

@@ -88,6 +88,14 @@ Its setup before the repair on the routes was -3.00 ns (TNS -292.74 ns).
 The run was stopped in that repair; the partition has no detailed route,
 and whether the context loop closes with the slew limit is not known.
 
+On the placed 120-bit partition the floorplan check of continuous
+integration failed: ``FAIL  utilization/placed     62.8% of the core
+(304254 of 484264 um2), band 45 to 60%``. The band keeps a placed
+partition below the 68% at which met1 to met4 last routed clean, and the
+trial's 8 overflows agree with it. The limit was therefore taken out of
+the partition's SDCs again, with the placement settings and the first
+global route of R39's flow, and the partition's slew stays a listed miss.
+
 3 Top
 =====
 

@@ -78,7 +78,7 @@ Each figure names the run record in `runs/` and the commit it was made on.
 | Core clock 12.0 ns, three modes, flat | met after routing | func and bist: setup +0.023 ns at ss, +4.143 ns at ff; shift: setup +1.225 ns at ss; hold +0.408 ns at ss and +0.065 ns at ff | R39, 2811cf2 |
 | Static IR drop | partition 1.0%, top 2.0%, 3% per rail | partition 0.011%, top 0.757%, sum 0.768% | R39, 2811cf2 |
 | DRC, LVS, antennas | clean | partition clean; top DRC and LVS clean, no antenna net over the rule | R39, 2811cf2 |
-| Slew at sign-off | 0.5 ns (SDC) | partition: held to 0.5 ns in its SDC since e7a951d, no layout of it signed off (miss); R39's partition was repaired and signed off against the library's 1.5 ns; top 163 pins over at ss, 25 at tt, 7 at ff, worst 1.611 ns (miss) | R39, R41 |
+| Slew at sign-off | 0.5 ns (SDC) | partition: not held to 0.5 ns, repaired and signed off against the library's 1.5 ns; with the limit it placed at 62.8% of its core and kept 8 global-route overflows (miss); top 163 pins over at ss, 25 at tt, 7 at ff, worst 1.611 ns (miss) | R39, R41 |
 | Partition power, workload at tt | reported | 26.78 mW | R28, 4d91604 |
 | Strip power, workload at tt | reported | 234.36 mW | R39, 2811cf2 |
 
@@ -94,17 +94,21 @@ levels were laid out again from their sources in R41.
 | Register block: core reset caught by its assertion in `u_regs.u_core_reset_catch`, released through two clk_reg stages and synchronized (d1f12e2) | a core reset of 1 ns could fall between two clk_reg samples of the core-active level, leaving DONE, PASS and the signatures set | bench run bist |
 | BIST outcome held through core reset and cleared only while the request is seen low; an answer that met a core reset is taken as REFUSED (d1f12e2) | a core reset during the answer cleared the outcome 50 ps before the register block took it into two flops | `make test-outcome` |
 | MagSgn reader window 64 to 120 bits (65e4f91) | the window emptied above about 16 bits per cycle, so a band within the stream's 0.8 words per cycle took up to 574 cycles and a stream of such blocks gave 7.77 samples per cycle | bench run dense, band case |
-| Partition SDCs hold every net to 0.5 ns (e7a951d) | the partition's repair and sign-off used the library's 1.5 ns, and its outputs reached the top at up to 0.73 ns | partition sign-off, electrical |
+| Partition SDCs holding every net to 0.5 ns: tried in e7a951d and taken out again | the partition's repair and sign-off use the library's 1.5 ns, and its outputs reached the top at up to 0.73 ns; held to 0.5 ns the placed partition filled 62.8% of its core against the floorplan check's 60% and kept 8 global-route overflows (R41), so the limit waits for a layout that meets it (miss) | none yet |
 
 ## Open items
 
-- No layout of the current RTL is finished (R41). The partition held to
-  0.5 ns grows by about 4% of cell area over R39's flow, its first global
-  route keeps 8 edges over in the context loop's region, and its context
-  loop read -0.57 ns on routed estimates in the 96-bit trial, where the
-  slew repair put four buffers in a row on the window nets. Whether the
-  loop closes with the limit is not known. The top was routed on the
-  partition's clock-tree views with 129 overflows after repair.
+- No layout of the current RTL is finished (R41). The top was routed on
+  the partition's clock-tree views with 129 overflows after repair.
+- The partition's SDCs set no slew limit, so its repair and sign-off use
+  the library's 1.5 ns (miss). Held to 0.5 ns in R41, the placed
+  partition filled 62.8% of its core against the floorplan check's 60%
+  (met1 to met4 last routed clean at 68%), its first global route kept 8
+  edges over in the context loop's region, and its context loop read
+  -0.57 ns on routed estimates in the 96-bit trial, where the slew repair
+  put four buffers in a row on the window nets. The limit was taken out
+  again so that the placement stays within the check. Meeting it needs a
+  larger partition outline or a context loop built for the limit.
 - The partition meets setup by only 0.0225 ns (R28). Its context loop's
   region (x 400 to 540 um, y 300 to 700 um) is crowded, and the global
   router removes its overflow by routing nets round it (155 nets more
