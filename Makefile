@@ -61,14 +61,6 @@ DEC_UTILIZATION := 0.50
 DEC_FREEZE_CELL_AREA := 241836
 DEC_DENSITY     := 0.60
 TOP_DENSITY     := 0.35
-
-# Slew margin of the electrical repair before routing, in percent of the
-# slew limit, and the overflow of the global placement below which its
-# timing-driven iterations keep their repairs.
-DEC_SLEW_MARGIN := 20
-DEC_KEEP_RESIZE := 1.0
-TOP_SLEW_MARGIN := 20
-TOP_KEEP_RESIZE := 1.0
 SRAM_HEIGHT     := 416.54
 COLUMN_GAP      := 59.56
 
@@ -87,16 +79,14 @@ COMMON_ENV = FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) SC_
 DEC_ENV = $(COMMON_ENV) LEVEL=mullion_dec LEVEL_DIR=$(DEC) SDC_FILE=$(DEC_SDC) \
     MACRO_LEFS="" SLOW_LIBS="$(SLOW_LIB)" FAST_LIBS="$(FAST_LIB)" TYPICAL_LIBS="$(TYPICAL_LIB)" \
     MAX_LAYER=met4 PLACE_DENSITY=$(DEC_DENSITY) DEC_UTILIZATION=$(DEC_UTILIZATION) \
-    DEC_FREEZE_CELL_AREA=$(DEC_FREEZE_CELL_AREA) SLEW_MARGIN=$(DEC_SLEW_MARGIN) \
-    KEEP_RESIZE_BELOW_OVERFLOW=$(DEC_KEEP_RESIZE)
+    DEC_FREEZE_CELL_AREA=$(DEC_FREEZE_CELL_AREA)
 
 # The top reads the partition's views from the folder given.
 top_env = $(COMMON_ENV) LEVEL=mullion_t1 LEVEL_DIR=$(TOP) SDC_FILE=$(TOP_SDC) \
     MACRO_LEFS="$(SRAM_LEF) $(1)/mullion_dec.lef" \
     SLOW_LIBS="$(SLOW_LIB) $(SRAM_LIB) $(1)/mullion_dec_slow.lib" \
     FAST_LIBS="$(FAST_LIB) $(SRAM_LIB) $(1)/mullion_dec_fast.lib" \
-    MAX_LAYER=met5 PLACE_DENSITY=$(TOP_DENSITY) TOP_COLUMN_GAP=$(TOP_COLUMN_GAP) SLEW_MARGIN=$(TOP_SLEW_MARGIN) \
-    KEEP_RESIZE_BELOW_OVERFLOW=$(TOP_KEEP_RESIZE)
+    MAX_LAYER=met5 PLACE_DENSITY=$(TOP_DENSITY) TOP_COLUMN_GAP=$(TOP_COLUMN_GAP)
 
 # ----------------------------------------------------------------------------
 # Content stamps

@@ -63,7 +63,7 @@ tee -append -file $report_dir/4_cts_skew.rpt {report_clock_latency}
 
 repair_clock_nets
 estimate_parasitics -placement
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin 20
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -skip_last_gasp -max_passes 10
 
 # Hold is repaired with a margin at both corners, since the tree and the

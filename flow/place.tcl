@@ -27,10 +27,7 @@ if {$level eq "mullion_t1"} {
 
 set_routing_layers -signal met1-$::env(MAX_LAYER) -clock met3-$::env(MAX_LAYER)
 
-# The timing-driven iterations repair on a rough placement. Below the
-# overflow given their repairs are kept, above it they only weight the nets.
-global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) \
-    -keep_resize_below_overflow $::env(KEEP_RESIZE_BELOW_OVERFLOW)
+global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
 
 # The partitions' test-mode reset along the south margin
 if {$level eq "mullion_t1"} {
@@ -56,7 +53,7 @@ if {$level eq "mullion_t1"} {
 # ----------------------------------------------------------------------------
 
 estimate_parasitics -placement
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin 20
+repair_design -slew_margin 20 -cap_margin 20
 
 # Sizing and buffering on the worst paths now, while cells can still move
 # freely, leaves less to the repair after the clock tree.
@@ -75,7 +72,7 @@ detailed_placement
 # Legalizing stretches some of the long wires that repair_design buffered,
 # so their slew is repaired once more on the legal placement.
 estimate_parasitics -placement
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin 20
+repair_design -slew_margin 20 -cap_margin 20
 detailed_placement
 optimize_mirroring
 check_placement -verbose -report_file_name $report_dir/3_place_check.rpt
