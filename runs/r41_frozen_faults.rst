@@ -88,6 +88,13 @@ Its setup before the repair on the routes was -3.00 ns (TNS -292.74 ns).
 The run was stopped in that repair; the partition has no detailed route,
 and whether the context loop closes with the slew limit is not known.
 
+The placed 120-bit partition with the limit is shown below (cell area
+304,254 um2, commit e7a951d).
+
+.. image:: img/r41_mullion_dec_place.png
+   :width: 30%
+   :alt: Placed partition held to the 0.5 ns slew limit, run R41
+
 On the placed 120-bit partition the floorplan check of continuous
 integration failed: ``FAIL  utilization/placed     62.8% of the core
 (304254 of 484264 um2), band 45 to 60%``. The band keeps a placed

@@ -84,9 +84,10 @@ Each figure names the run record in `runs/` and the commit it was made on.
 
 ## Changes after the RTL freeze
 
-The RTL was frozen at R22. The changes below were made after it, each to
-mend a fault with its failing case (plan review DR-30 to DR-34), and both
-levels were laid out again from their sources in R41.
+The changes below were made to the frozen RTL and constraints, each to
+mend a fault with its failing case (plan review DR-30 to DR-34). Run R41
+began to lay both levels out again from their sources and was stopped
+before either was finished.
 
 | Change | Reason | Test |
 |---|---|---|
