@@ -63,9 +63,13 @@ test-reads:
 
 # The BIST outcome crosses into the register block unsynchronized, so a
 # probe holds it still at every clk_reg edge that takes it, with core
-# resets placed around the answer.
+# resets placed around the answer. A copy of the BIST that clears the
+# outcome in reset must then fail the first run on the probe.
 test-outcome:
 	python3 scripts/bench_campaign.py outcome --out build/outcome_campaign
+	! python3 scripts/bench_campaign.py outcome --out build/outcome_campaign_fault --fault \
+	    > build/outcome_campaign_fault.log
+	grep -q "start_completed changed to" build/outcome_campaign_fault.log
 
 # ----------------------------------------------------------------------------
 # Flow through placement of the partition

@@ -81,7 +81,7 @@ def check_reach(records):
     return not missing and bool(kinds & {1, 2, 3})
 
 
-def build(out, jobs, extra_files=()):
+def build(out, jobs, extra_files=(), replaced=None):
     with open(os.path.join(REPOSITORY, "design.json")) as handle:
         design = json.load(handle)
     sources = []
@@ -91,6 +91,11 @@ def build(out, jobs, extra_files=()):
             raise SystemExit(f"FAIL  no file matches {pattern}")
         sources += matches
     sources += [os.path.join(REPOSITORY, name) for name in extra_files]
+    for name, copy in (replaced or {}).items():
+        original = os.path.join(REPOSITORY, name)
+        if original not in sources:
+            raise SystemExit(f"FAIL  {name} is not among the bench sources, so its copy cannot replace it")
+        sources[sources.index(original)] = copy
     for model in KIT_MODELS:
         if not os.path.exists(model):
             raise SystemExit(f"FAIL  kit cell model {model} missing")
@@ -237,10 +242,45 @@ OUTCOME_RUNS = (
     ("bist_resets", ["+test=bist_resets"]),
 )
 
+# The damaged copy clears the outcome whenever the sequencer is idle or in
+# reset, as the BIST did before the outcome was held through core reset. A
+# core reset during the answer then clears it while the register block's
+# synchronized acknowledge is still high, and the probe must report it.
+OUTCOME_DAMAGE = (
+    "rtl/top/mullion_bist.v",
+    "        if (request_low) begin\n            start_completed <= 1'b0;\n",
+    "        if (request_low | ~rst_n | (state == STATE_IDLE)) begin\n            start_completed <= 1'b0;\n",
+)
+
+
+def damaged_rtl(out):
+    name, before, after = OUTCOME_DAMAGE
+    with open(os.path.join(REPOSITORY, name)) as handle:
+        text = handle.read()
+    matches = text.count(before)
+    if matches != 1:
+        raise SystemExit(f"FAIL  damage of {name} matches {matches} places, not one")
+
+    folder = os.path.join(out, "damaged")
+    shutil.rmtree(folder, ignore_errors=True)
+    os.makedirs(folder)
+    copy = os.path.join(folder, os.path.basename(name))
+    with open(copy, "w") as handle:
+        handle.write(text.replace(before, after))
+    print(f"INFO  damaged copy of {name} in {copy}")
+    return {name: copy}
+
 
 def outcome(options, out, logs):
-    binary = options.binary or build(out, options.jobs, ["tb/mullion_outcome_probe.sv"])
+    replaced = None
+    if options.fault:
+        if options.binary:
+            raise SystemExit("FAIL  outcome --fault builds its own bench from the damaged copy, so --binary does not apply")
+        replaced = damaged_rtl(out)
+    binary = options.binary or build(out, options.jobs, ["tb/mullion_outcome_probe.sv"], replaced)
     runs = [(name, arguments + [f"+period_ns={PERIOD_NS}"]) for name, arguments in OUTCOME_RUNS]
+    if options.fault:
+        runs = runs[:1]
 
     start = time.time()
     results = run_all(binary, runs, REPOSITORY, logs, options.seed, options.jobs)
@@ -275,7 +315,8 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--binary", help="bench already built for this campaign")
     parser.add_argument("--fault", action="store_true",
-                        help="bist: the first record against a damaged copy; reads: coefficient reads held to 3 cycles")
+                        help="bist: the first record against a damaged copy; reads: coefficient reads held "
+                             "to 3 cycles; outcome: the first run against a damaged copy of the BIST")
     options = parser.parse_args()
     if options.binary:
         options.binary = os.path.abspath(options.binary)
