@@ -56,14 +56,13 @@ report_stage 5_1_grt_before_repair
 # Repair on routed estimates
 # ----------------------------------------------------------------------------
 
-# At the top, repair under incremental global routing routes the congested
-# strip again after every buffer, and repair_design ran there for over 35
-# minutes without finishing. The top is therefore repaired on the routed
-# estimates without incremental routing, and then routed globally again
-# from the start. In R21 the top went to detailed routing unrepaired and
-# its first ECO round had 2,912 slew pins to mend, which rerouted 4,387
-# nets.
-set repair_on_routes [expr {$level ne "mullion_t1"}]
+# Both levels are repaired on the first route's estimates and then routed
+# again from the start. At the top, repair under incremental global routing
+# routed the congested strip again after every buffer and ran for over 35
+# minutes without finishing. On the partition it stopped with GRT-0183 (heap
+# underflow in the maze router on a net of the repair, R42). In R21 the top
+# went to detailed routing unrepaired and its first ECO round had 2,912 slew
+# pins to mend, which rerouted 4,387 nets.
 
 # The read-back lanes cross the strip from the far checkers to the register
 # block under the crossing bound of 12 ns. In R24 the worst of them read
@@ -79,27 +78,13 @@ if {$level eq "mullion_t1"} {
     crossing_bound 10.0
 }
 
-# An incremental route after the repair's buffers can end with a few edges
-# over where the first route had none (the partition, with its built clock
-# tree). It goes on, its report lists them, and the detailed router's
-# violation count decides.
-if {$repair_on_routes} {
-    global_route -start_incremental
-    repair_design -slew_margin 20 -cap_margin 20
-    repair_timing -setup -skip_last_gasp -max_passes 10
-    repair_timing -hold -hold_margin 0.10 -max_buffer_percent 20
-    detailed_placement
-    global_route -end_incremental -guide_file $level_dir/route.guide \
-        -congestion_report_file $report_dir/5_1_congestion_repair.rpt -allow_congestion -resistance_aware
-} else {
-    repair_design -slew_margin 20 -cap_margin 20
-    repair_timing -setup -skip_last_gasp -max_passes 10
-    repair_timing -hold -hold_margin 0.10 -max_buffer_percent 20
-    detailed_placement
-    global_route -guide_file $level_dir/route.guide \
-        -congestion_iterations $congestion_iterations \
-        -congestion_report_file $report_dir/5_1_congestion_repair.rpt -verbose -resistance_aware {*}$congestion_flags
-}
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -skip_last_gasp -max_passes 10
+repair_timing -hold -hold_margin 0.10 -max_buffer_percent 20
+detailed_placement
+global_route -guide_file $level_dir/route.guide \
+    -congestion_iterations $congestion_iterations \
+    -congestion_report_file $report_dir/5_1_congestion_repair.rpt -verbose -resistance_aware {*}$congestion_flags
 if {$level eq "mullion_t1"} {
     crossing_bound 12.0
 }

@@ -27,7 +27,14 @@ if {$level eq "mullion_t1"} {
 
 set_routing_layers -signal met1-$::env(MAX_LAYER) -clock met3-$::env(MAX_LAYER)
 
-global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+# The partition keeps none of the sizing and buffering that timing-driven
+# placement does on its rough placements. With them kept, its first global
+# route used 68.8% of the tracks and ended with an edge over in the context
+# loop's region after fifty rounds; without them it used 63.8% and ended
+# with none (R42).
+set keep_resize [expr {$level eq "mullion_dec" ? 0.0 : 1.0}]
+global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) \
+    -keep_resize_below_overflow $keep_resize
 
 # The partitions' test-mode reset along the south margin
 if {$level eq "mullion_t1"} {
