@@ -44,10 +44,21 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 source $::env(FLOW_DIR)/routing.tcl
 set congestion_iterations [expr {$level eq "mullion_t1" ? 40 : 50}]
 
+# The router writes its congestion report only when edges are left over.
+# The partition stops on one, since it must reach detailed routing clean.
+proc check_congestion {report} {
+    global level
+    if {$level eq "mullion_dec" && [file exists $report]} {
+        error "global route left edges over, listed in $report"
+    }
+}
+file delete -force $report_dir/5_1_congestion.rpt $report_dir/5_1_congestion_repair.rpt
+
 global_route -guide_file $level_dir/route.guide \
     -congestion_iterations $congestion_iterations \
     -congestion_report_file $report_dir/5_1_congestion.rpt \
     -verbose -resistance_aware {*}$congestion_flags
+check_congestion $report_dir/5_1_congestion.rpt
 
 estimate_parasitics -global_routing
 report_stage 5_1_grt_before_repair
@@ -85,6 +96,7 @@ detailed_placement
 global_route -guide_file $level_dir/route.guide \
     -congestion_iterations $congestion_iterations \
     -congestion_report_file $report_dir/5_1_congestion_repair.rpt -verbose -resistance_aware {*}$congestion_flags
+check_congestion $report_dir/5_1_congestion_repair.rpt
 if {$level eq "mullion_t1"} {
     crossing_bound 12.0
 }

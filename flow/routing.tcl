@@ -8,10 +8,11 @@
 # overflow in each GCell that holds such a pin and cannot remove it, so the
 # top goes on with that congestion, which its report lists, and the
 # detailed router reaches the pins from outside.
-set congestion_flags {}
-if {$level eq "mullion_t1"} {
-    lappend congestion_flags -allow_congestion
-}
+# The partition goes on too, because without the flag the repair's
+# rerouting of its new nets stopped with GRT-0183 (heap underflow in the
+# maze router) on a route that had no overflow (R42). Its routes are read
+# for overflow before detailed routing starts (global_route.tcl).
+set congestion_flags {-allow_congestion}
 
 # Detailed routing, then antenna passes: a net that the router lengthened
 # past the rule gets a diode and is routed again. Started on the routed
