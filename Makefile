@@ -249,16 +249,22 @@ $$(DEC)/5_4_eco$(1).odb: $$(DEC)/5_4_eco$(1).stamp
 endef
 $(eval $(call dec_late_round,3,5_4_eco))
 
+# The chain leaves the third round out. On the 120-bit partition it met its
+# margin on estimates and lost 0.71 ns on the routes in place of the nets
+# that it changed (-0.59 to -1.30 ns on the flow's extraction, R42), as the
+# fourth round had in R27. make build/mullion_dec/5_4_eco3.odb still builds
+# it.
+
 # The seven window registers of the quad context loop are put on the one
 # clock leaf that clocks most of them, and the two leaf nets routed again
 # in place (flow/mullion_dec/leaf.tcl gives the reason).
 DEC_LEAF_IN := $(DEC_COMMON) flow/routing.tcl flow/extract.tcl $(RCX_RULES) flow/mullion_dec/leaf.tcl \
-    $(DEC)/5_4_eco3.odb
+    $(DEC)/5_4_eco.odb
 $(DEC)/5_4_leaf.stamp: $(DEC_LEAF_IN) FORCE
 	$(call stamp,$(DEC_LEAF_IN),$(DEC_ENV))
 $(DEC)/5_4_leaf.odb: $(DEC)/5_4_leaf.stamp
-	env $(DEC_ENV) RCX_RULES_DIR=$(RCX_RULES_DIR) STAGE=5_4_eco3 $(call run_openroad,flow/extract.tcl,5_4_eco3_extract)
-	env $(DEC_ENV) LEAF_INPUT=5_4_eco3 $(call run_openroad,flow/mullion_dec/leaf.tcl,5_4_leaf)
+	env $(DEC_ENV) RCX_RULES_DIR=$(RCX_RULES_DIR) STAGE=5_4_eco $(call run_openroad,flow/extract.tcl,5_4_eco_extract)
+	env $(DEC_ENV) LEAF_INPUT=5_4_eco $(call run_openroad,flow/mullion_dec/leaf.tcl,5_4_leaf)
 
 # Abutting cell pairs that the kit's deck reports under npc.2 are pulled
 # apart on the routed database, and their nets routed again.
