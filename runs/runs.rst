@@ -162,6 +162,17 @@ R41    --       mullion_dec  global rte   --       --       --        0         
 R41    e7a951d  mullion_dec  global rte   -3.00    -292.74  +0.04     8         --     325,731       (120-bit window; before repair; stopped in the repair)
 R41    e7a951d  mullion_t1   global rte   -0.01    -0.01    -0.06     129       --     --            (on the 120-bit partition's clock-tree views; 101 before repair)
 R41    e7a951d  mullion_t1   detail rte   --       --       --        --        0      --            (routed; no ECO round, extraction or sign-off)
+R42    65e4f91  mullion_dec  global rte   --       --       --        1         --     --            new layout of the mended RTL (record r42_new_layout); R39's settings, stopped
+R42    --       mullion_dec  global rte   -1.30    -25.12   +0.09     0         --     288,801       (R39's placement, congestion allowed, repair in place; not kept)
+R42    --       mullion_dec  global rte   -2.15    -376.70  +0.09     0         --     289,240       (placement repairs not kept; before repair, stopped in it on GRT-0183)
+R42    024aa23  mullion_dec  global rte   -1.13    -35.37   +0.10     0         --     293,134       (placement repairs not kept; repair, then routed whole)
+R42    024aa23  mullion_dec  routed       -2.80    -247.59  +0.09     --        0      --            (extracted, before the ECO; 45 antenna nets after 368 diodes)
+R42    024aa23  mullion_dec  ECO round 1  -0.77    -15.81   +0.11     --        0      --            (extracted; 306 cells, routed whole)
+R42    024aa23  mullion_dec  ECO round 2  -0.59    -3.45    +0.11     --        0      --            (extracted; 159 cells in place, then shift hold)
+R42    024aa23  mullion_dec  ECO round 3  -1.30    -45.82   +0.11     --        0      --            (extracted; 166 cells, 183 nets in place; sign-off -1.2963, taken out)
+R42    9408ba9  mullion_dec  final        -0.59    -3.45    +0.11     --        0      295,476       (window leaf after round 2; flow's extraction)
+R42    024aa23  mullion_t1   global rte   -0.07    -0.12    -0.02     93        --     --            (on the partition's clock-tree views; 60 before repair)
+R42    024aa23  mullion_t1   detail rte   --       --       --        --        0      --            (2,147 diodes; 113 antenna nets left for the ECO)
 =====  =======  ===========  ===========  =======  =======  ========  ========  =====  ============  ==================================
 
 Rows of R3, R11 and R16 count the SRAMs and the partitions in the area. The placed top's hold figure is
