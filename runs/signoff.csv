@@ -1,20 +1,20 @@
 name,figure,value
-mullion_dec,bench_cycles,41201
-mullion_dec,bench_dense_block_cycles,740
+mullion_dec,bench_cycles,41199
+mullion_dec,bench_dense_block_cycles,654
 mullion_dec,bench_samples_per_cycle,2
-mullion_dec,cell_area_um2,274195
+mullion_dec,cell_area_um2,287424
 mullion_dec,core_area_um2,484264
 mullion_dec,die_area_um2,492172
 mullion_dec,excepted_endpoints,1708
 mullion_dec,exceptions,8
-mullion_dec,hold_slack_ns,0.103702
+mullion_dec,hold_slack_ns,0.109505
 mullion_dec,max_delays_ns,7
 mullion_dec,period_ns,12
-mullion_dec,power_mw,26.7796
-mullion_dec,setup_slack_ns,0.022515
-mullion_dec,synth_cells,30916
-mullion_dec,timed_endpoints,18806
-mullion_dec,wire_length_um,1.27488e+06
+mullion_dec,power_mw,28.5087
+mullion_dec,setup_slack_ns,-0.589411
+mullion_dec,synth_cells,32177
+mullion_dec,timed_endpoints,19092
+mullion_dec,wire_length_um,1.3406e+06
 mullion_t1,bench_arbitration_wait_cycles,4
 mullion_t1,bench_bist_cycles,5150
 mullion_t1,bench_cycles,10821
