@@ -16,23 +16,25 @@ mullion_dec,synth_cells,32177
 mullion_dec,timed_endpoints,19092
 mullion_dec,wire_length_um,1.3406e+06
 mullion_t1,bench_arbitration_wait_cycles,4
+mullion_t1,bench_band_block_cycles,508
+mullion_t1,bench_band_samples_per_cycle,8
 mullion_t1,bench_bist_cycles,5150
 mullion_t1,bench_cycles,10821
-mullion_t1,bench_dense_block_cycles,800
+mullion_t1,bench_dense_block_cycles,659
 mullion_t1,bench_read_latency_cycles,4
 mullion_t1,bench_samples_per_cycle,8
-mullion_t1,bench_window_end_ns,125886
+mullion_t1,bench_window_end_ns,125910
 mullion_t1,bench_window_start_ns,7146
-mullion_t1,cell_area_um2,249855
+mullion_t1,cell_area_um2,252973
 mullion_t1,core_area_um2,6.94084e+06
 mullion_t1,die_area_um2,6.97869e+06
-mullion_t1,excepted_endpoints,653
+mullion_t1,excepted_endpoints,673
 mullion_t1,exceptions,23
-mullion_t1,hold_slack_ns,0.064803
+mullion_t1,hold_slack_ns,0.087933
 mullion_t1,max_delays_ns,12
 mullion_t1,period_ns,12
-mullion_t1,power_mw,234.363
-mullion_t1,setup_slack_ns,0.198821
-mullion_t1,synth_cells,10535
-mullion_t1,timed_endpoints,22072
-mullion_t1,wire_length_um,2.90513e+06
+mullion_t1,power_mw,240.908
+mullion_t1,setup_slack_ns,-1.06587
+mullion_t1,synth_cells,11057
+mullion_t1,timed_endpoints,22110
+mullion_t1,wire_length_um,2.91458e+06
