@@ -173,6 +173,12 @@ R42    024aa23  mullion_dec  ECO round 3  -1.30    -45.82   +0.11     --        
 R42    9408ba9  mullion_dec  final        -0.59    -3.45    +0.11     --        0      295,476       (window leaf after round 2; flow's extraction)
 R42    024aa23  mullion_t1   global rte   -0.07    -0.12    -0.02     93        --     --            (on the partition's clock-tree views; 60 before repair)
 R42    024aa23  mullion_t1   detail rte   --       --       --        --        0      --            (2,147 diodes; 113 antenna nets left for the ECO)
+R42    9408ba9  mullion_dec  sign-off     -0.589   -3.45    +0.110    --        0      287,424       (whole run: OPEN, 27 pass; slack, electrical)
+R42    9408ba9  mullion_t1   routed       -1.50    -6.58    +0.02     --        0      --            (extracted, before the ECO)
+R42    9408ba9  mullion_t1   ECO round 1  -1.05    -4.41    +0.05     --        0      --            (extracted; 1,085 cells, routed whole)
+R42    9408ba9  mullion_t1   ECO round 2  -1.07    -4.58    +0.09     --        0      --            (extracted; 175 cells, routed whole; bist and shift hold)
+R42    9408ba9  mullion_t1   sign-off     -1.066   -4.58    +0.088    93        0      252,970       (whole run: OPEN once listed; slack, electrical 236 pins)
+R42    9408ba9  both         flat         -1.066   -18.38   +0.088    --        --     --            (hand-off sessions, func at ss; shift +1.291)
 =====  =======  ===========  ===========  =======  =======  ========  ========  =====  ============  ==================================
 
 Rows of R3, R11 and R16 count the SRAMs and the partitions in the area. The placed top's hold figure is

@@ -7,87 +7,82 @@ code-block every 512 cycles, so the array delivers 8 samples per cycle
 (667 Msample/s). The top (`mullion_t1`) holds the dispatcher, the output
 merger, the memory BIST, the register block and eight 512x32 1RW+1R SRAMs.
 
-![Routed top level with its four partitions and eight SRAMs, run R37](runs/img/r37_mullion_t1_final.png)
+![Routed top level with its four partitions and eight SRAMs, run R42](runs/img/r42_mullion_t1_final.png)
 
-The RTL was changed after its freeze to mend five faults (below). The
-layouts of record, R37 and R39, carry the RTL before those changes, and
-no layout of the current RTL is finished: run R41
-(`runs/r41_frozen_faults.rst`) reached the top's detailed route and the
-partition's global route and was stopped there. The sign-off figures
-below are those of the earlier RTL.
+The RTL was changed after its freeze to mend five faults (below), and run
+R42 (`runs/r42_new_layout.rst`) laid both levels out again on it. Neither
+level is signed off on that layout.
 
-The partition is **signed off**: its whole sign-off run gives SIGNOFF
-PASS with 29 checks, setup +0.0225 ns at ss and hold +0.104 ns at ff
-(R28, commit 4d91604; again in release R39). The top is **not signed
-off**: its whole run on the layout of R37 gives SIGNOFF OPEN with 29
-checks passed, among them antenna, DRC, LVS, routing, slack (setup
-+0.199 ns, hold +0.065 ns), clocks, IR drop and the gate-level runs, and
-one miss: slew over 0.5 ns on 163 pins at ss, 25 at tt and 7 at ff.
-Flat through both levels every mode meets setup and hold at ss and ff
-(func +0.023 ns, shift +1.225 ns), with insertion 5.979 ns and skew
-0.524 ns at ss (limits 6.0 and 0.7 ns). A fifth attempt on slew,
-R40 (`runs/r40_met5_over_macros.rst`), found that the global router
-counts every layer over a partition or an SRAM as full, so the top's long
-nets went round the partitions on met1 and met2. Routed over them on
-met5, the top's global route fell from 39 overflows to 17 and its setup
-on the routed wires rose from +0.01 to +0.46 ns, but its detailed route
-took eight times as long, and the first ECO round's route did not
-converge, so the run was stopped before sign-off and the flow in the
-chain stays R37's.
+The partition's sign-off run gives SIGNOFF OPEN with 27 checks passed,
+among them DRC, LVS, antenna, routing, clocks, IR drop, equivalence and the
+gate-level runs, and two misses: setup -0.589 ns at ss on the quad context
+loop (16 endpoints, TNS -3.45 ns; hold +0.110 ns at ff), and 12 pins over
+the library's 1.5 ns slew with 3 output pins over their capacitance limit
+in the same loop. The top's run gives SIGNOFF FAIL until its setup miss
+is listed, with the crossings (the register block's new core-reset catch
+among them), the bench and the gate-level runs passing, and two misses:
+setup -1.066 ns at ss on the read-back lane from u_segmem3's checker to
+the register block (8 endpoints), and slew over 0.5 ns on 236 pins at ss.
+Flat through both levels (`make flat-timing`) setup reads -1.066 ns at ss
+in func and bist and +1.291 ns in shift, and hold +0.088 ns at ff; the
+clock's insertion is 6.079 ns at ss against 6.0 ns, and in shift the
+register block's new core-reset synchronizer has an unconstrained D pin.
 
-Release R39 (`runs/r39_release.rst`) is `make signoff` on a clean clone
-of commit 2811cf2, which carries R37's flow: it rebuilt both levels from
-their sources, and the top's final database came out byte-identical to
-R37's. Both sign-off runs and every own check gave R37's results: scan
-shift through all ten chains, capture against the synthesized reference
-and the four-state reset run, each with its damaged copy failing, the
-floorplan check of both levels, the IR split (0.768% of the supply) and
-the flat timing above. The misses are listed in `signoff/pending`.
+The layouts of R37 and R39 met more: the partition signed off with setup
++0.0225 ns (R28, again in release R39), and the top met setup by
++0.199 ns with 163 slew pins open. They carry the RTL before the mends,
+whose new tests fail on them, so they are no longer the layouts of
+record. R40 (`runs/r40_met5_over_macros.rst`) found that the global
+router counts every layer over a partition or an SRAM as full, so the
+top's long nets go round the partitions on met1 and met2.
 
 ## Targets and results
 
 Each figure names the run record in `runs/` and the commit it was made on.
 
+Rows that name R39 or an earlier run were not measured again on R42's
+layout, on which the sign-off's clocks check passed at both levels.
+
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Array throughput | at least 8.0 samples per cycle | 8.000 on the workload, and 8.000 on a stream of blocks with MagSgn bands of 9 and 10 bits, on the RTL | R41, 65e4f91 |
+| Array throughput | at least 8.0 samples per cycle | 8 on the workload and 8 on the stream of blocks with MagSgn bands of 9 and 10 bits (the sign-off bench on the RTL); the workload and dense runs also pass on the final netlists, which print no figure | R42, 9408ba9 |
 | Read request to input register | at most 4 cycles | 4 on every segment and coefficient read, measured at the partitions' pins by a probe that the sign-off's bench may not hold (9,449 and 22,631 reads in the workload); the sign-off's workload prints the bound | R24, 0488fa0 |
 | BIST run | at most 12,000 cycles | 5,150 | R22, 4e046d4 |
-| Block with a MagSgn band within 0.8 words per cycle, first to last beat | 508 cycles (full rate) | 508 at 6 to 12 magnitude bits in rows 8 to 15, on the RTL | R41, 65e4f91 |
-| Dense block, last word to last beat | reported; at most 1,024 cycles (plan 2.7) | 800 in the strip, 740 at the partition's own ports | R22, R24 |
+| Block with a MagSgn band within 0.8 words per cycle, first to last beat | 508 cycles (full rate) | 508 at 6 to 12 magnitude bits in rows 8 to 15, on the RTL | R42, 9408ba9 |
+| Dense block, last word to last beat | reported; at most 1,024 cycles (plan 2.7) | 659 in the strip, 654 at the partition's own ports | R42, 9408ba9 |
 | Mutants caught by the bench | 26 of 30, and 14 of 20 in control logic | top 28 of 30 and 19 of 20; partition 30 of 30 and 18 of 20 on its own testbench; each survivor traced (below) | R24, 0488fa0 and fbb6cbb |
 | Coverage of lines and branches | 90% each | partition 100% and 100% on its own testbench, strip 99.63% and 99.50%, CxtVLC table left out | R24, fbb6cbb |
-| Partition cells | about 17,000 (ceiling 34,000) | 30,951 | R22, 87d0eb4 |
-| Top cells of its own | about 12,000 (ceiling 24,000) | 10,841 | R23, 4e046d4 |
-| Flops per partition, per top | at most 4,400 each | 4,384 and 2,993 after synthesis and scan | R41, e7a951d |
-| Scan chains | ten of at most 2,200 flops | 2,164 and 2,164 in each partition, 1,496 and 1,492 at the top; the shift simulation passes through all ten on the final netlists, and fails on a cut chain | R39, 2811cf2 |
+| Partition cells | about 17,000 (ceiling 34,000) | 32,177 after synthesis | R42, 9408ba9 |
+| Top cells of its own | about 12,000 (ceiling 24,000) | 11,057 after synthesis | R42, 9408ba9 |
+| Flops per partition, per top | at most 4,400 each | 4,384 and 2,993 on the final netlists (the scan chains' lengths) | R42, 9408ba9 |
+| Scan chains | ten of at most 2,200 flops | 2,192 and 2,192 in each partition, 1,499 and 1,494 at the top; the shift simulation passes through all ten on the final netlists, and fails on a cut chain | R42, 9408ba9 |
 | Scan capture | patterns through all chains, one capture | 8 random patterns on the partition and 4 on the strip match a zero-delay evaluation of the synthesized netlists, on the final netlists; fails on a flipped bit or a held net | R39, 2811cf2 |
-| Control outputs known after reset (four-state) | no unknown | pass on the final netlists (348 samples); fails with a planted unknown | R39, 2811cf2 |
-| Partition utilization | 50% at RTL freeze | 50% set at freeze, 50.4% of the core synthesized, 58% routed | R24, fbb6cbb |
+| Control outputs known after reset (four-state) | no unknown | pass on the final netlists (348 samples); fails with a planted unknown | R42, 9408ba9 |
+| Partition utilization | 50% at RTL freeze | 50% set at freeze, 51.7% of the core synthesized, 55.7% placed, 61.0% routed | R42, 9408ba9 |
 | Channels between hard objects | at most 80 um | 78.2 um, column gaps 73.4 um | R20, ca7f153 |
 | Capture flops beside their SRAM pins | within the pin's 27.6 fF | placed by script beside their pins; at most 13.1 um on the routed top of R21 | R21, 63748c4 |
 | Partition clock insertion, plan budget | 2.4 ns to its latest register | port registers at 2.401 ns on average at ss and the latest port register at 2.561 ns, at sign-off; the latest of all registers is not reported (miss on the port registers) | R28, 4d91604 |
 | Partition clock skew | 0.3 ns, useful skew included | port registers within 0.160 ns of their mean at sign-off; 0.249 ns over all registers; no useful skew (the window registers of the context loop share one leaf, R28) | R28, 4d91604 |
-| Clock insertion through the hierarchy | at most 6.0 ns | 5.979 ns at ss and 2.352 ns at ff, flat on the routed strip (R28: 7.063 ns) | R39, 2811cf2 |
-| Clock skew | at most 0.7 ns | 0.524 ns at ss and 0.219 ns at ff, nominal; 1.068 and 0.432 ns with the derates (R28: 1.715 ns) | R39, 2811cf2 |
-| Partition setup and hold, ss and ff, func and shift | met | setup +0.0225 ns (u_vlc.window[1] to u_context.g_ring[0].entry[24]), hold +0.104 ns at sign-off | R28, 4d91604 |
+| Clock insertion through the hierarchy | at most 6.0 ns | 6.079 ns at ss (miss) and 2.360 ns at ff, flat on the routed strip (R39: 5.979 ns) | R42, 9408ba9 |
+| Clock skew | at most 0.7 ns | 0.599 ns at ss and 0.229 ns at ff, nominal; 1.148 and 0.443 ns with the derates (R39: 0.524 ns) | R42, 9408ba9 |
+| Partition setup and hold, ss and ff, func and shift | met | setup -0.589 ns at ss in func (u_vlc.window[1] to u_context.above[0], 16 endpoints, miss), hold +0.110 ns at ff, at sign-off | R42, 9408ba9 |
 | Partition clock-pin slew at tt | 150 ps (sign-off) | 112.46 ps, no pin over (315.88 ps on 1,425 pins in R24) | R28, 4d91604 |
-| Top global routing | no overflow | 39 overflows by layer after repair (187 in R25); detailed route with no violation (miss) | R39, 2811cf2 |
-| Top setup and hold at sign-off | met | setup +0.199 ns (the read-back lane at its 12 ns bound), hold +0.065 ns | R39, 2811cf2 |
+| Top global routing | no overflow | 93 overflows after repair, 60 before (R39: 39); detailed route with no violation (miss) | R42, 9408ba9 |
+| Top setup and hold at sign-off | met | setup -1.066 ns at ss in func and bist on the read-back lane at its 12 ns bound (8 endpoints, miss), hold +0.088 ns at ff | R42, 9408ba9 |
 | Top port skew and clock-pin slew at sign-off | 0.5 ns; 150 ps at tt | 0.160 ns at ss, 0.098 ns at tt, 0.067 ns at ff; 131.53 ps, no pin over (R28: 1.070 ns; 188.11 ps on 26 pins) | R39, 2811cf2 |
-| Core clock 12.0 ns, three modes, flat | met after routing | func and bist: setup +0.023 ns at ss, +4.143 ns at ff; shift: setup +1.225 ns at ss; hold +0.408 ns at ss and +0.065 ns at ff | R39, 2811cf2 |
-| Static IR drop | partition 1.0%, top 2.0%, 3% per rail | partition 0.011%, top 0.757%, sum 0.768% | R39, 2811cf2 |
-| DRC, LVS, antennas | clean | partition clean; top DRC and LVS clean, no antenna net over the rule | R39, 2811cf2 |
-| Slew at sign-off | 0.5 ns (SDC) | partition: not held to 0.5 ns, repaired and signed off against the library's 1.5 ns; with the limit it placed at 62.8% of its core and kept 8 global-route overflows (miss); top 163 pins over at ss, 25 at tt, 7 at ff, worst 1.611 ns (miss) | R39, R41 |
-| Partition power, workload at tt | reported | 26.78 mW | R28, 4d91604 |
-| Strip power, workload at tt | reported | 234.36 mW | R39, 2811cf2 |
+| Core clock 12.0 ns, three modes, flat | met after routing | func and bist: setup -1.066 ns at ss (72 endpoints, miss), +4.400 ns at ff; shift: setup +1.291 ns at ss, with one endpoint unconstrained (`u_regs.u_core_reset_seen_sync.stage1_reg/D`, miss); hold +0.341 ns at ss and +0.088 ns at ff | R42, 9408ba9 |
+| Static IR drop | partition 1.0%, top 2.0%, 3% per rail | partition 0.012%, top 0.781%, sum 0.792% | R42, 9408ba9 |
+| DRC, LVS, antennas | clean | partition and top: DRC and LVS clean, no antenna net over the rule | R42, 9408ba9 |
+| Slew at sign-off | 0.5 ns (SDC) | partition: not held to 0.5 ns, repaired and signed off against the library's 1.5 ns, and 12 pins over even that (miss); top 236 pins over at ss, 17 at tt, 6 at ff, worst 2.681 ns (miss) | R42, R41 |
+| Partition power, workload at tt | reported | 28.51 mW | R42, 9408ba9 |
+| Strip power, workload at tt | reported | 240.91 mW | R42, 9408ba9 |
 
 ## Changes after the RTL freeze
 
 The changes below were made to the frozen RTL and constraints, each to
-mend a fault with its failing case (plan review DR-30 to DR-34). Run R41
-began to lay both levels out again from their sources and was stopped
-before either was finished.
+mend a fault with its failing case (plan review DR-30 to DR-34). Run R42
+laid both levels out again on them, and neither is signed off (open
+items below).
 
 | Change | Reason | Test |
 |---|---|---|
@@ -99,8 +94,24 @@ before either was finished.
 
 ## Open items
 
-- No layout of the current RTL is finished (R41). The top was routed on
-  the partition's clock-tree views with 129 overflows after repair.
+- Neither level of R42 is signed off. The partition misses setup by
+  0.589 ns at ss on its quad context loop, and 12 of its pins exceed the
+  library's 1.5 ns slew, 3 of them also their capacitance limit, on long
+  nets of the same loop. The top misses setup by 1.066 ns on the
+  read-back lane from u_segmem3's checker to the register block, whose
+  clkbuf_16 drivers carry 0.38 to 0.57 pF of wire across the strip, and
+  236 pins exceed 0.5 ns at ss. No ECO on the final databases was run
+  for either, and R42 was built once by make in the working area, not
+  again from a clean clone.
+- Flat in shift mode, `u_regs.u_core_reset_seen_sync.stage1_reg/D` (the
+  first stage after the register block's core-reset catch) has no timing
+  check, and the clock's insertion through both levels is 6.079 ns at ss
+  against the 6.0 ns limit (R42, `make flat-timing`). The sign-off's
+  constrained check of the top passes in every mode.
+- Stages outside the chain stay in the tree and run by their own
+  targets: the top's last repair stage (`make touch-top`, R33 to R35) and
+  the partition's third ECO round (`make build/mullion_dec/5_4_eco3.odb`,
+  left out at 9408ba9).
 - The partition's SDCs set no slew limit, so its repair and sign-off use
   the library's 1.5 ns (miss). Held to 0.5 ns in R41, the placed
   partition filled 62.8% of its core against the floorplan check's 60%
@@ -110,16 +121,18 @@ before either was finished.
   put four buffers in a row on the window nets. The limit was taken out
   again so that the placement stays within the check. Meeting it needs a
   larger partition outline or a context loop built for the limit.
-- The partition meets setup by only 0.0225 ns (R28). Its context loop's
-  region (x 400 to 540 um, y 300 to 700 um) is crowded, and the global
-  router removes its overflow by routing nets round it (155 nets more
-  than 300 um beyond their half perimeter in R27); each ECO round met its
-  margin on estimates and lost 0.1 to 0.7 ns on the nets that its routes
-  touched. The last 0.06 ns came from putting the window registers on one
-  clock leaf (R28), not from shorter wires. Every ECO round's setup repair
-  still stops on RSZ-0074 at one net (`net3723`, a route to 1 of 16 pins)
-  and falls back to sizing; holding that net dont_touch did not avoid the
-  stop (R28 trial).
+- The partition's context loop is the 120-bit partition's limit. Its
+  cells lie far apart, so eight nets of the worst path carry 0.10 to
+  0.21 pF. The first global route on R39's settings ended with one edge
+  over in the loop's region, and setup read -1.13 ns on the routes'
+  estimates after the repair, against -0.27 ns for the 64-bit window at
+  the same stage (R27). Each ECO round met its margin on estimates; the
+  third lost 0.71 ns on the routes in place of the nets that it changed
+  and was left out of the chain (R42), as a fourth had been in R27. The
+  64-bit partition met setup by 0.0225 ns after putting the window
+  registers on one clock leaf (R28); on R42's partition they share one
+  leaf already. Every ECO round's setup repair still stops on RSZ-0074
+  at one net and falls back to sizing.
 - The partition's databases of R28 were built by make on the flow of
   commit 9332140, and the top's build held them with `make -o` after
   8efd520 changed the routing script. A clean clone of 4d91604 built the
@@ -141,7 +154,8 @@ before either was finished.
   registers 0.116 ns after the SDC's 12.0 ns bound in R31. Since R36 the
   reset runs as a lane along the south margin, and flat shift meets
   setup by 1.225 ns (R37, R39).
-- Slew at the top: 163 pins over the SDC's 0.5 ns at ss (R37, R39; 787
+- Slew at the top: 236 pins over the SDC's 0.5 ns at ss in R42, worst
+  2.681 ns on the read-back lane (163 in R37 and R39; 787
   in R31). Attempts, each in its run record: a 50% slew margin (R30,
   segmentation fault in repair_design), wires cut at 500 um (R32, setup
   -1.82 ns), a last stage on the extracted wires (`make touch-top`; R33
@@ -155,10 +169,11 @@ before either was finished.
   on met1 to met4 (R40); and the partitions' outputs start from output
   buffers 400 to 540 um from their pins inside the partition, which
   only a new partition layout can move (DR-28).
-- The top's global route keeps 39 overflows by layer after its repair
-  (R37, R39), after three attempts (the trunk's rule on met5, the test
-  pins level with the south margin, the merger's word gates cloned). Its
-  detailed route has no violation, and no antenna net is left (R37).
+- The top's global route keeps 93 overflows after its repair in R42
+  (39 in R37 and R39), after three attempts on R37's layout (the trunk's
+  rule on met5, the test pins level with the south margin, the merger's
+  word gates cloned). Its detailed route has no violation, and no
+  antenna net is left (R42).
 - An ECO round routes a repair of at most 200 cells in place and a larger
   one whole on kept guides. The top's rounds of R31 changed 505 and 386
   cells and so routed the level whole, about 15 minutes each on 8
