@@ -17,10 +17,10 @@ The partition's sign-off run gives SIGNOFF OPEN with 27 checks passed,
 among them DRC, LVS, antenna, routing, clocks, IR drop, equivalence and the
 gate-level runs, and two misses: setup -0.589 ns at ss on the quad context
 loop (16 endpoints, TNS -3.45 ns; hold +0.110 ns at ff), and 12 pins over
-the library's 1.5 ns slew with 3 output pins over their capacitance limit
-in the same loop. The top's run gives SIGNOFF FAIL until its setup miss
-is listed, with the crossings (the register block's new core-reset catch
-among them), the bench and the gate-level runs passing, and two misses:
+the library's 1.5 ns slew (worst 2.395 ns at _39693_/B1) with 3 output
+pins over their capacitance limit. The top's run gives SIGNOFF OPEN with 27 checks
+passed, among them the crossings (the register block's new core-reset
+catch with them), the bench and the gate-level runs, and two misses:
 setup -1.066 ns at ss on the read-back lane from u_segmem3's checker to
 the register block (8 endpoints), and slew over 0.5 ns on 236 pins at ss.
 Flat through both levels (`make flat-timing`) setup reads -1.066 ns at ss
@@ -96,8 +96,7 @@ items below).
 
 - Neither level of R42 is signed off. The partition misses setup by
   0.589 ns at ss on its quad context loop, and 12 of its pins exceed the
-  library's 1.5 ns slew, 3 of them also their capacitance limit, on long
-  nets of the same loop. The top misses setup by 1.066 ns on the
+  library's 1.5 ns slew, with 3 output pins over their capacitance limit. The top misses setup by 1.066 ns on the
   read-back lane from u_segmem3's checker to the register block, whose
   clkbuf_16 drivers carry 0.38 to 0.57 pF of wire across the strip, and
   236 pins exceed 0.5 ns at ss. No ECO on the final databases was run
