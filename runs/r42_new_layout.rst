@@ -196,6 +196,9 @@ Clock through both levels  insertion 6.079 ns ss (limit 6.0, FAIL), 2.360
                            0.229 ns ff
 Scan shift                 partition 2 chains, top 10 chains, pass; the
                            cut-chain copy fails
+Scan capture               partition 8 patterns, top 4 patterns (10
+                           chains, 2,572 outputs, 2,641 s), pass; the
+                           flipped-bit and held-net copies fail
 Four-state reset           348 samples, no unknown, pass; the planted
                            unknown fails on reg_ack
 Hand-off                   ``make handoff`` and its checks pass; flat
