@@ -31,18 +31,18 @@ floorplan. Keep repair is the global placement's
 ``-keep_resize_below_overflow``, and the slacks are on the routed
 estimates at ss.
 
-=============================  =========  ==========  ==========================  ===============
+=============================  =========  ==========  ==========================  =============================
 Placement, first route         Overflow   Tracks      After repair                Result
-=============================  =========  ==========  ==========================  ===============
+=============================  =========  ==========  ==========================  =============================
 R39's settings                 1          68.81%      --                          stopped (GRT-0116)
 Density 0.58                   2          --          --                          stopped (GRT-0116)
-R39's, congestion allowed      1          68.81%      -1.30 ns, TNS -25.12 ns     routed, not kept
+R39's, congestion allowed      1          68.81%      -1.30 ns, TNS -25.12 ns     stopped in its detailed route
 Keep repair 0                  0          63.82%      --                          stopped (GRT-0183)
 Routability from the router    --         --          --                          placer crashed
 Keep repair 0, congestion      0          63.82%      -1.13 ns, TNS -35.37 ns,    kept
 allowed, repair then whole                            0 edges over
 route
-=============================  =========  ==========  ==========================  ===============
+=============================  =========  ==========  ==========================  =============================
 
 Without the placement's repairs the placed cell area was 269,808 um2
 against 267,051 um2 with them (55.7% and 55.1% of the core), and the

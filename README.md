@@ -18,9 +18,10 @@ among them DRC, LVS, antenna, routing, clocks, IR drop, equivalence and the
 gate-level runs, and two misses: setup -0.589 ns at ss on the quad context
 loop (16 endpoints, TNS -3.45 ns; hold +0.110 ns at ff), and 12 pins over
 the library's 1.5 ns slew (worst 2.395 ns at _39693_/B1) with 3 output
-pins over their capacitance limit. The top's run gives SIGNOFF OPEN with 27 checks
-passed, among them the crossings (the register block's new core-reset
-catch with them), the bench and the gate-level runs, and two misses:
+pins over their capacitance limit. The top's run gives SIGNOFF OPEN with
+27 checks passed, among them the crossings (the register block's new
+core-reset catch with them), the bench and the gate-level runs, and two
+misses:
 setup -1.066 ns at ss on the read-back lane from u_segmem3's checker to
 the register block (8 endpoints), and slew over 0.5 ns on 236 pins at ss.
 Flat through both levels (`make flat-timing`) setup reads -1.066 ns at ss
@@ -96,10 +97,11 @@ items below).
 
 - Neither level of R42 is signed off. The partition misses setup by
   0.589 ns at ss on its quad context loop, and 12 of its pins exceed the
-  library's 1.5 ns slew, with 3 output pins over their capacitance limit. The top misses setup by 1.066 ns on the
-  read-back lane from u_segmem3's checker to the register block, whose
-  clkbuf_16 drivers carry 0.38 to 0.57 pF of wire across the strip, and
-  236 pins exceed 0.5 ns at ss. No ECO on the final databases was run
+  library's 1.5 ns slew, with 3 output pins over their capacitance limit.
+  The top misses setup by 1.066 ns on the read-back lane from
+  u_segmem3's checker to the register block, whose clkbuf_16 drivers
+  carry 0.38 to 0.57 pF of wire across the strip, and 236 pins exceed
+  0.5 ns at ss. No ECO on the final databases was run
   for either, and R42 was built once by make in the working area, not
   again from a clean clone.
 - Flat in shift mode, `u_regs.u_core_reset_seen_sync.stage1_reg/D` (the
@@ -123,9 +125,9 @@ items below).
 - The partition's context loop is the 120-bit partition's limit. Its
   cells lie far apart, so eight nets of the worst path carry 0.10 to
   0.21 pF. The first global route on R39's settings ended with one edge
-  over in the loop's region, and setup read -1.13 ns on the routes'
-  estimates after the repair, against -0.27 ns for the 64-bit window at
-  the same stage (R27). Each ECO round met its margin on estimates; the
+  over in the loop's region. With R42's placement setup read -1.13 ns on
+  the routes' estimates after the repair, against -0.27 ns for the 64-bit
+  window at the same stage (R27). Each ECO round met its margin on estimates; the
   third lost 0.71 ns on the routes in place of the nets that it changed
   and was left out of the chain (R42), as a fourth had been in R27. The
   64-bit partition met setup by 0.0225 ns after putting the window
