@@ -36,7 +36,7 @@ set dec_netlist $dec_run/layout/final.v
 set top_netlist $top_run/layout/final.v
 set dec_spef    $dec_run/parasitics/$corner_name.spef
 set top_spef    $top_run/parasitics/$corner_name.spef
-set sdc_file    constraints/mullion_t1.$mode.sdc
+set sdc_file    [setting SDC_FILE constraints/mullion_t1.$mode.sdc]
 
 foreach file [list $cell_lib $sram_lib $dec_netlist $top_netlist $dec_spef $top_spef $sdc_file] {
     if {![file readable $file]} {

@@ -50,10 +50,36 @@ set unconstrained_file [open $report_dir/unconstrained.rpt]
 set unconstrained_text [read $unconstrained_file]
 close $unconstrained_file
 if {[string trim $unconstrained_text] eq ""} {
-    set unconstrained 0
-} elseif {![regexp {There (?:is|are) (\d+) unconstrained endpoint} $unconstrained_text -> unconstrained]} {
+    set listed {}
+} elseif {![regexp {There (?:is|are) (\d+) unconstrained endpoint} $unconstrained_text -> count]} {
     fail "cannot read check_setup in $report_dir/unconstrained.rpt"
+} else {
+    set listed [lrange [split [string trim $unconstrained_text] \n] 1 end]
+    if {[llength $listed] != $count} {
+        fail "check_setup counts $count unconstrained endpoints and lists [llength $listed]"
+    }
 }
+
+# check_setup also lists a register input that only an unclocked port
+# reaches under a set_max_delay, such as a synchronizer's first stage behind
+# the reset pin's test-mode bypass in shift. Such an endpoint is bounded and
+# timed like any other. Only an endpoint without any checked path counts.
+set unconstrained 0
+set bounded_file [open $report_dir/bounded.rpt w]
+foreach name $listed {
+    set pin [get_pins -quiet [string trim $name]]
+    if {[llength $pin] != 1} {
+        fail "check_setup lists [string trim $name], which is not a pin"
+    }
+    set path [find_timing_paths -to $pin -path_delay max]
+    if {[llength $path] == 1} {
+        puts $bounded_file [format "%s bounded, slack %.3f" [get_full_name $pin] [get_property $path slack]]
+    } else {
+        puts $bounded_file "[get_full_name $pin] unconstrained"
+        incr unconstrained
+    }
+}
+close $bounded_file
 
 # ----------------------------------------------------------------------------
 # Clock tree
