@@ -79,7 +79,7 @@ COMMON_ENV = FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) SC_
 DEC_ENV = $(COMMON_ENV) LEVEL=mullion_dec LEVEL_DIR=$(DEC) SDC_FILE=$(DEC_SDC) \
     MACRO_LEFS="" SLOW_LIBS="$(SLOW_LIB)" FAST_LIBS="$(FAST_LIB)" TYPICAL_LIBS="$(TYPICAL_LIB)" \
     MAX_LAYER=met4 PLACE_DENSITY=$(DEC_DENSITY) DEC_UTILIZATION=$(DEC_UTILIZATION) \
-    DEC_FREEZE_CELL_AREA=$(DEC_FREEZE_CELL_AREA)
+    DEC_FREEZE_CELL_AREA=$(DEC_FREEZE_CELL_AREA) RC_TCL=flow/rc.tcl RCX_RULES_DIR=$(RCX_RULES_DIR)
 
 # The top reads the partition's views from the folder given.
 top_env = $(COMMON_ENV) LEVEL=mullion_t1 LEVEL_DIR=$(TOP) SDC_FILE=$(TOP_SDC) \
@@ -148,7 +148,7 @@ $(DEC)/synth.v: $(DEC)/synth.stamp
 	    RTL_FILES="$(DEC_RTL)" BLACKBOX_FILES="" $(run_yosys)
 
 # Every OpenROAD stage reads the views and the SDC again.
-DEC_COMMON := flow/load.tcl $(DEC_SDC) $(TECH_LEF) $(SC_LEF) $(SLOW_LIB) $(FAST_LIB)
+DEC_COMMON := flow/load.tcl flow/rc.tcl $(RCX_RULES_DIR)/rules.openrcx.sky130A.max.calibre $(DEC_SDC) $(TECH_LEF) $(SC_LEF) $(SLOW_LIB) $(FAST_LIB)
 
 DEC_FLOORPLAN_IN := $(DEC_COMMON) flow/mullion_dec/floorplan.tcl $(DEC)/synth.v
 $(DEC)/2_floorplan.stamp: $(DEC_FLOORPLAN_IN) FORCE
@@ -378,7 +378,7 @@ $(TOP)/2_pdn.odb: $(TOP)/2_pdn.stamp
 
 TOP_PLACE_IN := $(TOP_COMMON_EARLY) flow/place.tcl flow/mullion_t1/capture.tcl flow/mullion_t1/merge.tcl \
     flow/mullion_t1/sites.tcl flow/mullion_t1/reset.tcl flow/mullion_t1/reset_lane.tcl \
-    flow/mullion_t1/pin_buffers.tcl flow/scan.tcl $(TOP)/2_pdn.odb
+    flow/mullion_t1/lane.tcl flow/mullion_t1/pin_buffers.tcl flow/scan.tcl $(TOP)/2_pdn.odb
 $(TOP)/3_place.stamp: $(TOP_PLACE_IN) FORCE
 	$(call stamp,$(TOP_PLACE_IN),$(TOP_ENV_EARLY))
 $(TOP)/3_place.odb $(TOP)/3_place.def &: $(TOP)/3_place.stamp

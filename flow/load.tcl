@@ -67,6 +67,10 @@ proc load_design {input {free_mode_controls 1}} {
     }
 
     source $::env(PLATFORM_DIR)/setRC.tcl
+    # A level may set its own estimates at a corner (the partition's rc.tcl).
+    if {[info exists ::env(RC_TCL)] && $::env(RC_TCL) ne ""} {
+        source $::env(RC_TCL)
+    }
     set_dont_use [get_lib_cells [lmap name $::dont_use_cells {string cat */ $name}]]
 }
 

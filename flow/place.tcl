@@ -36,9 +36,11 @@ set keep_resize [expr {$level eq "mullion_dec" ? 0.0 : 1.0}]
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) \
     -keep_resize_below_overflow $keep_resize
 
-# The partitions' test-mode reset along the south margin
+# The partitions' test-mode reset along the south margin, and the
+# read-back lanes in the margins
 if {$level eq "mullion_t1"} {
     source $::env(FLOW_DIR)/mullion_t1/reset_lane.tcl
+    source $::env(FLOW_DIR)/mullion_t1/lane.tcl
 }
 
 # ----------------------------------------------------------------------------
