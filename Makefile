@@ -292,7 +292,10 @@ $(DEC)/final.gds: $(DEC)/gds.stamp
 # from the routed partition. Continuous integration takes them from the
 # placed one (VIEW_STAGE=3_place).
 # Each timing view is written in a session with its corner alone, because
-# with both loaded the fast view gets the slow clock-to-output delays.
+# with both loaded the fast view gets the slow clock-to-output delays. The
+# fast and typical sessions leave out rc.tcl, which sets the slow corner's
+# wires only (without that corner the tool stopped with a segmentation
+# fault).
 VIEW_STAGE ?= final
 DEC_VIEWS_IN := $(DEC_COMMON) flow/views.tcl flow/antenna.tcl $(DEC)/$(VIEW_STAGE).odb \
     $(if $(filter final,$(VIEW_STAGE)),$(DEC)/final.spef $(DEC)/final_slow.spef $(DEC)/final_fast.spef)
@@ -303,9 +306,9 @@ $(DEC)/mullion_dec.lef: $(DEC)/views.stamp
 $(DEC)/mullion_dec_slow.lib: $(DEC)/views.stamp
 	env $(DEC_ENV) CORNERS=slow VIEW=lib STAGE=$(VIEW_STAGE) $(call run_openroad,flow/views.tcl,views_slow)
 $(DEC)/mullion_dec_fast.lib: $(DEC)/views.stamp
-	env $(DEC_ENV) CORNERS=fast VIEW=lib STAGE=$(VIEW_STAGE) $(call run_openroad,flow/views.tcl,views_fast)
+	env $(DEC_ENV) RC_TCL= CORNERS=fast VIEW=lib STAGE=$(VIEW_STAGE) $(call run_openroad,flow/views.tcl,views_fast)
 $(DEC)/mullion_dec_typical.lib: $(DEC)/views.stamp
-	env $(DEC_ENV) CORNERS=typical VIEW=lib STAGE=$(VIEW_STAGE) $(call run_openroad,flow/views.tcl,views_typical)
+	env $(DEC_ENV) RC_TCL= CORNERS=typical VIEW=lib STAGE=$(VIEW_STAGE) $(call run_openroad,flow/views.tcl,views_typical)
 
 # The top's flow through detailed routing reads views of the partition
 # with its clock tree built, so that the top can be laid out while the
@@ -327,7 +330,7 @@ $(DEC_EARLY)/mullion_dec_slow.lib: $(DEC_EARLY)/views.stamp
 	env $(DEC_ENV) CORNERS=slow VIEW=lib STAGE=$(DEC_EARLY_STAGE) VIEW_DIR=$(DEC_EARLY) \
 	    $(call run_openroad,flow/views.tcl,views_$(DEC_EARLY_STAGE)_slow)
 $(DEC_EARLY)/mullion_dec_fast.lib: $(DEC_EARLY)/views.stamp
-	env $(DEC_ENV) CORNERS=fast VIEW=lib STAGE=$(DEC_EARLY_STAGE) VIEW_DIR=$(DEC_EARLY) \
+	env $(DEC_ENV) RC_TCL= CORNERS=fast VIEW=lib STAGE=$(DEC_EARLY_STAGE) VIEW_DIR=$(DEC_EARLY) \
 	    $(call run_openroad,flow/views.tcl,views_$(DEC_EARLY_STAGE)_fast)
 
 # ----------------------------------------------------------------------------
