@@ -179,6 +179,22 @@ R42    9408ba9  mullion_t1   ECO round 1  -1.05    -4.41    +0.05     --        
 R42    9408ba9  mullion_t1   ECO round 2  -1.07    -4.58    +0.09     --        0      --            (extracted; 175 cells, routed whole; bist and shift hold)
 R42    9408ba9  mullion_t1   sign-off     -1.066   -4.58    +0.088    93        0      252,970       (whole run: OPEN once listed; slack, electrical 236 pins)
 R42    9408ba9  both         flat         -1.066   -18.38   +0.088    --        --     --            (hand-off sessions, func at ss; shift +1.291)
+R43    --       mullion_dec  global rte   --       --       --        1,876     --     --            (region for the loop's registers and fan-in; stopped, not kept)
+R43    --       mullion_dec  global rte   --       --       --        18,793    --     --            (73 um box for the context registers, second placement; stopped)
+R43    --       mullion_dec  global rte   --       --       --        1,793     --     --            (same box after a placement by wire length; stopped)
+R43    885471f  mullion_t1   global rte   +0.55    0.00     --        93        --     --            (lane gates in the margins, on R42's partition views; trial)
+R43    06bae5f  mullion_dec  global rte   -0.79    -28.84   +0.09     0         --     --            lane and estimates (record r43_lane_and_estimates); slow-corner estimates
+R43    06bae5f  mullion_dec  routed       -3.31    -405.18  +0.09     --        0      --            (extracted, before the ECO; 404 cells of the antenna pass)
+R43    06bae5f  mullion_dec  ECO round 1  -1.27    -66.64   +0.11     --        0      --            (extracted; 294 cells, routed whole)
+R43    06bae5f  mullion_dec  ECO round 2  -0.52    -12.64   +0.10     --        0      --            (extracted; 76 cells in place, then shift hold)
+R43    06bae5f  mullion_dec  final        -0.54    -13.62   +0.10     --        0      296,045       (window leaf after round 2; flow's extraction)
+R43    06bae5f  mullion_dec  sign-off     -0.541   -13.62   +0.104    --        0      287,994       (whole run: OPEN, 28 pass; slack)
+R43    06bae5f  mullion_t1   global rte   +0.20    0.00     -0.15     149       --     --            (lane gates in the margins; 120 before repair)
+R43    06bae5f  mullion_t1   routed       +0.22    0.00     +0.05     --        6      --            (extracted, before the ECO; 6 shorts at u_coefmem0)
+R43    06bae5f  mullion_t1   ECO round 1  +0.80    0.00     +0.06     --        0      --            (extracted; 580 cells, routed whole)
+R43    06bae5f  mullion_t1   ECO round 2  -0.49    -0.49    +0.02     --        0      --            (extracted; 82 cells, routed whole; coef_ready delay cell)
+R43    06bae5f  mullion_t1   sign-off     -0.376   -0.38    -0.017    149       0      251,725       (whole run: OPEN, 27 pass; slack, electrical 239 pins)
+R43    06bae5f  both         flat         -0.541   -54.73   -0.067    --        --     --            (func at ss; hold at ff on 2 ends; shift +1.451)
 =====  =======  ===========  ===========  =======  =======  ========  ========  =====  ============  ==================================
 
 Rows of R3, R11 and R16 count the SRAMs and the partitions in the area. The placed top's hold figure is

@@ -7,27 +7,27 @@ code-block every 512 cycles, so the array delivers 8 samples per cycle
 (667 Msample/s). The top (`mullion_t1`) holds the dispatcher, the output
 merger, the memory BIST, the register block and eight 512x32 1RW+1R SRAMs.
 
-![Routed top level with its four partitions and eight SRAMs, run R42](runs/img/r42_mullion_t1_final.png)
+![Routed top level with its four partitions and eight SRAMs, run R43](runs/img/r43_mullion_t1_final.png)
 
-The RTL was changed after its freeze to mend five faults (below), and run
-R42 (`runs/r42_new_layout.rst`) laid both levels out again on it. Neither
-level is signed off on that layout.
+The RTL was changed after its freeze to mend five faults (below). Run R42
+(`runs/r42_new_layout.rst`) laid both levels out again on it, and run R43
+(`runs/r43_lane_and_estimates.rst`) again with the top's read-back lane
+gates in the margins and the partition's slow-corner estimates at the
+maximum rules' wire resistance. Neither level is signed off on R43.
 
-The partition's sign-off run gives SIGNOFF OPEN with 27 checks passed,
-among them DRC, LVS, antenna, routing, clocks, IR drop, equivalence and the
-gate-level runs, and two misses: setup -0.589 ns at ss on the quad context
-loop (16 endpoints, TNS -3.45 ns; hold +0.110 ns at ff), and 12 pins over
-the library's 1.5 ns slew (worst 2.395 ns at _39693_/B1) with 3 output
-pins over their capacitance limit. The top's run gives SIGNOFF OPEN with
-27 checks passed, among them the crossings (the register block's new
-core-reset catch with them), the bench and the gate-level runs, and two
-misses:
-setup -1.066 ns at ss on the read-back lane from u_segmem3's checker to
-the register block (8 endpoints), and slew over 0.5 ns on 236 pins at ss.
-Flat through both levels (`make flat-timing`) setup reads -1.066 ns at ss
-in func and bist and +1.291 ns in shift, and hold +0.088 ns at ff; the
-clock's insertion is 6.079 ns at ss against 6.0 ns, and in shift the
-register block's new core-reset synchronizer has an unconstrained D pin.
+The partition's sign-off run gives SIGNOFF OPEN with 28 checks passed,
+among them DRC, LVS, antenna, routing, clocks, electrical, IR drop,
+equivalence and the gate-level runs, and one miss: setup -0.541 ns at ss
+on the quad context loop (58 endpoints, TNS -13.62 ns; hold +0.104 ns at
+ff). The top's run gives SIGNOFF OPEN with 27 checks passed, among them
+the crossings, the bench and the gate-level runs, and three open checks:
+setup -0.376 ns at ss on coef_ready behind a hold-repair delay cell
+(1 endpoint) and hold -0.017 ns at ff on seg_last and seg_valid
+(2 endpoints), slew over 0.5 ns on 239 pins at ss, and the partition's
+open verdict. The read-back lane, which missed by 1.066 ns in R42, meets
+its bound. Flat through both levels (`make flat-timing`) setup reads
+-0.541 ns at ss in func and bist and +1.451 ns in shift, hold -0.067 ns
+at ff, and the clock's insertion is 6.066 ns at ss against 6.0 ns.
 
 The layouts of R37 and R39 met more: the partition signed off with setup
 +0.0225 ns (R28, again in release R39), and the top met setup by
@@ -41,49 +41,49 @@ top's long nets go round the partitions on met1 and met2.
 
 Each figure names the run record in `runs/` and the commit it was made on.
 
-Rows that name R39 or an earlier run were not measured again on R42's
+Rows that name R39 or an earlier run were not measured again on R43's
 layout, on which the sign-off's clocks check passed at both levels.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Array throughput | at least 8.0 samples per cycle | 8 on the workload and 8 on the stream of blocks with MagSgn bands of 9 and 10 bits (the sign-off bench on the RTL); the workload and dense runs also pass on the final netlists, which print no figure | R42, 9408ba9 |
+| Array throughput | at least 8.0 samples per cycle | 8 on the workload and 8 on the stream of blocks with MagSgn bands of 9 and 10 bits (the sign-off bench on the RTL); the workload and dense runs also pass on the final netlists, which print no figure | R43, 06bae5f |
 | Read request to input register | at most 4 cycles | 4 on every segment and coefficient read, measured at the partitions' pins by a probe that the sign-off's bench may not hold (9,449 and 22,631 reads in the workload); the sign-off's workload prints the bound | R24, 0488fa0 |
 | BIST run | at most 12,000 cycles | 5,150 | R22, 4e046d4 |
-| Block with a MagSgn band within 0.8 words per cycle, first to last beat | 508 cycles (full rate) | 508 at 6 to 12 magnitude bits in rows 8 to 15, on the RTL | R42, 9408ba9 |
-| Dense block, last word to last beat | reported; at most 1,024 cycles (plan 2.7) | 659 in the strip, 654 at the partition's own ports | R42, 9408ba9 |
+| Block with a MagSgn band within 0.8 words per cycle, first to last beat | 508 cycles (full rate) | 508 at 6 to 12 magnitude bits in rows 8 to 15, on the RTL | R43, 06bae5f |
+| Dense block, last word to last beat | reported; at most 1,024 cycles (plan 2.7) | 659 in the strip, 654 at the partition's own ports | R43, 06bae5f |
 | Mutants caught by the bench | 26 of 30, and 14 of 20 in control logic | top 28 of 30 and 19 of 20; partition 30 of 30 and 18 of 20 on its own testbench; each survivor traced (below) | R24, 0488fa0 and fbb6cbb |
 | Coverage of lines and branches | 90% each | partition 100% and 100% on its own testbench, strip 99.63% and 99.50%, CxtVLC table left out | R24, fbb6cbb |
-| Partition cells | about 17,000 (ceiling 34,000) | 32,177 after synthesis | R42, 9408ba9 |
-| Top cells of its own | about 12,000 (ceiling 24,000) | 11,057 after synthesis | R42, 9408ba9 |
-| Flops per partition, per top | at most 4,400 each | 4,384 and 2,993 on the final netlists (the scan chains' lengths) | R42, 9408ba9 |
-| Scan chains | ten of at most 2,200 flops | 2,192 and 2,192 in each partition, 1,499 and 1,494 at the top; the shift simulation passes through all ten on the final netlists, and fails on a cut chain | R42, 9408ba9 |
+| Partition cells | about 17,000 (ceiling 34,000) | 32,177 after synthesis | R43, 06bae5f |
+| Top cells of its own | about 12,000 (ceiling 24,000) | 11,057 after synthesis | R43, 06bae5f |
+| Flops per partition, per top | at most 4,400 each | 4,384 and 2,993 on the final netlists (the scan chains' lengths) | R43, 06bae5f |
+| Scan chains | ten of at most 2,200 flops | 2,192 and 2,192 in each partition, 1,499 and 1,494 at the top; the shift simulation passes through all ten on the final netlists, and fails on a cut chain | R43, 06bae5f |
 | Scan capture | patterns through all chains, one capture | 8 random patterns on the partition and 4 on the strip (10 chains, 2,572 outputs, 2,641 s) match a zero-delay evaluation of the synthesized netlists, on the final netlists; fails on a flipped bit or a held net | R42, 9408ba9 |
-| Control outputs known after reset (four-state) | no unknown | pass on the final netlists (348 samples); fails with a planted unknown | R42, 9408ba9 |
-| Partition utilization | 50% at RTL freeze | 50% set at freeze, 51.7% of the core synthesized, 55.7% placed, 61.0% routed | R42, 9408ba9 |
+| Control outputs known after reset (four-state) | no unknown | pass on the final netlists (348 samples); fails with a planted unknown | R43, 06bae5f |
+| Partition utilization | 50% at RTL freeze | 50% set at freeze, 51.7% of the core synthesized, 55.7% placed, 61.1% routed | R43, 06bae5f |
 | Channels between hard objects | at most 80 um | 78.2 um, column gaps 73.4 um | R20, ca7f153 |
 | Capture flops beside their SRAM pins | within the pin's 27.6 fF | placed by script beside their pins; at most 13.1 um on the routed top of R21 | R21, 63748c4 |
 | Partition clock insertion, plan budget | 2.4 ns to its latest register | port registers at 2.401 ns on average at ss and the latest port register at 2.561 ns, at sign-off; the latest of all registers is not reported (miss on the port registers) | R28, 4d91604 |
 | Partition clock skew | 0.3 ns, useful skew included | port registers within 0.160 ns of their mean at sign-off; 0.249 ns over all registers; no useful skew (the window registers of the context loop share one leaf, R28) | R28, 4d91604 |
-| Clock insertion through the hierarchy | at most 6.0 ns | 6.079 ns at ss (miss) and 2.360 ns at ff, flat on the routed strip (R39: 5.979 ns) | R42, 9408ba9 |
-| Clock skew | at most 0.7 ns | 0.599 ns at ss and 0.229 ns at ff, nominal; 1.148 and 0.443 ns with the derates (R39: 0.524 ns) | R42, 9408ba9 |
-| Partition setup and hold, ss and ff, func and shift | met | setup -0.589 ns at ss in func (u_vlc.window[1] to u_context.above[0], 16 endpoints, miss), hold +0.110 ns at ff, at sign-off | R42, 9408ba9 |
+| Clock insertion through the hierarchy | at most 6.0 ns | 6.066 ns at ss (miss) and 2.369 ns at ff, flat on the routed strip (R42: 6.079 ns, R39: 5.979 ns) | R43, 06bae5f |
+| Clock skew | at most 0.7 ns | 0.626 ns at ss and 0.256 ns at ff, nominal; 1.172 and 0.469 ns with the derates (R39: 0.524 ns) | R43, 06bae5f |
+| Partition setup and hold, ss and ff, func and shift | met | setup -0.541 ns at ss in func (u_vlc.window[3] to u_context.above[1], 58 endpoints, miss), hold +0.104 ns at ff, at sign-off | R43, 06bae5f |
 | Partition clock-pin slew at tt | 150 ps (sign-off) | 112.46 ps, no pin over (315.88 ps on 1,425 pins in R24) | R28, 4d91604 |
-| Top global routing | no overflow | 93 overflows after repair, 60 before (R39: 39); detailed route with no violation (miss) | R42, 9408ba9 |
-| Top setup and hold at sign-off | met | setup -1.066 ns at ss in func and bist on the read-back lane at its 12 ns bound (8 endpoints, miss), hold +0.088 ns at ff | R42, 9408ba9 |
+| Top global routing | no overflow | 149 overflows after repair, 120 before (R42: 93, R39: 39); no router violation after the first ECO round (miss) | R43, 06bae5f |
+| Top setup and hold at sign-off | met | setup -0.376 ns at ss in func and bist on coef_ready behind a hold-repair delay cell (1 endpoint, miss), hold -0.017 ns at ff on seg_last and seg_valid (2 endpoints, miss); the read-back lane meets its 12 ns bound (R42: -1.066 ns) | R43, 06bae5f |
 | Top port skew and clock-pin slew at sign-off | 0.5 ns; 150 ps at tt | 0.160 ns at ss, 0.098 ns at tt, 0.067 ns at ff; 131.53 ps, no pin over (R28: 1.070 ns; 188.11 ps on 26 pins) | R39, 2811cf2 |
-| Core clock 12.0 ns, three modes, flat | met after routing | func and bist: setup -1.066 ns at ss (72 endpoints, miss), +4.400 ns at ff; shift: setup +1.291 ns at ss, with one endpoint unconstrained (`u_regs.u_core_reset_seen_sync.stage1_reg/D`, miss); hold +0.341 ns at ss and +0.088 ns at ff | R42, 9408ba9 |
-| Static IR drop | partition 1.0%, top 2.0%, 3% per rail | partition 0.012%, top 0.781%, sum 0.792% | R42, 9408ba9 |
-| DRC, LVS, antennas | clean | partition and top: DRC and LVS clean, no antenna net over the rule | R42, 9408ba9 |
-| Slew at sign-off | 0.5 ns (SDC) | partition: not held to 0.5 ns, repaired and signed off against the library's 1.5 ns, and 12 pins over even that (miss); top 236 pins over at ss, 17 at tt, 6 at ff, worst 2.681 ns (miss) | R42, R41 |
-| Partition power, workload at tt | reported | 28.51 mW | R42, 9408ba9 |
-| Strip power, workload at tt | reported | 240.91 mW | R42, 9408ba9 |
+| Core clock 12.0 ns, three modes, flat | met after routing | func and bist: setup -0.541 ns at ss (233 endpoints, miss), +4.125 ns at ff; shift: setup +1.451 ns at ss, no endpoint unconstrained; hold +0.162 ns at ss and -0.067 ns at ff on 2 endpoints (miss) | R43, 06bae5f |
+| Static IR drop | partition 1.0%, top 2.0%, 3% per rail | partition 0.010%, top 0.783%, sum 0.794% | R43, 06bae5f |
+| DRC, LVS, antennas | clean | partition and top: DRC and LVS clean, no antenna net over the rule | R43, 06bae5f |
+| Slew at sign-off | 0.5 ns (SDC) | partition: not held to 0.5 ns, repaired and signed off against the library's 1.5 ns, with no pin over that (miss); top 239 pins over at ss, 14 at tt, 4 at ff, worst 2.351 ns (miss) | R43, R41 |
+| Partition power, workload at tt | reported | 28.75 mW | R43, 06bae5f |
+| Strip power, workload at tt | reported | 241.94 mW | R43, 06bae5f |
 
 ## Changes after the RTL freeze
 
 The changes below were made to the frozen RTL and constraints, each to
-mend a fault with its failing case (plan review DR-30 to DR-34). Run R42
-laid both levels out again on them, and neither is signed off (open
-items below).
+mend a fault with its failing case (plan review DR-30 to DR-34). Runs R42
+and R43 laid both levels out again on them, and neither level is signed
+off (open items below).
 
 | Change | Reason | Test |
 |---|---|---|
@@ -95,20 +95,21 @@ items below).
 
 ## Open items
 
-- Neither level of R42 is signed off. The partition misses setup by
-  0.589 ns at ss on its quad context loop, and 12 of its pins exceed the
-  library's 1.5 ns slew, with 3 output pins over their capacitance limit.
-  The top misses setup by 1.066 ns on the read-back lane from
-  u_segmem3's checker to the register block, whose clkbuf_16 drivers
-  carry 0.38 to 0.57 pF of wire across the strip, and 236 pins exceed
-  0.5 ns at ss. No ECO on the final databases was run
-  for either, and R42 was built once by make in the working area, not
-  again from a clean clone.
-- Flat in shift mode, `u_regs.u_core_reset_seen_sync.stage1_reg/D` (the
-  first stage after the register block's core-reset catch) has no timing
-  check, and the clock's insertion through both levels is 6.079 ns at ss
-  against the 6.0 ns limit (R42, `make flat-timing`). The sign-off's
-  constrained check of the top passes in every mode.
+- Neither level of R43 is signed off. The partition misses setup by
+  0.541 ns at ss on its quad context loop (58 endpoints); its slew and
+  capacitance, open in R42, pass. The top misses setup by 0.376 ns on
+  `coef_ready`, behind a dlygate4sd3_1 that its second ECO round's hold
+  repair put there, hold by 0.017 ns at ff on `seg_last` and `seg_valid`
+  into the dispatcher, and 239 pins exceed 0.5 ns at ss. R43 was built
+  once by make in the working area, with the top's stages through
+  detailed routing beside the partition's routes, not again from a clean
+  clone.
+- Flat through both levels (R43, `make flat-timing`), hold reads
+  -0.067 ns at ff on the same two dispatcher paths, and the clock's
+  insertion is 6.066 ns at ss against the 6.0 ns limit. The first stage
+  of `u_regs.u_core_reset_seen_sync`, which R42's flat run listed as
+  unconstrained in shift, is bounded by the reset pins' set_max_delay
+  and counted so since c1607d0.
 - Stages outside the chain stay in the tree and run by their own
   targets: the top's last repair stage (`make touch-top`, R33 to R35) and
   the partition's third ECO round (`make build/mullion_dec/5_4_eco3.odb`,
@@ -122,9 +123,14 @@ items below).
   put four buffers in a row on the window nets. The limit was taken out
   again so that the placement stays within the check. Meeting it needs a
   larger partition outline or a context loop built for the limit.
-- The partition's context loop is the 120-bit partition's limit. Its
-  cells lie far apart, so eight nets of the worst path carry 0.10 to
-  0.21 pF. The first global route on R39's settings ended with one edge
+- The partition's context loop is the 120-bit partition's limit. The
+  context unit's registers stand 300 to 600 um south of the VLC
+  decoder's, pulled there by the ring to the refinement, so the loop's
+  nets are long. Fences that held the loop together in placement made
+  the placer inflate the cells for routability and overflowed the first
+  global route by 1,793 to 18,793 edges, and slow-corner estimates
+  (R43) improved the first global route from -1.13 to -0.79 ns but not
+  the routed result (-0.541 ns at sign-off). The first global route on R39's settings ended with one edge
   over in the loop's region. With R42's placement setup read -1.13 ns on
   the routes' estimates after the repair, against -0.27 ns for the 64-bit
   window at the same stage (R27). Each ECO round met its margin on estimates; the
@@ -155,9 +161,9 @@ items below).
   registers 0.116 ns after the SDC's 12.0 ns bound in R31. Since R36 the
   reset runs as a lane along the south margin, and flat shift meets
   setup by 1.225 ns (R37, R39).
-- Slew at the top: 236 pins over the SDC's 0.5 ns at ss in R42, worst
-  2.681 ns on the read-back lane (163 in R37 and R39; 787
-  in R31). Attempts, each in its run record: a 50% slew margin (R30,
+- Slew at the top: 239 pins over the SDC's 0.5 ns at ss in R43, worst
+  2.351 ns (236 in R42, worst 2.681 ns on the read-back lane; 163 in R37
+  and R39; 787 in R31). Attempts, each in its run record: a 50% slew margin (R30,
   segmentation fault in repair_design), wires cut at 500 um (R32, setup
   -1.82 ns), a last stage on the extracted wires (`make touch-top`; R33
   99 pins with setup -0.256 ns, R34 and R35 opened six trunk nets, so it
@@ -170,11 +176,12 @@ items below).
   on met1 to met4 (R40); and the partitions' outputs start from output
   buffers 400 to 540 um from their pins inside the partition, which
   only a new partition layout can move (DR-28).
-- The top's global route keeps 93 overflows after its repair in R42
-  (39 in R37 and R39), after three attempts on R37's layout (the trunk's
-  rule on met5, the test pins level with the south margin, the merger's
-  word gates cloned). Its detailed route has no violation, and no
-  antenna net is left (R42).
+- The top's global route keeps 149 overflows after its repair in R43
+  (93 in R42, 39 in R37 and R39), after three attempts on R37's layout
+  (the trunk's rule on met5, the test pins level with the south margin,
+  the merger's word gates cloned). Its detailed route left 6 shorts at
+  `u_coefmem0`, which the first ECO round's route removed, and no
+  antenna net is left (R43).
 - An ECO round routes a repair of at most 200 cells in place and a larger
   one whole on kept guides. The top's rounds of R31 changed 505 and 386
   cells and so routed the level whole, about 15 minutes each on 8
