@@ -453,11 +453,21 @@ $(TOP)/5_5_abutment.stamp: $(TOP_ABUT_IN) FORCE
 $(TOP)/5_5_abutment.odb: $(TOP)/5_5_abutment.stamp
 	env $(TOP_ENV) ABUT_INPUT=5_4_eco $(call run_openroad,flow/abutment.tcl,5_5_abutment)
 
-TOP_FINAL_IN := $(TOP_COMMON) flow/final.tcl flow/extract.tcl $(RCX_RULES) $(TOP)/5_5_abutment.odb
+# Port paths that the ECO rounds' hold repairs left short of setup or hold
+# are mended on the extracted wires (flow/mullion_t1/ports.tcl).
+TOP_PORTS_IN := $(TOP_COMMON) flow/routing.tcl flow/extract.tcl $(RCX_RULES) flow/mullion_t1/ports.tcl \
+    $(TOP)/5_5_abutment.odb
+$(TOP)/5_6_ports.stamp: $(TOP_PORTS_IN) FORCE
+	$(call stamp,$(TOP_PORTS_IN),$(TOP_ENV))
+$(TOP)/5_6_ports.odb: $(TOP)/5_6_ports.stamp
+	env $(TOP_ENV) RCX_RULES_DIR=$(RCX_RULES_DIR) STAGE=5_5_abutment $(call run_openroad,flow/extract.tcl,5_5_extract)
+	env $(TOP_ENV) PORTS_INPUT=5_5_abutment PORTS_STAGE=5_6_ports $(call run_openroad,flow/mullion_t1/ports.tcl,5_6_ports)
+
+TOP_FINAL_IN := $(TOP_COMMON) flow/final.tcl flow/extract.tcl $(RCX_RULES) $(TOP)/5_6_ports.odb
 $(TOP)/final.stamp: $(TOP_FINAL_IN) FORCE
 	$(call stamp,$(TOP_FINAL_IN),$(TOP_ENV))
 $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef $(TOP)/final_slow.spef $(TOP)/final_fast.spef &: $(TOP)/final.stamp
-	env $(TOP_ENV) $(call run_openroad,flow/final.tcl,6_final)
+	env $(TOP_ENV) FINAL_INPUT=5_6_ports $(call run_openroad,flow/final.tcl,6_final)
 	env $(TOP_ENV) RCX_RULES_DIR=$(RCX_RULES_DIR) STAGE=final $(call run_openroad,flow/extract.tcl,6_extract)
 
 TOP_GDS_IN := flow/gds.py $(TOP)/final.def $(TECH_LEF) $(SC_LEF) $(SC_GDS) $(SRAM_LEF) $(SRAM_KIT_GDS) \

@@ -4,7 +4,13 @@
 # ============================================================================
 
 source $::env(FLOW_DIR)/load.tcl
-load_design $level_dir/5_5_abutment.odb
+# The top's last stage is its port repairs (FINAL_INPUT), the partition's
+# the abutment stage.
+set final_input 5_5_abutment
+if {[info exists ::env(FINAL_INPUT)] && $::env(FINAL_INPUT) ne ""} {
+    set final_input $::env(FINAL_INPUT)
+}
+load_design $level_dir/$final_input.odb
 
 # ----------------------------------------------------------------------------
 # Fill
