@@ -195,6 +195,10 @@ R43    06bae5f  mullion_t1   ECO round 1  +0.80    0.00     +0.06     --        
 R43    06bae5f  mullion_t1   ECO round 2  -0.49    -0.49    +0.02     --        0      --            (extracted; 82 cells, routed whole; coef_ready delay cell)
 R43    06bae5f  mullion_t1   sign-off     -0.376   -0.38    -0.017    149       0      251,725       (whole run: OPEN, 27 pass; slack, electrical 239 pins)
 R43    06bae5f  both         flat         -0.541   -54.73   -0.067    --        --     --            (func at ss; hold at ff on 2 ends; shift +1.451)
+R44    e51521a  mullion_t1   port stage   +0.39    0.00     +0.08     --        0      --            port-path ECO (record r44_port_eco); flow's extraction of the final; 5 cells
+R44    e51521a  mullion_t1   sign-off     +0.513   0.00     +0.094    149       0      251,803       (whole run: OPEN, 28 pass; electrical 236 pins, levels)
+R44    e51521a  both         flat         -0.541   -54.49   +0.054    --        --     --            (func at ss: the partitions' context loops; shift +1.385)
+R44    --       mullion_dec  ECO round 2  -0.26    -1.28    --        --        --     --            (context unit trial RTL, flow's extraction; not on main)
 =====  =======  ===========  ===========  =======  =======  ========  ========  =====  ============  ==================================
 
 Rows of R3, R11 and R16 count the SRAMs and the partitions in the area. The placed top's hold figure is

@@ -13,21 +13,21 @@ The RTL was changed after its freeze to mend five faults (below). Run R42
 (`runs/r42_new_layout.rst`) laid both levels out again on it, and run R43
 (`runs/r43_lane_and_estimates.rst`) again with the top's read-back lane
 gates in the margins and the partition's slow-corner estimates at the
-maximum rules' wire resistance. Neither level is signed off on R43.
+maximum rules' wire resistance. Run R44 (`runs/r44_port_eco.rst`) added
+a port-path ECO stage on the routed top. Neither level is signed off.
 
 The partition's sign-off run gives SIGNOFF OPEN with 28 checks passed,
 among them DRC, LVS, antenna, routing, clocks, electrical, IR drop,
 equivalence and the gate-level runs, and one miss: setup -0.541 ns at ss
 on the quad context loop (58 endpoints, TNS -13.62 ns; hold +0.104 ns at
-ff). The top's run gives SIGNOFF OPEN with 27 checks passed, among them
-the crossings, the bench and the gate-level runs, and three open checks:
-setup -0.376 ns at ss on coef_ready behind a hold-repair delay cell
-(1 endpoint) and hold -0.017 ns at ff on seg_last and seg_valid
-(2 endpoints), slew over 0.5 ns on 239 pins at ss, and the partition's
-open verdict. The read-back lane, which missed by 1.066 ns in R42, meets
-its bound. Flat through both levels (`make flat-timing`) setup reads
--0.541 ns at ss in func and bist and +1.451 ns in shift, hold -0.067 ns
-at ff, and the clock's insertion is 6.066 ns at ss against 6.0 ns.
+ff; run R43). The top's run on R44 gives SIGNOFF OPEN with 28 checks
+passed, among them setup (+0.513 ns at ss) and hold (+0.094 ns at ff) in
+every mode, the crossings, the bench and the gate-level runs, and two
+open checks: slew over 0.5 ns on 236 pins at ss, and the partition's
+open verdict. Flat through both levels (`make flat-timing`, R44) setup
+reads -0.541 ns at ss in func and bist, on the partitions' context loops,
+and +1.385 ns in shift, hold +0.054 ns at ff, and the clock's insertion
+is 6.073 ns at ss against 6.0 ns.
 
 The layouts of R37 and R39 met more: the partition signed off with setup
 +0.0225 ns (R28, again in release R39), and the top met setup by
@@ -56,27 +56,27 @@ layout, on which the sign-off's clocks check passed at both levels.
 | Partition cells | about 17,000 (ceiling 34,000) | 32,177 after synthesis | R43, 06bae5f |
 | Top cells of its own | about 12,000 (ceiling 24,000) | 11,057 after synthesis | R43, 06bae5f |
 | Flops per partition, per top | at most 4,400 each | 4,384 and 2,993 on the final netlists (the scan chains' lengths) | R43, 06bae5f |
-| Scan chains | ten of at most 2,200 flops | 2,192 and 2,192 in each partition, 1,499 and 1,494 at the top; the shift simulation passes through all ten on the final netlists, and fails on a cut chain | R43, 06bae5f |
+| Scan chains | ten of at most 2,200 flops | 2,192 and 2,192 in each partition, 1,499 and 1,494 at the top; the shift simulation passes through all ten on the final netlists, and fails on a cut chain | R44, e51521a |
 | Scan capture | patterns through all chains, one capture | 8 random patterns on the partition and 4 on the strip (10 chains, 2,572 outputs, 2,641 s) match a zero-delay evaluation of the synthesized netlists, on the final netlists; fails on a flipped bit or a held net | R42, 9408ba9 |
-| Control outputs known after reset (four-state) | no unknown | pass on the final netlists (348 samples); fails with a planted unknown | R43, 06bae5f |
+| Control outputs known after reset (four-state) | no unknown | pass on the final netlists (348 samples); fails with a planted unknown | R44, e51521a |
 | Partition utilization | 50% at RTL freeze | 50% set at freeze, 51.7% of the core synthesized, 55.7% placed, 61.1% routed | R43, 06bae5f |
 | Channels between hard objects | at most 80 um | 78.2 um, column gaps 73.4 um | R20, ca7f153 |
 | Capture flops beside their SRAM pins | within the pin's 27.6 fF | placed by script beside their pins; at most 13.1 um on the routed top of R21 | R21, 63748c4 |
 | Partition clock insertion, plan budget | 2.4 ns to its latest register | port registers at 2.401 ns on average at ss and the latest port register at 2.561 ns, at sign-off; the latest of all registers is not reported (miss on the port registers) | R28, 4d91604 |
 | Partition clock skew | 0.3 ns, useful skew included | port registers within 0.160 ns of their mean at sign-off; 0.249 ns over all registers; no useful skew (the window registers of the context loop share one leaf, R28) | R28, 4d91604 |
-| Clock insertion through the hierarchy | at most 6.0 ns | 6.066 ns at ss (miss) and 2.369 ns at ff, flat on the routed strip (R42: 6.079 ns, R39: 5.979 ns) | R43, 06bae5f |
-| Clock skew | at most 0.7 ns | 0.626 ns at ss and 0.256 ns at ff, nominal; 1.172 and 0.469 ns with the derates (R39: 0.524 ns) | R43, 06bae5f |
+| Clock insertion through the hierarchy | at most 6.0 ns | 6.073 ns at ss (miss) and 2.374 ns at ff, flat on the routed strip (R43: 6.066 ns, R39: 5.979 ns) | R44, e51521a |
+| Clock skew | at most 0.7 ns | 0.631 ns at ss and 0.261 ns at ff, nominal; 1.177 and 0.474 ns with the derates (R39: 0.524 ns) | R44, e51521a |
 | Partition setup and hold, ss and ff, func and shift | met | setup -0.541 ns at ss in func (u_vlc.window[3] to u_context.above[1], 58 endpoints, miss), hold +0.104 ns at ff, at sign-off | R43, 06bae5f |
 | Partition clock-pin slew at tt | 150 ps (sign-off) | 112.46 ps, no pin over (315.88 ps on 1,425 pins in R24) | R28, 4d91604 |
 | Top global routing | no overflow | 149 overflows after repair, 120 before (R42: 93, R39: 39); no router violation after the first ECO round (miss) | R43, 06bae5f |
-| Top setup and hold at sign-off | met | setup -0.376 ns at ss in func and bist on coef_ready behind a hold-repair delay cell (1 endpoint, miss), hold -0.017 ns at ff on seg_last and seg_valid (2 endpoints, miss); the read-back lane meets its 12 ns bound (R42: -1.066 ns) | R43, 06bae5f |
+| Top setup and hold at sign-off | met | setup +0.513 ns at ss, hold +0.094 ns at ff, every mode (R43: -0.376 ns on coef_ready behind a hold-repair delay cell; R42: -1.066 ns on the read-back lane) | R44, e51521a |
 | Top port skew and clock-pin slew at sign-off | 0.5 ns; 150 ps at tt | 0.160 ns at ss, 0.098 ns at tt, 0.067 ns at ff; 131.53 ps, no pin over (R28: 1.070 ns; 188.11 ps on 26 pins) | R39, 2811cf2 |
-| Core clock 12.0 ns, three modes, flat | met after routing | func and bist: setup -0.541 ns at ss (233 endpoints, miss), +4.125 ns at ff; shift: setup +1.451 ns at ss, no endpoint unconstrained; hold +0.162 ns at ss and -0.067 ns at ff on 2 endpoints (miss) | R43, 06bae5f |
+| Core clock 12.0 ns, three modes, flat | met after routing | func and bist: setup -0.541 ns at ss (232 endpoints, the partitions' context loops, miss), +4.397 ns at ff; shift: setup +1.385 ns at ss, no endpoint unconstrained; hold +0.465 ns at ss and +0.054 ns at ff | R44, e51521a |
 | Static IR drop | partition 1.0%, top 2.0%, 3% per rail | partition 0.010%, top 0.783%, sum 0.794% | R43, 06bae5f |
 | DRC, LVS, antennas | clean | partition and top: DRC and LVS clean, no antenna net over the rule | R43, 06bae5f |
-| Slew at sign-off | 0.5 ns (SDC) | partition: not held to 0.5 ns, repaired and signed off against the library's 1.5 ns, with no pin over that (miss); top 239 pins over at ss, 14 at tt, 4 at ff, worst 2.351 ns (miss) | R43, R41 |
+| Slew at sign-off | 0.5 ns (SDC) | partition: not held to 0.5 ns, repaired and signed off against the library's 1.5 ns, with no pin over that (miss); top 236 pins over at ss, 14 at tt, 4 at ff, worst 2.381 ns (miss) | R44, R41 |
 | Partition power, workload at tt | reported | 28.75 mW | R43, 06bae5f |
-| Strip power, workload at tt | reported | 241.94 mW | R43, 06bae5f |
+| Strip power, workload at tt | reported | 241.91 mW | R44, e51521a |
 
 ## Changes after the RTL freeze
 
@@ -95,21 +95,23 @@ off (open items below).
 
 ## Open items
 
-- Neither level of R43 is signed off. The partition misses setup by
-  0.541 ns at ss on its quad context loop (58 endpoints); its slew and
-  capacitance, open in R42, pass. The top misses setup by 0.376 ns on
-  `coef_ready`, behind a dlygate4sd3_1 that its second ECO round's hold
-  repair put there, hold by 0.017 ns at ff on `seg_last` and `seg_valid`
-  into the dispatcher, and 239 pins exceed 0.5 ns at ss. R43 was built
+- Neither level is signed off. The partition misses setup by 0.541 ns
+  at ss on its quad context loop (58 endpoints, R43); its slew and
+  capacitance, open in R42, pass. The top (R44) meets setup and hold in
+  every mode, and 236 pins exceed 0.5 ns at ss. R43 and R44 were built
   once by make in the working area, with the top's stages through
   detailed routing beside the partition's routes, not again from a clean
   clone.
-- Flat through both levels (R43, `make flat-timing`), hold reads
-  -0.067 ns at ff on the same two dispatcher paths, and the clock's
-  insertion is 6.066 ns at ss against the 6.0 ns limit. The first stage
+- Flat through both levels (R44, `make flat-timing`) the clock's
+  insertion is 6.073 ns at ss against the 6.0 ns limit. The first stage
   of `u_regs.u_core_reset_seen_sync`, which R42's flat run listed as
   unconstrained in shift, is bounded by the reset pins' set_max_delay
   and counted so since c1607d0.
+- A context unit that writes its rows one cycle after the quad takes the
+  rows and the ring out of the loop. Its RTL passed both benches, and
+  its partition read -0.26 ns after the second ECO round against R43's
+  -0.52 ns (R44 record, section 5). It is not on main, because both
+  levels would have to be laid out and signed off again.
 - Stages outside the chain stay in the tree and run by their own
   targets: the top's last repair stage (`make touch-top`, R33 to R35) and
   the partition's third ECO round (`make build/mullion_dec/5_4_eco3.odb`,
