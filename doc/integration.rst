@@ -53,8 +53,10 @@ The SRAM's Liberty view is the kit's without the 0.04 ns slew limit on its
 address and mask pins, which the SDC replaces with 0.5 ns. Its LEF gives
 every input pin a gate area for antenna checks.
 
-The hand-off figures in this note (sections 2 and 8) are from run R28,
-whose layouts ``make handoff`` turned into the hand-off. The clock
+The pin tables of section 2 are generated from run R44's layouts, whose
+pins stand where they stood in R28. The other hand-off figures in this
+note (sections 2 and 8) are from run R28, whose layouts ``make handoff``
+turned into the hand-off. The clock
 figures of section 3.2 are from run R31, whose top was built again from
 R28's detailed route with its clock sinks matched on the extracted wires;
 ``make handoff`` was not run on R31's layouts. The pins of both levels
