@@ -144,8 +144,22 @@ decoded. The rows and the ring then leave the loop.
   endpoints are ``u_context.write_rho[2]`` and the VLC decoder's
   ``left_rho`` and ``window`` registers.
 
-Its final stage, sign-off and a top on its views were not run in this
-session.
+- Its final partition read -0.33 ns, TNS -1.60 ns on the flow's
+  extraction. A sign-off run of the trial partition, into a folder of
+  its own without ``--record``, read the following:
+
+  .. code-block:: text
+
+     fail setup/func/ss_100C_1v60: -0.33096 ns (at least 0), u_vlc.window[0]_reg/Q to
+          u_context.write_rho[2]_reg/D; 14 of 9002 endpoints miss, by 1.602 ns in all
+     fail slew/func/ss_100C_1v60: 5 pins over; worst wire6104/A 1.822 ns (at most 1.5)
+     fail capacitance/func/ss_100C_1v60: 2 pins over; worst _36765_/Y 106.8 fF (at most 85.15)
+
+  Hold was +0.110 ns. The record check failed because the run was not
+  recorded. DRC, LVS, antennas, equivalence and the gate-level runs
+  passed.
+
+No top was laid out on the trial partition's views.
 
 6 Not done
 ==========

@@ -109,8 +109,8 @@ off (open items below).
   and counted so since c1607d0.
 - A context unit that writes its rows one cycle after the quad takes the
   rows and the ring out of the loop. Its RTL passed both benches, and
-  its partition read -0.26 ns after the second ECO round against R43's
-  -0.52 ns (R44 record, section 5). It is not on main, because both
+  its partition's sign-off read setup -0.331 ns on 14 endpoints, against
+  R43's -0.541 ns on 58 (R44 record, section 5). It is not on main, because both
   levels would have to be laid out and signed off again.
 - Stages outside the chain stay in the tree and run by their own
   targets: the top's last repair stage (`make touch-top`, R33 to R35) and
