@@ -211,7 +211,8 @@ Scan shift                 partition 2 chains, top 10 chains, pass; the
 Four-state reset           348 samples, no unknown, pass; the planted
                            unknown fails on reg_ack
 Scan capture               partition 8 patterns, pass; the top's run of 4
-                           patterns had not ended when this was written
+                           patterns was stopped unfinished when R44
+                           replaced the top's netlist
 =========================  ===============================================
 
 The flat run counts the first stage of
