@@ -117,6 +117,9 @@ Scan shift                 partition 2 chains, top 10 chains, pass; the
                            cut-chain copy fails
 Four-state reset           348 samples, no unknown, pass; the planted
                            unknown fails on reg_ack
+Scan capture               partition 8 patterns, top 4 patterns (10
+                           chains, 2,572 outputs, 2,320 s), pass; the
+                           flipped-bit and held-net copies fail
 =========================  ===============================================
 
 Floorplan and IR split were run on R43 and pass. The partition's
@@ -166,7 +169,5 @@ No top was laid out on the trial partition's views.
 
 - No ECO for the partition's context loop (-0.541 ns) or the top's 236
   slew pins. The flat clock insertion of 6.073 ns is not mended.
-- Scan capture on R44's netlists: the partition's 8 patterns pass. The
-  top's run of 4 patterns had not ended when this was written.
 - R44 was built once by make in the working area, after R43, and no
   clean clone rebuilt it.

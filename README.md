@@ -57,7 +57,7 @@ layout, on which the sign-off's clocks check passed at both levels.
 | Top cells of its own | about 12,000 (ceiling 24,000) | 11,057 after synthesis | R43, 06bae5f |
 | Flops per partition, per top | at most 4,400 each | 4,384 and 2,993 on the final netlists (the scan chains' lengths) | R43, 06bae5f |
 | Scan chains | ten of at most 2,200 flops | 2,192 and 2,192 in each partition, 1,499 and 1,494 at the top; the shift simulation passes through all ten on the final netlists, and fails on a cut chain | R44, e51521a |
-| Scan capture | patterns through all chains, one capture | 8 random patterns on the partition and 4 on the strip (10 chains, 2,572 outputs, 2,641 s) match a zero-delay evaluation of the synthesized netlists, on the final netlists; fails on a flipped bit or a held net | R42, 9408ba9 |
+| Scan capture | patterns through all chains, one capture | 8 random patterns on the partition and 4 on the strip (10 chains, 2,572 outputs, 2,320 s) match a zero-delay evaluation of the synthesized netlists, on the final netlists; fails on a flipped bit or a held net | R44, e51521a |
 | Control outputs known after reset (four-state) | no unknown | pass on the final netlists (348 samples); fails with a planted unknown | R44, e51521a |
 | Partition utilization | 50% at RTL freeze | 50% set at freeze, 51.7% of the core synthesized, 55.7% placed, 61.1% routed | R43, 06bae5f |
 | Channels between hard objects | at most 80 um | 78.2 um, column gaps 73.4 um | R20, ca7f153 |
