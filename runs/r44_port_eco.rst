@@ -52,9 +52,12 @@ wires of the abutment stage and routes the top again whole, as after
 every repair of the top. Between these steps it does two things:
 
 - It repairs hold to 0.05 ns. Two hold buffers went in.
-- It gives each delay cell on a path that misses setup the slowest cell
-  of the same width that meets setup and hold by 0.05 ns. ``hold22452``
-  became clkdlybuf4s15_1.
+- It gives each delay cell on a path that misses setup the first cell
+  of its list, of the same width, that meets setup and hold by 0.05 ns.
+  For a dlygate4sd3_1 the list holds clkdlybuf4s15_1 ahead of
+  clkdlybuf4s25_1, which is slower, so the choice is not the slowest
+  cell that would meet both. ``hold22452`` became clkdlybuf4s15_1, and
+  clkdlybuf4s25_1 was not tried.
 
 Two trial runs outside make stopped before the stage worked. The first
 read a timing path after a cell had been replaced and hit an assertion

@@ -8,9 +8,9 @@
 # the cycle, and sign-off read -0.376 ns there; at ff, seg_last and
 # seg_valid missed hold by 17 and 11 ps into the dispatcher (R43). This
 # stage reads the extracted wires of the stage before, repairs hold
-# misses, and gives a delay cell on a path that misses setup the slowest
-# cell of its own width that meets setup and hold. The top is then
-# routed again whole, as after every repair of the top.
+# misses, and gives a delay cell on a path that misses setup the first
+# cell of the list below, of its own width, that meets setup and hold.
+# The top is then routed again whole, as after every repair of the top.
 
 source $::env(FLOW_DIR)/load.tcl
 set ports_input $::env(PORTS_INPUT)
@@ -47,7 +47,10 @@ repair_step "ports: hold repair" "repair_timing -hold -hold_margin $ports_margin
 # Delay cells on setup misses
 # ----------------------------------------------------------------------------
 
-# Candidates from the slowest down, each as wide as the cell it replaces
+# Candidates in the order tried. Only those as wide as the cell they
+# replace are tried, so a dlygate4sd3_1 (3.68 um) can become a
+# clkdlybuf4s15_1 or a clkdlybuf4s25_1, in that order, and the two
+# 3.22 um cells serve only each other.
 set delay_masters {
     sky130_fd_sc_hd__dlygate4sd3_1
     sky130_fd_sc_hd__dlygate4sd2_1
