@@ -179,6 +179,19 @@ DR-34  the partition's SDCs set no slew limit, so its  moderate  open: with 0.5 
        0.73 ns                                                   limit was taken out again
 =====  ==============================================  ========  ===============================================  ==========================================
 
+The context unit then takes the decoded rho into a register and writes its
+row registers and the ring one cycle after the quad, so that the row
+registers leave the quad context loop (plan section 2.8). That change was
+given, with the requirements and the plan, to a reviewer who had no part
+in it. Whole blocks with and without stalls, row ends, the change from one
+block to the next, ring pushes at one and two entries, a core reset
+between a quad and its write, and scan shift were worked by hand, and no
+fault was shown. The plan had given the row-end read as fifteen cycles
+after the write, where it is twelve, and now says so. The ring's valid flag
+can drop for a cycle where a pop meets the delayed push, which delays the
+refinement by at most a cycle per stripe. The workload run measures 8.000
+samples per cycle with it (R45).
+
 5 Results
 =========
 

@@ -270,8 +270,19 @@ rho, and which decides whether the MEL reader advances. A pair's U-VLC
 bits stay out of the loop: the second quad of a pair leaves them in the
 buffer, their length is decoded during the next cycle, and the next pair's
 first quad reads its window past them from a registered offset and drops
-them with its own codeword. The loop carries
-no clock skew of its own. Useful skew, where the flow adds any, stays
+them with its own codeword.
+
+The selected rho leaves the loop at the next quad's left rho, the
+exponent and U-VLC registers and the MEL reader. The context unit takes it
+into a register and writes it into its row registers and the ring one
+cycle after the quad. The row above the next quad never needs that write.
+Quad x writes columns 2x and 2x+1, while quad x+1 reads columns 2x+1 to
+2x+4 of the row above, which the current row has not yet reached. At the
+end of a row the next quad reads columns -1 to 2 of the row just
+finished, which quads 0 and 1 wrote at least twelve cycles before. A ring
+entry is pushed once in 32 quads, so the delayed push cannot meet a full
+ring that the advance did not already see. The loop carries no clock skew
+of its own. Useful skew, where the flow adds any, stays
 within the partition's skew budget of section 8.
 
 3 Top units

@@ -31,8 +31,11 @@ module mullion_dec_context (
     // ========================================================================
 
     // One register serves as the bottom row above and the bottom row being
-    // written, because quad x overwrites columns 2x and 2x+1 only after the
-    // context of quad x+1 has read columns 2x+1 to 2x+4.
+    // written. Quad x's columns 2x and 2x+1 are written one cycle after the
+    // quad, by when the context of quad x+1 has read columns 2x+1 to 2x+4.
+    // At the end of a row the next quad is column 0, whose window, columns
+    // -1 to 2, was written many quads before, so the window never waits for
+    // the quad being decoded.
     reg  [31:0] bottom_row;
     reg  [31:0] top_row;
 
@@ -41,20 +44,40 @@ module mullion_dec_context (
     wire [3:0]  next_column  = quad_column + 4'd1;
     wire [3:0]  next_pair    = row_end ? line_pair + 4'd1 : line_pair;
 
+    reg         write_pending;
+    reg         write_ring;
+    reg  [3:0]  write_rho;
+    reg  [3:0]  write_column;
+
+    always @(posedge clk_core or negedge rst_core_n) begin
+        if (!rst_core_n) begin
+            write_pending <= 1'b0;
+            write_ring    <= 1'b0;
+        end else begin
+            write_pending <= advance;
+            write_ring    <= advance && ring_row;
+        end
+    end
+
+    always @(posedge clk_core) begin
+        write_rho    <= rho;
+        write_column <= quad_column;
+    end
+
     reg  [31:0] bottom_written;
     reg  [31:0] top_written;
-    reg  [33:0] source;
 
     always @(*) begin
         bottom_written = bottom_row;
         top_written    = top_row;
-        bottom_written[2 * quad_column]     = rho[1];
-        bottom_written[2 * quad_column + 1] = rho[3];
-        top_written[2 * quad_column]        = rho[0];
-        top_written[2 * quad_column + 1]    = rho[2];
-        // columns -1 to 32 of the row above the next quad
-        source = {1'b0, row_end ? bottom_written : bottom_row, 1'b0};
+        bottom_written[2 * write_column]     = write_rho[1];
+        bottom_written[2 * write_column + 1] = write_rho[3];
+        top_written[2 * write_column]        = write_rho[0];
+        top_written[2 * write_column + 1]    = write_rho[2];
     end
+
+    // columns -1 to 32 of the row above the next quad
+    wire [33:0] source = {1'b0, bottom_row, 1'b0};
 
     wire [3:0] window = source[2 * next_column +: 4];
 
@@ -78,7 +101,7 @@ module mullion_dec_context (
 
     mullion_clock_gate u_row_gate (
         .clk       (clk_core),
-        .enable    (advance),
+        .enable    (write_pending),
         .test_se   (test_se),
         .gated_clk (row_clock)
     );
@@ -97,7 +120,7 @@ module mullion_dec_context (
     reg                      ring_write;
     reg  [1:0]               ring_count;
 
-    wire ring_push = advance && ring_row;
+    wire ring_push = write_ring;
     wire ring_pop  = ring_valid && ring_ready;
 
     assign advance_ready = !ring_row || (ring_count != 2'd2);
