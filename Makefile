@@ -134,7 +134,7 @@ place-dec:     $(DEC)/3_place.odb $(DEC)/3_place.png
 cts-dec:       $(DEC)/4_cts.odb
 grt-dec:       $(DEC)/5_1_grt.odb
 route-dec:     $(DEC)/5_2_route.odb
-eco-dec:       $(DEC)/5_4_leaf.odb
+eco-dec:       $(DEC)/5_4_drive.odb
 final-dec:     $(DEC)/final.odb
 gds-dec:       $(DEC)/final.gds
 views-dec:     $(DEC)/mullion_dec.lef $(DEC)/mullion_dec_slow.lib $(DEC)/mullion_dec_fast.lib \
@@ -266,13 +266,24 @@ $(DEC)/5_4_leaf.odb: $(DEC)/5_4_leaf.stamp
 	env $(DEC_ENV) RCX_RULES_DIR=$(RCX_RULES_DIR) STAGE=5_4_eco $(call run_openroad,flow/extract.tcl,5_4_eco_extract)
 	env $(DEC_ENV) LEAF_INPUT=5_4_eco $(call run_openroad,flow/mullion_dec/leaf.tcl,5_4_leaf)
 
+# Drivers over their slew or capacitance limit, and the setup misses left
+# on the extracted wires, are sized up, and the changed nets routed again
+# in place (flow/mullion_dec/drive.tcl).
+DEC_DRIVE_IN := $(DEC_COMMON) flow/routing.tcl flow/extract.tcl $(RCX_RULES) flow/mullion_dec/drive.tcl \
+    $(DEC)/5_4_leaf.odb
+$(DEC)/5_4_drive.stamp: $(DEC_DRIVE_IN) FORCE
+	$(call stamp,$(DEC_DRIVE_IN),$(DEC_ENV))
+$(DEC)/5_4_drive.odb: $(DEC)/5_4_drive.stamp
+	env $(DEC_ENV) RCX_RULES_DIR=$(RCX_RULES_DIR) STAGE=5_4_leaf $(call run_openroad,flow/extract.tcl,5_4_leaf_extract)
+	env $(DEC_ENV) DRIVE_INPUT=5_4_leaf DRIVE_STAGE=5_4_drive $(call run_openroad,flow/mullion_dec/drive.tcl,5_4_drive)
+
 # Abutting cell pairs that the kit's deck reports under npc.2 are pulled
 # apart on the routed database, and their nets routed again.
-DEC_ABUT_IN := $(DEC_COMMON) flow/routing.tcl flow/abutment.tcl $(DEC)/5_4_leaf.odb
+DEC_ABUT_IN := $(DEC_COMMON) flow/routing.tcl flow/abutment.tcl $(DEC)/5_4_drive.odb
 $(DEC)/5_5_abutment.stamp: $(DEC_ABUT_IN) FORCE
 	$(call stamp,$(DEC_ABUT_IN),$(DEC_ENV))
 $(DEC)/5_5_abutment.odb: $(DEC)/5_5_abutment.stamp
-	env $(DEC_ENV) ABUT_INPUT=5_4_leaf $(call run_openroad,flow/abutment.tcl,5_5_abutment)
+	env $(DEC_ENV) ABUT_INPUT=5_4_drive $(call run_openroad,flow/abutment.tcl,5_5_abutment)
 
 DEC_FINAL_IN := $(DEC_COMMON) flow/final.tcl flow/extract.tcl $(RCX_RULES) $(DEC)/5_5_abutment.odb
 $(DEC)/final.stamp: $(DEC_FINAL_IN) FORCE

@@ -224,7 +224,7 @@ off (open items below).
 | `make test` | the test command: model tests, the sign-off function group on the RTL (design, bench, coverage, mutants), the BIST fault campaign and the read round-trip runs, the partition's flow through placement with its early, placement and floorplan checks |
 | `make test-bist`, `make test-reads` | every BIST fault record in a run of its own, and the workload, stalls and dense runs with the read probe bound in, each followed by its run on a bad input that must fail |
 | `make place-dec`, `make route-dec`, `make final-dec`, `make gds-dec` | the partition's flow through a stage (likewise `-top`); each stage is redone when the content of its inputs changes |
-| `make eco-dec` | the partition's ECO rounds on its routed database and the stage that puts the context loop's window registers on one clock leaf (`5_4_leaf`) |
+| `make eco-dec` | the partition's ECO rounds on its routed database, the stage that puts the context loop's window registers on one clock leaf (`5_4_leaf`), and the stage that sizes up drivers over their slew or capacitance limit and cells on setup misses on the extracted wires (`5_4_drive`) |
 | `make eco-top` | the top's two ECO rounds on its routed database, each first matching the clock sinks to the partitions' registers on the extracted wires (`flow/mullion_t1/clock_match.tcl`), then the hold stage of each test mode |
 | `make build/mullion_t1/5_6_ports.odb` | the top's port-path stage after its ECO rounds (`flow/mullion_t1/ports.tcl`): hold repair, delay cells on setup misses replaced by faster ones of the same width, the top routed again whole; `make final-top` runs it |
 | `make touch-top` | the trial stage `5_4_touch` (the test-mode reset bound with its setup and hold repair and one antenna pass, routed in place; `TOUCH_SLEW=1` adds the slew repair of R33 and R34), outside the chain: its routes opened six trunk nets (R34, R35) |
