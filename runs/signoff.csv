@@ -2,19 +2,19 @@ name,figure,value
 mullion_dec,bench_cycles,41199
 mullion_dec,bench_dense_block_cycles,654
 mullion_dec,bench_samples_per_cycle,2
-mullion_dec,cell_area_um2,287994
+mullion_dec,cell_area_um2,286763
 mullion_dec,core_area_um2,484264
 mullion_dec,die_area_um2,492172
-mullion_dec,excepted_endpoints,1708
+mullion_dec,excepted_endpoints,1716
 mullion_dec,exceptions,8
-mullion_dec,hold_slack_ns,0.103983
+mullion_dec,hold_slack_ns,0.110145
 mullion_dec,max_delays_ns,7
 mullion_dec,period_ns,12
-mullion_dec,power_mw,28.7524
-mullion_dec,setup_slack_ns,-0.540544
-mullion_dec,synth_cells,32177
-mullion_dec,timed_endpoints,19102
-mullion_dec,wire_length_um,1.32872e+06
+mullion_dec,power_mw,28.3008
+mullion_dec,setup_slack_ns,0.020472
+mullion_dec,synth_cells,32101
+mullion_dec,timed_endpoints,19110
+mullion_dec,wire_length_um,1.32843e+06
 mullion_t1,bench_arbitration_wait_cycles,4
 mullion_t1,bench_band_block_cycles,508
 mullion_t1,bench_band_samples_per_cycle,8
