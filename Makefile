@@ -269,8 +269,8 @@ $(DEC)/5_4_leaf.odb: $(DEC)/5_4_leaf.stamp
 # Drivers over their slew or capacitance limit, and the setup misses left
 # on the extracted wires, are sized up, and the changed nets routed again
 # in place (flow/mullion_dec/drive.tcl).
-DEC_DRIVE_IN := $(DEC_COMMON) flow/routing.tcl flow/extract.tcl $(RCX_RULES) flow/mullion_dec/drive.tcl \
-    $(DEC)/5_4_leaf.odb
+DEC_DRIVE_IN := $(DEC_COMMON) flow/routing.tcl flow/extract.tcl $(RCX_RULES) flow/drive_strength.tcl \
+    flow/mullion_dec/drive.tcl $(DEC)/5_4_leaf.odb
 $(DEC)/5_4_drive.stamp: $(DEC_DRIVE_IN) FORCE
 	$(call stamp,$(DEC_DRIVE_IN),$(DEC_ENV))
 $(DEC)/5_4_drive.odb: $(DEC)/5_4_drive.stamp
@@ -466,8 +466,8 @@ $(TOP)/5_5_abutment.odb: $(TOP)/5_5_abutment.stamp
 
 # Port paths that the ECO rounds' hold repairs left short of setup or hold
 # are mended on the extracted wires (flow/mullion_t1/ports.tcl).
-TOP_PORTS_IN := $(TOP_COMMON) flow/routing.tcl flow/extract.tcl $(RCX_RULES) flow/mullion_t1/ports.tcl \
-    $(TOP)/5_5_abutment.odb
+TOP_PORTS_IN := $(TOP_COMMON) flow/routing.tcl flow/extract.tcl $(RCX_RULES) flow/drive_strength.tcl \
+    flow/mullion_t1/ports.tcl $(TOP)/5_5_abutment.odb
 $(TOP)/5_6_ports.stamp: $(TOP_PORTS_IN) FORCE
 	$(call stamp,$(TOP_PORTS_IN),$(TOP_ENV))
 $(TOP)/5_6_ports.odb: $(TOP)/5_6_ports.stamp

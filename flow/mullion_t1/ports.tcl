@@ -7,9 +7,10 @@
 # behind the coef_ready input buffer, on a path that starts 5.4 ns into
 # the cycle, and sign-off read -0.376 ns there; at ff, seg_last and
 # seg_valid missed hold by 17 and 11 ps into the dispatcher (R43). This
-# stage reads the extracted wires of the stage before, repairs hold
-# misses, and gives a delay cell on a path that misses setup the first
-# cell of the list below, of its own width, that meets setup and hold.
+# stage reads the extracted wires of the stage before, sizes up drivers
+# over the slew limit, repairs hold misses, and gives a delay cell on a
+# path that misses setup the first cell of the list below, of its own
+# width, that meets setup and hold.
 # The top is then routed again whole, as after every repair of the top.
 
 source $::env(FLOW_DIR)/load.tcl
@@ -32,6 +33,19 @@ set kept [guide_lines]
 
 # As in the ECO rounds, the repairs read fresh global routes.
 global_route -congestion_iterations 10 -resistance_aware {*}$congestion_flags
+
+# ----------------------------------------------------------------------------
+# Drive strength
+# ----------------------------------------------------------------------------
+
+# A driver over the SDC's slew limit on the extracted wires takes the next
+# stronger cell of its kind, at most twice, and no buffer is added. In R45
+# a clkbuf_2 of a clock_match chain drove a split leaf driver and the copy
+# that the split had placed by the far half of its sinks, with 1.31 ns of
+# slew at ss, and the two registers behind the copy arrived 0.56 ns after
+# every other sink of the strip.
+source $::env(FLOW_DIR)/drive_strength.tcl
+size_up_drivers 2
 
 # ----------------------------------------------------------------------------
 # Hold
