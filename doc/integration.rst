@@ -53,7 +53,7 @@ The SRAM's Liberty view is the kit's without the 0.04 ns slew limit on its
 address and mask pins, which the SDC replaces with 0.5 ns. Its LEF gives
 every input pin a gate area for antenna checks.
 
-The pin tables of section 2 are generated from run R44's layouts, whose
+The pin tables of section 2 are generated from run R46's layouts, whose
 pins stand where they stood in R28. The other hand-off figures in this
 note (sections 2 and 8) are from run R28, whose layouts ``make handoff``
 turned into the hand-off. The clock

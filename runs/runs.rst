@@ -199,6 +199,24 @@ R44    e51521a  mullion_t1   port stage   +0.39    0.00     +0.08     --        
 R44    e51521a  mullion_t1   sign-off     +0.513   0.00     +0.094    149       0      251,803       (whole run: OPEN, 28 pass; electrical 236 pins, levels)
 R44    e51521a  both         flat         -0.541   -54.49   +0.054    --        --     --            (func at ss: the partitions' context loops; shift +1.385)
 R44    --       mullion_dec  ECO round 2  -0.26    -1.28    --        --        --     --            (context unit trial RTL, flow's extraction; not on main)
+R45    84a1d56  mullion_dec  synthesis    --       --       --        --        --     251,299       row-write context (record r45_row_write); 32,101 cells
+R45    84a1d56  mullion_dec  global rte   -0.90    -17.78   +0.11     0         --     --            (after repair, slow-corner estimates)
+R45    84a1d56  mullion_dec  routed       -2.93    -109.02  +0.10     --        0      --            (extracted, before the ECO)
+R45    84a1d56  mullion_dec  ECO round 1  -0.94    -10.28   +0.11     --        0      --            (extracted; 331 cells, routed whole)
+R45    84a1d56  mullion_dec  ECO round 2  -0.26    -1.28    +0.11     --        0      --            (extracted; 139 cells in place, then shift hold)
+R45    84a1d56  mullion_dec  window leaf  -0.33    -1.60    +0.11     --        0      --            (extracted)
+R45    d642778  mullion_dec  final        +0.02    0.00     +0.11     --        0      294,814       (after the drive stage: 2 buffers, 4 cells sized up, 19 nets in place)
+R45    d642778  mullion_dec  sign-off     +0.020   0.00     +0.110    --        0      286,763       (whole run: PASS, 29 pass)
+R45    d642778  mullion_t1   global rte   +0.61    0.00     +0.01     106       --     --            (78 before repair; on the row-write partition's views)
+R45    d642778  mullion_t1   routed       +0.64    0.00     +0.05     --        0      --            (extracted, before the ECO)
+R45    d642778  mullion_t1   ECO round 1  -0.29    -0.97    -0.05     --        0      --            (extracted; 628 cells, routed whole)
+R45    d642778  mullion_t1   ECO round 2  -0.11    -0.17    +0.08     --        0      --            (extracted; 122 cells, routed whole; coef_ready delay cell)
+R45    d642778  mullion_t1   port stage   +0.59    0.00     +0.08     --        0      --            (1 delay cell replaced, routed whole; flow's extraction of the final)
+R45    d642778  mullion_t1   sign-off     +0.527   0.00     +0.077    106       0      252,445       (whole run: OPEN, 29 pass; electrical 201 pins)
+R45    d642778  both         flat         +0.020   0.00     +0.041    --        --     --            (setup met in every mode; insertion 6.618 ns, skew 1.099 ns at ss)
+R46    a2da59b  mullion_t1   port stage   +0.63    0.00     +0.08     --        0      --            sizing in the port stage (record r45_row_write); 37 cells, routed whole
+R46    a2da59b  mullion_t1   sign-off     +0.563   0.00     +0.077    106       0      252,699       (whole run: OPEN, 29 pass; electrical 155 pins)
+R46    a2da59b  both         flat         +0.020   0.00     +0.038    --        --     --            (setup met in every mode; insertion 6.057 ns, skew 0.560 ns at ss)
 =====  =======  ===========  ===========  =======  =======  ========  ========  =====  ============  ==================================
 
 Rows of R3, R11 and R16 count the SRAMs and the partitions in the area. The placed top's hold figure is

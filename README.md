@@ -7,83 +7,83 @@ code-block every 512 cycles, so the array delivers 8 samples per cycle
 (667 Msample/s). The top (`mullion_t1`) holds the dispatcher, the output
 merger, the memory BIST, the register block and eight 512x32 1RW+1R SRAMs.
 
-![Routed top level with its four partitions and eight SRAMs, run R43](runs/img/r43_mullion_t1_final.png)
+![Routed top level with its four partitions and eight SRAMs, run R46](runs/img/r46_mullion_t1_final.png)
 
-The RTL was changed after its freeze to mend five faults (below). Run R42
-(`runs/r42_new_layout.rst`) laid both levels out again on it, and run R43
-(`runs/r43_lane_and_estimates.rst`) again with the top's read-back lane
-gates in the margins and the partition's slow-corner estimates at the
-maximum rules' wire resistance. Run R44 (`runs/r44_port_eco.rst`) added
-a port-path ECO stage on the routed top. Neither level is signed off.
+The RTL was changed after its freeze to mend five faults and to take the
+context unit's row registers out of the quad context loop (below). Run
+R45 (`runs/r45_row_write.rst`) laid both levels out again on it, with a
+partition stage that sizes up drivers on the extracted wires, and run
+R46 (same record) added that sizing to the top's port stage. The
+partition is signed off. The top is not, because of slew.
 
-The partition's sign-off run gives SIGNOFF OPEN with 28 checks passed,
-among them DRC, LVS, antenna, routing, clocks, electrical, IR drop,
-equivalence and the gate-level runs, and one miss: setup -0.541 ns at ss
-on the quad context loop (58 endpoints, TNS -13.62 ns; hold +0.104 ns at
-ff; run R43). The top's run on R44 gives SIGNOFF OPEN with 28 checks
-passed, among them setup (+0.513 ns at ss) and hold (+0.094 ns at ff) in
-every mode, the crossings, the bench and the gate-level runs, and two
-open checks: slew over 0.5 ns on 236 pins at ss, and the partition's
-open verdict. Flat through both levels (`make flat-timing`, R44) setup
-reads -0.541 ns at ss in func and bist, on the partitions' context loops,
-and +1.385 ns in shift, hold +0.054 ns at ff, and the clock's insertion
-is 6.073 ns at ss against 6.0 ns.
+The partition's sign-off run (R45) gives SIGNOFF PASS with 29 checks
+passed: setup +0.020 ns at ss, hold +0.110 ns at ff, no slew or
+capacitance pin over the library's limits, DRC and LVS clean. The top's
+run on R46 gives SIGNOFF OPEN with 29 checks passed, among them setup
+(+0.563 ns at ss) and hold (+0.077 ns at ff) in every mode, the levels,
+the crossings, the bench and the gate-level runs, and one open check:
+slew over 0.5 ns on 155 pins at ss. Flat through both levels
+(`make flat-timing`, R46) setup is met in every mode (+0.020 ns at ss in
+func and bist, +0.892 ns in shift) and hold by 0.038 ns at ff. The
+clock's insertion is 6.057 ns at ss against 6.0 ns, and its skew 0.560
+ns.
 
-The layouts of R37 and R39 met more: the partition signed off with setup
-+0.0225 ns (R28, again in release R39), and the top met setup by
-+0.199 ns with 163 slew pins open. They carry the RTL before the mends,
-whose new tests fail on them, so they are no longer the layouts of
-record. R40 (`runs/r40_met5_over_macros.rst`) found that the global
-router counts every layer over a partition or an SRAM as full, so the
-top's long nets go round the partitions on met1 and met2.
+The partition is still held to the library's 1.5 ns slew and not to the
+specification's 0.5 ns (open items). R40 (`runs/r40_met5_over_macros.rst`)
+found that the global router counts every layer over a partition or an
+SRAM as full, so the top's long nets go round the partitions on met1 and
+met2.
 
 ## Targets and results
 
 Each figure names the run record in `runs/` and the commit it was made on.
 
-Rows that name R39 or an earlier run were not measured again on R43's
-layout, on which the sign-off's clocks check passed at both levels.
+Rows that name R39 or an earlier run were not measured again on the
+layouts of R45 and R46, on which the sign-off's clocks check passed at
+both levels.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Array throughput | at least 8.0 samples per cycle | 8 on the workload and 8 on the stream of blocks with MagSgn bands of 9 and 10 bits (the sign-off bench on the RTL); the workload and dense runs also pass on the final netlists, which print no figure | R43, 06bae5f |
+| Array throughput | at least 8.0 samples per cycle | 8 on the workload and 8 on the stream of blocks with MagSgn bands of 9 and 10 bits (the sign-off bench on the RTL); the workload and dense runs also pass on the final netlists, which print no figure | R46, a2da59b |
 | Read request to input register | at most 4 cycles | 4 on every segment and coefficient read, measured at the partitions' pins by a probe that the sign-off's bench may not hold (9,449 and 22,631 reads in the workload); the sign-off's workload prints the bound | R24, 0488fa0 |
 | BIST run | at most 12,000 cycles | 5,150 | R22, 4e046d4 |
-| Block with a MagSgn band within 0.8 words per cycle, first to last beat | 508 cycles (full rate) | 508 at 6 to 12 magnitude bits in rows 8 to 15, on the RTL | R43, 06bae5f |
-| Dense block, last word to last beat | reported; at most 1,024 cycles (plan 2.7) | 659 in the strip, 654 at the partition's own ports | R43, 06bae5f |
+| Block with a MagSgn band within 0.8 words per cycle, first to last beat | 508 cycles (full rate) | 508 at 6 to 12 magnitude bits in rows 8 to 15, on the RTL | R46, a2da59b |
+| Dense block, last word to last beat | reported; at most 1,024 cycles (plan 2.7) | 659 in the strip, 654 at the partition's own ports | R46, a2da59b |
 | Mutants caught by the bench | 26 of 30, and 14 of 20 in control logic | top 28 of 30 and 19 of 20; partition 30 of 30 and 18 of 20 on its own testbench; each survivor traced (below) | R24, 0488fa0 and fbb6cbb |
 | Coverage of lines and branches | 90% each | partition 100% and 100% on its own testbench, strip 99.63% and 99.50%, CxtVLC table left out | R24, fbb6cbb |
-| Partition cells | about 17,000 (ceiling 34,000) | 32,177 after synthesis | R43, 06bae5f |
-| Top cells of its own | about 12,000 (ceiling 24,000) | 11,057 after synthesis | R43, 06bae5f |
-| Flops per partition, per top | at most 4,400 each | 4,384 and 2,993 on the final netlists (the scan chains' lengths) | R43, 06bae5f |
-| Scan chains | ten of at most 2,200 flops | 2,192 and 2,192 in each partition, 1,499 and 1,494 at the top; the shift simulation passes through all ten on the final netlists, and fails on a cut chain | R44, e51521a |
-| Scan capture | patterns through all chains, one capture | 8 random patterns on the partition and 4 on the strip (10 chains, 2,572 outputs, 2,320 s) match a zero-delay evaluation of the synthesized netlists, on the final netlists; fails on a flipped bit or a held net | R44, e51521a |
-| Control outputs known after reset (four-state) | no unknown | pass on the final netlists (348 samples); fails with a planted unknown | R44, e51521a |
-| Partition utilization | 50% at RTL freeze | 50% set at freeze, 51.7% of the core synthesized, 55.7% placed, 61.1% routed | R43, 06bae5f |
+| Partition cells | about 17,000 (ceiling 34,000) | 32,101 after synthesis | R45, d642778 |
+| Top cells of its own | about 12,000 (ceiling 24,000) | 11,057 after synthesis | R46, a2da59b |
+| Flops per partition, per top | at most 4,400 each | 4,394 and 2,993 on the final netlists (the scan chains' lengths) | R46, a2da59b |
+| Scan chains | ten of at most 2,200 flops | 2,197 and 2,197 in each partition, 1,499 and 1,494 at the top; the shift simulation passes through all ten on the final netlists, and fails on a cut chain | R46, a2da59b |
+| Scan capture | patterns through all chains, one capture | 8 random patterns on the partition and 4 on the strip (10 chains, 2,572 outputs) match a zero-delay evaluation of the synthesized netlists, on the final netlists; fails on a flipped bit or a held net | R46, a2da59b |
+| Control outputs known after reset (four-state) | no unknown | pass on the final netlists (348 samples); fails with a planted unknown | R46, a2da59b |
+| Partition utilization | 50% at RTL freeze | 50% set at freeze, 51.9% of the core synthesized, 60.9% routed | R45, d642778 |
 | Channels between hard objects | at most 80 um | 78.2 um, column gaps 73.4 um | R20, ca7f153 |
 | Capture flops beside their SRAM pins | within the pin's 27.6 fF | placed by script beside their pins; at most 13.1 um on the routed top of R21 | R21, 63748c4 |
 | Partition clock insertion, plan budget | 2.4 ns to its latest register | port registers at 2.401 ns on average at ss and the latest port register at 2.561 ns, at sign-off; the latest of all registers is not reported (miss on the port registers) | R28, 4d91604 |
 | Partition clock skew | 0.3 ns, useful skew included | port registers within 0.160 ns of their mean at sign-off; 0.249 ns over all registers; no useful skew (the window registers of the context loop share one leaf, R28) | R28, 4d91604 |
-| Clock insertion through the hierarchy | at most 6.0 ns | 6.073 ns at ss (miss) and 2.374 ns at ff, flat on the routed strip (R43: 6.066 ns, R39: 5.979 ns) | R44, e51521a |
-| Clock skew | at most 0.7 ns | 0.631 ns at ss and 0.261 ns at ff, nominal; 1.177 and 0.474 ns with the derates (R39: 0.524 ns) | R44, e51521a |
-| Partition setup and hold, ss and ff, func and shift | met | setup -0.541 ns at ss in func (u_vlc.window[3] to u_context.above[1], 58 endpoints, miss), hold +0.104 ns at ff, at sign-off | R43, 06bae5f |
+| Clock insertion through the hierarchy | at most 6.0 ns | 6.057 ns at ss (miss) and 2.386 ns at ff, flat on the routed strip; the latest sinks are merger lane words (R45: 6.618 ns, R44: 6.073 ns, R39: 5.979 ns) | R46, a2da59b |
+| Clock skew | at most 0.7 ns | 0.560 ns at ss and 0.242 ns at ff, nominal; 1.109 and 0.458 ns with the derates (R45: 1.099 ns, R44: 0.631 ns) | R46, a2da59b |
+| Partition setup and hold, ss and ff, func and shift | met | setup +0.020 ns at ss in func (u_vlc.window[0] to itself), hold +0.110 ns at ff, at sign-off (R43: -0.541 ns on 58 endpoints) | R45, d642778 |
 | Partition clock-pin slew at tt | 150 ps (sign-off) | 112.46 ps, no pin over (315.88 ps on 1,425 pins in R24) | R28, 4d91604 |
-| Top global routing | no overflow | 149 overflows after repair, 120 before (R42: 93, R39: 39); no router violation after the first ECO round (miss) | R43, 06bae5f |
-| Top setup and hold at sign-off | met | setup +0.513 ns at ss, hold +0.094 ns at ff, every mode (R43: -0.376 ns on coef_ready behind a hold-repair delay cell; R42: -1.066 ns on the read-back lane) | R44, e51521a |
+| Top global routing | no overflow | 106 overflows after repair, 78 before (R43: 149, R39: 39); no router violation after detailed routing (miss) | R45, d642778 |
+| Top setup and hold at sign-off | met | setup +0.563 ns at ss, hold +0.077 ns at ff, every mode (R45: +0.527 and +0.077 ns; R43: -0.376 ns on coef_ready behind a hold-repair delay cell) | R46, a2da59b |
 | Top port skew and clock-pin slew at sign-off | 0.5 ns; 150 ps at tt | 0.160 ns at ss, 0.098 ns at tt, 0.067 ns at ff; 131.53 ps, no pin over (R28: 1.070 ns; 188.11 ps on 26 pins) | R39, 2811cf2 |
-| Core clock 12.0 ns, three modes, flat | met after routing | func and bist: setup -0.541 ns at ss (232 endpoints, the partitions' context loops, miss), +4.397 ns at ff; shift: setup +1.385 ns at ss, no endpoint unconstrained; hold +0.465 ns at ss and +0.054 ns at ff | R44, e51521a |
-| Static IR drop | partition 1.0%, top 2.0%, 3% per rail | partition 0.010%, top 0.783%, sum 0.794% | R43, 06bae5f |
-| DRC, LVS, antennas | clean | partition and top: DRC and LVS clean, no antenna net over the rule | R43, 06bae5f |
-| Slew at sign-off | 0.5 ns (SDC) | partition: not held to 0.5 ns, repaired and signed off against the library's 1.5 ns, with no pin over that (miss); top 236 pins over at ss, 14 at tt, 4 at ff, worst 2.381 ns (miss) | R44, R41 |
-| Partition power, workload at tt | reported | 28.75 mW | R43, 06bae5f |
-| Strip power, workload at tt | reported | 241.91 mW | R44, e51521a |
+| Core clock 12.0 ns, three modes, flat | met after routing | func and bist: setup +0.020 ns at ss, +4.323 ns at ff; shift: setup +0.892 ns at ss, no endpoint unconstrained; hold +0.347 ns at ss and +0.038 ns at ff (R44: -0.541 ns on the context loops) | R46, a2da59b |
+| Static IR drop | partition 1.0%, top 2.0%, 3% per rail | partition 0.010%, top 0.778%, sum 0.788% | R46, a2da59b |
+| DRC, LVS, antennas | clean | partition and top: DRC and LVS clean, no antenna net over the rule | R45 and R46, a2da59b |
+| Slew at sign-off | 0.5 ns (SDC) | partition: not held to 0.5 ns, repaired and signed off against the library's 1.5 ns, with no pin over that, worst 1.465 ns (miss); top 155 pins over at ss, 28 at tt, 2 at ff, worst 1.479 ns (miss; R45 201 pins) | R46, R45, R41 |
+| Partition power, workload at tt | reported | 28.30 mW | R45, d642778 |
+| Strip power, workload at tt | reported | 240.27 mW | R46, a2da59b |
 
 ## Changes after the RTL freeze
 
-The changes below were made to the frozen RTL and constraints, each to
-mend a fault with its failing case (plan review DR-30 to DR-34). Runs R42
-and R43 laid both levels out again on them, and neither level is signed
-off (open items below).
+The changes below were made to the frozen RTL and constraints. The first
+five mend a fault each, with its failing case (plan review DR-30 to
+DR-34). The last takes the context unit's row registers out of the quad
+context loop, whose setup the partition missed. Runs R45 and R46 laid
+both levels out on all of them. The partition is signed off and the top
+is not (open items below).
 
 | Change | Reason | Test |
 |---|---|---|
@@ -92,26 +92,35 @@ off (open items below).
 | BIST outcome held through core reset and cleared only while the request is seen low; an answer that met a core reset is taken as REFUSED (d1f12e2) | a core reset during the answer cleared the outcome 50 ps before the register block took it into two flops | `make test-outcome` |
 | MagSgn reader window 64 to 120 bits (65e4f91) | the window emptied above about 16 bits per cycle, so a band within the stream's 0.8 words per cycle took up to 574 cycles and a stream of such blocks gave 7.77 samples per cycle | bench run dense, band case |
 | Partition SDCs holding every net to 0.5 ns: tried in e7a951d and taken out again | the partition's repair and sign-off use the library's 1.5 ns, and its outputs reached the top at up to 0.73 ns; held to 0.5 ns the placed partition filled 62.8% of its core against the floorplan check's 60% and kept 8 global-route overflows (R41), so the limit waits for a layout that meets it (miss) | none yet |
+| Context unit: the decoded rho is registered and written into the rows and the ring one cycle after the quad (84a1d56) | the partition missed setup by 0.541 ns at ss on the quad context loop, whose worst endpoints were the row registers and the ring entries 300 to 600 um from the VLC decoder (R43) | every bench run of both levels, with unchanged cycle counts; the change's review is in the design review, section 4 |
 
 ## Open items
 
-- Neither level is signed off. The partition misses setup by 0.541 ns
-  at ss on its quad context loop (58 endpoints, R43); its slew and
-  capacitance, open in R42, pass. The top (R44) meets setup and hold in
-  every mode, and 236 pins exceed 0.5 ns at ss. R43 and R44 were built
-  once by make in the working area, with the top's stages through
-  detailed routing beside the partition's routes, not again from a clean
-  clone.
-- Flat through both levels (R44, `make flat-timing`) the clock's
-  insertion is 6.073 ns at ss against the 6.0 ns limit. The first stage
-  of `u_regs.u_core_reset_seen_sync`, which R42's flat run listed as
-  unconstrained in shift, is bounded by the reset pins' set_max_delay
-  and counted so since c1607d0.
-- A context unit that writes its rows one cycle after the quad takes the
-  rows and the ring out of the loop. Its RTL passed both benches, and
-  its partition's sign-off read setup -0.331 ns on 14 endpoints, against
-  R43's -0.541 ns on 58 (R44 record, section 5). It is not on main, because both
-  levels would have to be laid out and signed off again.
+- The top is not signed off: 155 pins exceed the SDC's 0.5 ns slew at
+  ss (R46), worst 1.479 ns at `place14794/A`, driven over a long wire by
+  a nand2_8 of the BIST address mux of a coefficient SRAM's port 1, the
+  strongest cell of its kind. The partition is signed off (R45). R45 and
+  R46 were built once by make in the working area, and the partition's
+  stages up to its leaf stage were taken over from a trial build of the
+  same flow and RTL whose stage stamps matched (R45 record), not built
+  again from a clean clone.
+- Flat through both levels (R46, `make flat-timing`) the clock's
+  insertion is 6.057 ns at ss against the 6.0 ns limit, at the merger's
+  lane 1 word registers; the partitions' latest registers reach 5.996 ns.
+  The partitions' clock pins still differ by up to 0.20 ns, over the
+  plan's 0.1 ns, because the trunk is balanced on estimates and its tap
+  nets route differently (slice 3's tap wire carried 0.12 pF, slice 1's
+  0.35 pF, on R44). The first stage of `u_regs.u_core_reset_seen_sync`
+  is bounded in shift by the reset pins' set_max_delay and counted so
+  since c1607d0.
+- The clock matching of the top's ECO rounds can pad a leaf driver with
+  clkbuf_2 cells and split the same driver's leaf net in one round, so
+  that the last pad buffer drives the driver and its far copy (R45:
+  1.31 ns of slew, two registers 0.56 ns late). The port stage now sizes
+  such a buffer up (a clkbuf_8 in R46); the matching itself is unchanged.
+- The top's port stage sizes drivers before its hold repair, and on R46
+  that repair stopped on EST-0104 after the sizing and repaired nothing.
+  Hold was met without it (+0.077 ns at ff at sign-off).
 - Stages outside the chain stay in the tree and run by their own
   targets: the top's last repair stage (`make touch-top`, R33 to R35) and
   the partition's third ECO round (`make build/mullion_dec/5_4_eco3.odb`,
@@ -125,23 +134,14 @@ off (open items below).
   put four buffers in a row on the window nets. The limit was taken out
   again so that the placement stays within the check. Meeting it needs a
   larger partition outline or a context loop built for the limit.
-- The partition's context loop is the 120-bit partition's limit. The
-  context unit's registers stand 300 to 600 um south of the VLC
-  decoder's, pulled there by the ring to the refinement, so the loop's
-  nets are long. Fences that held the loop together in placement made
-  the placer inflate the cells for routability and overflowed the first
-  global route by 1,793 to 18,793 edges, and slow-corner estimates
-  (R43) improved the first global route from -1.13 to -0.79 ns but not
-  the routed result (-0.541 ns at sign-off). The first global route on R39's settings ended with one edge
-  over in the loop's region. With R42's placement setup read -1.13 ns on
-  the routes' estimates after the repair, against -0.27 ns for the 64-bit
-  window at the same stage (R27). Each ECO round met its margin on estimates; the
-  third lost 0.71 ns on the routes in place of the nets that it changed
-  and was left out of the chain (R42), as a fourth had been in R27. The
-  64-bit partition met setup by 0.0225 ns after putting the window
-  registers on one clock leaf (R28); on R42's partition they share one
-  leaf already. Every ECO round's setup repair still stops on RSZ-0074
-  at one net and falls back to sizing.
+- The partition's context loop meets setup by only 0.020 ns at ss
+  (R45), after the row write left it and the drive stage sized four of
+  its gates up. Its nets stay long, because the VLC decoder, the MEL
+  reader and the context unit spread over about 300 um. Fences that held
+  the loop together in placement overflowed the first global route by
+  1,793 to 18,793 edges (R43), and ECO rounds beyond the second lost
+  0.4 to 0.7 ns on the routes in place of the nets that they changed
+  (R27, R42), so a third round stays out of the chain.
 - The partition's databases of R28 were built by make on the flow of
   commit 9332140, and the top's build held them with `make -o` after
   8efd520 changed the routing script. A clean clone of 4d91604 built the
@@ -155,35 +155,33 @@ off (open items below).
 - The top's clock sinks are matched in each ECO round on the extracted
   wires (R31): on R28's layout they had arrived up to 1.26 ns after the
   partitions' latest register, because the tree stage balanced them on
-  placement estimates. The partition pins still differ by 0.21 ns
-  (2.80 ns at u_dec1 and u_dec3, 3.01 ns at u_dec0 and u_dec2, nominal at
-  ss), over the plan's 0.1 ns; the flat skew (0.546 ns) and insertion
-  (5.899 ns) meet their limits with that.
+  placement estimates.
 - Flat in shift, the test-mode reset from rst_core_n reached u_dec3's
   registers 0.116 ns after the SDC's 12.0 ns bound in R31. Since R36 the
   reset runs as a lane along the south margin, and flat shift meets
   setup by 1.225 ns (R37, R39).
-- Slew at the top: 239 pins over the SDC's 0.5 ns at ss in R43, worst
-  2.351 ns (236 in R42, worst 2.681 ns on the read-back lane; 163 in R37
-  and R39; 787 in R31). Attempts, each in its run record: a 50% slew margin (R30,
+- Slew at the top: 155 pins over the SDC's 0.5 ns at ss in R46, worst
+  1.479 ns (201 in R45, 236 in R44, 163 in R37 and R39, 787 in R31).
+  Attempts, each in its run record: a 50% slew margin (R30,
   segmentation fault in repair_design), wires cut at 500 um (R32, setup
   -1.82 ns), a last stage on the extracted wires (`make touch-top`; R33
   99 pins with setup -0.256 ns, R34 and R35 opened six trunk nets, so it
   stays out of the chain), slow-corner estimates from the maximum
-  extraction rules (R38, 104 pins with setup and hold misses, not kept)
-  and global routes over the partitions and SRAMs on met5 (R40, below).
-  The causes read on R37: the estimates take about half the slow
-  corner's wire resistance; the global router counts every layer over a
-  block as full, so long nets and the trunk went round the partitions
-  on met1 to met4 (R40); and the partitions' outputs start from output
-  buffers 400 to 540 um from their pins inside the partition, which
-  only a new partition layout can move (DR-28).
-- The top's global route keeps 149 overflows after its repair in R43
-  (93 in R42, 39 in R37 and R39), after three attempts on R37's layout
+  extraction rules (R38, 104 pins with setup and hold misses, not kept),
+  global routes over the partitions and SRAMs on met5 (R40), and sizing
+  in the port stage (R46, 37 drivers, kept). The causes read on R37: the
+  estimates take about half the slow corner's wire resistance; the
+  global router counts every layer over a block as full, so long nets
+  and the trunk went round the partitions on met1 to met4 (R40); and the
+  partitions' outputs start from output buffers 400 to 540 um from their
+  pins inside the partition, which only a new partition layout can move
+  (DR-28). Where the driver is already the strongest of its kind, sizing
+  does not help.
+- The top's global route keeps 106 overflows after its repair in R45
+  (149 in R43, 39 in R37 and R39), after three attempts on R37's layout
   (the trunk's rule on met5, the test pins level with the south margin,
-  the merger's word gates cloned). Its detailed route left 6 shorts at
-  `u_coefmem0`, which the first ECO round's route removed, and no
-  antenna net is left (R43).
+  the merger's word gates cloned). Its detailed route ends without
+  violations and no antenna net is left (R45, R46).
 - An ECO round routes a repair of at most 200 cells in place and a larger
   one whole on kept guides. The top's rounds of R31 changed 505 and 386
   cells and so routed the level whole, about 15 minutes each on 8
@@ -210,7 +208,7 @@ off (open items below).
   sign-off the workload still prints the bound of 4, and the arbitration
   wait of segment reads is a stated figure that no run measures.
 - Capture has been simulated with random patterns only (8 on the
-  partition, 4 at the top, last on R37's netlists), and no ATPG pattern set
+  partition, 4 at the top, last on R46's netlists), and no ATPG pattern set
   exists, so stuck-at coverage is unknown. Fault (fault-dft 0.9.4)
   detected 55.0% of the partition's stuck-at faults with eight random
   vectors in 17 minutes, and is too slow for more.
@@ -232,7 +230,7 @@ off (open items below).
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF at each corner and SDC of both levels, the SRAM's views and `read_strip.tcl`, an OpenSTA script that reads the strip flat, in `build/handoff/`, then `make handoff-sdc` and `make handoff-check` |
 | `make handoff-sdc` | `read_strip.tcl` in every mode and corner, each writing the strip's constraints with their reference pins resolved |
 | `make handoff-check` | the resolved func constraints at ss against the SDC that they came from, then a copy with the core clock at 11 ns and a script that reads the partition's Liberty view beside its netlist, both of which must fail |
-| `make pin-tables PIN_RUN=R28` | the pin tables of the integration note (`doc/pins.rst`) from the top's final database and the partition's abstract (`PIN_TOP_ODB`, `PIN_DEC_LEF` for others), then a run without the partition's clock pin, which must fail |
+| `make pin-tables PIN_RUN=R46` | the pin tables of the integration note (`doc/pins.rst`) from the top's final database and the partition's abstract (`PIN_TOP_ODB`, `PIN_DEC_LEF` for others), then a run without the partition's clock pin, which must fail |
 | `make signoff` | every level from its sources to GDS, the sign-off command on both levels, then the project's own checks |
 | `make own-checks` | floorplan and scan targets on the final databases, IR split, flat timing, scan shift, capture and reset simulations |
 | `make cases` | regenerates the test vectors in `tests/cases/` from the model |
