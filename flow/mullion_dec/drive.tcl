@@ -6,12 +6,12 @@
 # The ECO rounds repair slew and capacitance on the wires of the round
 # before and then route the changed nets, so a net that the last round's
 # route lengthened stays over its limit: after the second round of the
-# row-write context unit, _36765_ (a nand2) drove 106.8 fF against 85.2 fF
-# with a slew of 1.82 ns, and four other pins were over 1.5 ns at ss. This
-# stage reads the wires of the stage before and changes only drive
-# strength: every cell that drives a pin over its slew or capacitance
-# limit takes the next larger cell of its kind until the limits hold, and
-# the setup repair may then only size cells up. Only a driver that is the
+# row-write context unit, _36765_ (an a211oi_4) drove 106.8 fF against
+# 85.2 fF with a slew of 1.82 ns, and four other pins were over 1.5 ns at
+# ss. This stage reads the wires of the stage before and changes only
+# drive strength: every cell that drives a pin over its slew or
+# capacitance limit takes the next larger cell of its kind, in up to three
+# passes, and the setup repair may then only size cells up. Only a driver that is the
 # strongest of its kind gets a buffer, so every other net keeps its pins
 # and its extracted wire. The cells that changed are legalized with every
 # other cell locked, and their nets routed again in place.
