@@ -162,7 +162,7 @@ $(DEC)/2_pdn.stamp: $(DEC_PDN_IN) FORCE
 $(DEC)/2_pdn.odb: $(DEC)/2_pdn.stamp
 	env $(DEC_ENV) $(call run_openroad,flow/mullion_dec/pdn.tcl,2_pdn)
 
-DEC_PLACE_IN := $(DEC_COMMON) flow/place.tcl flow/scan.tcl $(DEC)/2_pdn.odb
+DEC_PLACE_IN := $(DEC_COMMON) flow/place.tcl flow/scan.tcl flow/sites.tcl flow/mullion_dec/output_buffers.tcl $(DEC)/2_pdn.odb
 $(DEC)/3_place.stamp: $(DEC_PLACE_IN) FORCE
 	$(call stamp,$(DEC_PLACE_IN),$(DEC_ENV))
 $(DEC)/3_place.odb $(DEC)/3_place.def &: $(DEC)/3_place.stamp
@@ -391,7 +391,7 @@ $(TOP)/2_pdn.odb: $(TOP)/2_pdn.stamp
 	env $(TOP_ENV_EARLY) $(call run_openroad,flow/mullion_t1/pdn.tcl,2_pdn)
 
 TOP_PLACE_IN := $(TOP_COMMON_EARLY) flow/place.tcl flow/mullion_t1/capture.tcl flow/mullion_t1/merge.tcl \
-    flow/mullion_t1/sites.tcl flow/mullion_t1/reset.tcl flow/mullion_t1/reset_lane.tcl \
+    flow/sites.tcl flow/mullion_t1/reset.tcl flow/mullion_t1/reset_lane.tcl \
     flow/mullion_t1/lane.tcl flow/mullion_t1/pin_buffers.tcl flow/scan.tcl $(TOP)/2_pdn.odb
 $(TOP)/3_place.stamp: $(TOP_PLACE_IN) FORCE
 	$(call stamp,$(TOP_PLACE_IN),$(TOP_ENV_EARLY))
@@ -662,12 +662,35 @@ reset-sim:
 	    --out build/gate_sim/reset_fault > build/gate_sim/reset_fault.log
 	grep -q "^UNKNOWN reg_ack" build/gate_sim/reset_fault.log
 
+# Antenna ratios on each level's GDS with the macros' own metal and gates,
+# which check_antennas reads only from their LEF. Then four small layouts:
+# a short wire and a diode joined on met1 must pass, a long met4 wire on a
+# gate and the diode joined only through met5 must fail.
+.PHONY: antenna-gds
+antenna-gds:
+	@mkdir -p build/antenna
+	$(PYTHON_EXE) scripts/check_antenna_gds.py $(DEC)/final.gds mullion_dec --out build/antenna \
+	    --def $(DEC)/final.def --lef $(SC_LEF) --threads 8
+	$(PYTHON_EXE) scripts/check_antenna_gds.py $(TOP)/final.gds mullion_t1 --out build/antenna \
+	    --def $(TOP)/final.def --lef $(SC_LEF) $(SRAM_LEF) $(DEC)/mullion_dec.lef --threads 8
+	$(PYTHON_EXE) scripts/antenna_gds_case.py build/antenna/case
+	for case in short_wire diode_low; do \
+	    $(PYTHON_EXE) scripts/check_antenna_gds.py build/antenna/case/$$case.gds antenna_case \
+	        --out build/antenna/case/$$case || exit 1; \
+	done
+	for case in long_wire diode_high; do \
+	    ! $(PYTHON_EXE) scripts/check_antenna_gds.py build/antenna/case/$$case.gds antenna_case \
+	        --out build/antenna/case/$$case > build/antenna/case/$$case.log || exit 1; \
+	    grep -q "^FAIL  met4  1 nets over the limit$$" build/antenna/case/$$case.log || exit 1; \
+	done
+
 own-checks:
 	status=0; \
 	$(OPENROAD) -python -exit scripts/check_floorplan.py mullion_dec --odb $(DEC)/final.odb || status=1; \
 	$(OPENROAD) -python -exit scripts/check_floorplan.py mullion_t1 --odb $(TOP)/final.odb \
 	    --partition-odb $(DEC)/final.odb || status=1; \
 	python3 scripts/check_ir_split.py || status=1; \
+	$(MAKE) antenna-gds || status=1; \
 	$(MAKE) flat-timing || status=1; \
 	$(MAKE) scan-sim || status=1; \
 	$(MAKE) capture-sim || status=1; \

@@ -484,6 +484,14 @@ dispatcher or the merger ends on a standard cell's gate, where the
 router's diodes stand beside it, and not on the partition's pin, whose
 diodes the router placed round the partition's outline (R37).
 
+Inside the partition, each output pin is driven by its own port buffer,
+which is put on the free site nearest the pin and fixed before global
+placement. The partition's part of an output net is then a stub of a few
+microns, joined to its driver on met1 or met2, and the long wire belongs to
+the top. The top's antenna check and repair read only the partition's
+abstract, which shows neither the metal inside it nor its drivers, so they
+see the whole of such a net only when the inner part is that short.
+
 8 Clock tree and power grid
 ===========================
 

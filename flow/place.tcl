@@ -15,6 +15,11 @@ load_design $level_dir/2_pdn.odb
 remove_buffers
 buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
 
+# The partition's output buffers beside their pins, fixed
+if {$level eq "mullion_dec"} {
+    source $::env(FLOW_DIR)/mullion_dec/output_buffers.tcl
+}
+
 # ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------

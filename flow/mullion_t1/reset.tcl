@@ -3,7 +3,7 @@
 # Core reset stages by the pins they drive
 # ============================================================================
 
-source $::env(FLOW_DIR)/mullion_t1/sites.tcl
+source $::env(FLOW_DIR)/sites.tcl
 
 # ----------------------------------------------------------------------------
 # Reset stages
