@@ -92,3 +92,6 @@ test-flow:
 	! $(OPENROAD) -python -exit scripts/check_floorplan.py mullion_t1 --odb $(TOP)/2_floorplan.odb \
 	    --fault turn-macro > build/signoff/test_floorplan_fault.log
 	grep -q "^FAIL  macros/u_.*R180" build/signoff/test_floorplan_fault.log
+	! $(OPENROAD) -python -exit scripts/check_floorplan.py mullion_dec --fault move-output-buffer \
+	    > build/signoff/test_floorplan_output_fault.log
+	grep -q "^FAIL  outputs/drivers .*beyond 20 um" build/signoff/test_floorplan_output_fault.log

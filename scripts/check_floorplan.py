@@ -279,8 +279,38 @@ def check_partition(block, settings):
     check_pin_group(block, die, "descriptor", r"block_", ["north"])
     check_pin_group(block, die, "samples", r"out_", ["south"])
     check_no_east_pins(block, die)
+    check_output_drivers(block)
     check_layers("mullion_dec", block, settings)
     check_chains(block, 2)
+
+
+# The top's antenna check reads only the partition's abstract, so an output
+# net may run inside the partition for a stub only (plan section 7).
+OUTPUT_DRIVER_REACH = 20.0
+
+
+def check_output_drivers(block):
+    far = []
+    count = 0
+    for term in block.getBTerms():
+        if term.getIoType() != "OUTPUT" or term.getSigType() != "SIGNAL":
+            continue
+        count += 1
+        pin = term.getBBox()
+        drivers = [iterm.getInst() for iterm in term.getNet().getITerms() if iterm.isOutputSignal()]
+        if not drivers:
+            far.append(f"{term.getName()} has no driver")
+            continue
+        for inst in drivers:
+            box = inst.getBBox()
+            dx = max(box.xMin() - pin.xMax(), pin.xMin() - box.xMax(), 0)
+            dy = max(box.yMin() - pin.yMax(), pin.yMin() - box.yMax(), 0)
+            distance = microns(dx + dy)
+            if distance > OUTPUT_DRIVER_REACH:
+                far.append(f"{term.getName()} {distance:.1f} um from {inst.getName()}")
+    report("outputs/drivers", count > 0 and not far,
+           f"{count} output pins, each driven from within {OUTPUT_DRIVER_REACH:.0f} um" if not far
+           else f"{len(far)} of {count} beyond {OUTPUT_DRIVER_REACH:.0f} um: {', '.join(far[:4])}")
 
 
 # ----------------------------------------------------------------------------
@@ -455,9 +485,10 @@ parser = argparse.ArgumentParser(description="floorplan and scan targets of a pl
 parser.add_argument("level", choices=sorted(TOP_LAYER))
 parser.add_argument("--odb", help="placed database (default build/LEVEL/3_place.odb)")
 parser.add_argument("--partition-odb", default="build/mullion_dec/3_place.odb", help="the partition's, for its chain lengths")
-parser.add_argument("--fault", choices=["turn-macro", "east-pin", "move-capture"],
+parser.add_argument("--fault", choices=["turn-macro", "east-pin", "move-capture", "move-output-buffer"],
                     help="damage the database in memory, which must fail: turn the first SRAM by 180 degrees, "
-                         "move a pin to the east edge, or move a capture flop 100 um from its pin")
+                         "move a pin to the east edge, move a capture flop 100 um from its pin, or move a "
+                         "partition output's driver 100 um from its pin")
 arguments = parser.parse_args()
 
 database = odb.dbDatabase.create()
@@ -495,6 +526,14 @@ elif arguments.fault == "move-capture":
     flop.setPlacementStatus("PLACED")
     flop.setLocation(x + 100 * DBU, y)
     print(f"note: {flop.getName()} moved 100 um east, so this run must fail")
+
+elif arguments.fault == "move-output-buffer":
+    term = next(term for term in block.getBTerms() if term.getName().startswith("out_"))
+    driver = next(iterm.getInst() for iterm in term.getNet().getITerms() if iterm.isOutputSignal())
+    x, y = driver.getLocation()
+    driver.setPlacementStatus("PLACED")
+    driver.setLocation(x, y + 100 * DBU)
+    print(f"note: {driver.getName()}, which drives {term.getName()}, moved 100 um north, so this run must fail")
 
 settings = flow_settings(arguments.level)
 if arguments.level == "mullion_dec":
