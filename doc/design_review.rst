@@ -129,9 +129,9 @@ DR-27  the flow's wire estimates take the platform's   moderate  open: slow-corn
        layer resistance, about half the slow                     rules was tried and not kept (setup and hold     pins at ss, R37 163; setup -0.233 ns)
        corner's extracted one (R37: 0.43 ns of slew              missed, run record R38); long nets need met3
        estimated, 1.61 ns extracted on one pin)                  and met4 before a repair with the true figures
-DR-28  the partition's output buffers stand 400 to     moderate  open: needs a partition layout with the          top slew check of the sign-off
-       540 um from their pins inside the partition,              buffers beside their pins
-       so 12 top nets over the slew limit start in it
+DR-28  the partition's output buffers stand 400 to     moderate  each output buffer on the free site nearest its  top slew check of the sign-off, floorplan
+       540 um from their pins inside the partition,              pin, fixed before global placement (plan         check item outputs/drivers
+       so 12 top nets over the slew limit start in it            section 7, DR-35)
 DR-29  the global router counts every layer over a     moderate  open: the top's global routes give the blocks'   top global and detailed routes (R40),
        block as full, met5 too, and a 0.10 adjustment            masters class CORE and met5 no adjustment (R40:  top slew check of the sign-off
        takes one of met5's two tracks in each GCell,             overflow 17, setup +0.47 ns, 165 slew pins on
@@ -151,9 +151,11 @@ segment pins, leaving out ``seg_last``, so the 35 pins of section 9.7 stand.
 4 Faults found in the frozen design
 ===================================
 
-The faults below were found in the frozen RTL and constraints, each with
-its failing case. They were mended together, and both levels were laid
-out again.
+The faults below were found in the frozen RTL, constraints and layouts,
+each with its failing case. DR-30 to DR-34 were mended together, and both
+levels were laid out again (R45). DR-35 was found later in the GDS of R46
+and mended in the partition's placement, and both levels were laid out
+again (R47).
 
 =====  ==============================================  ========  ===============================================  ==========================================
 ID     Failing case                                    Severity  Fix                                              Covered by
@@ -177,6 +179,13 @@ DR-34  the partition's SDCs set no slew limit, so its  moderate  open: with 0.5 
        repair and sign-off used the library's 1.5 ns             placed partition filled 62.8% of its core and
        and its outputs reached the top at up to                  kept 8 global-route overflows (R41), so the
        0.73 ns                                                   limit was taken out again
+DR-35  the top's antenna check reads only the          serious   each output buffer on the free site nearest its  GDS antenna check with the macros' metal
+       partition's abstract, which shows neither its             pin, fixed before global placement, so the       and gates (make antenna-gds), floorplan
+       metal nor its drivers; with the output buffers            partition's part of an output net is a stub      check item outputs/drivers, antenna
+       400 to 540 um inside, R46's GDS, measured with            (plan section 7)                                 check of the sign-off
+       the macros' metal and gates, broke the rule on
+       15 partition output nets (6,549 against 2,956
+       on met4) while check_antennas passed
 =====  ==============================================  ========  ===============================================  ==========================================
 
 The context unit then takes the decoded rho into a register and writes its

@@ -113,12 +113,13 @@ def main():
         print(f"FAIL  no GDS {arguments.gds}")
         sys.exit(1)
     os.makedirs(arguments.out, exist_ok=True)
-    report = os.path.join(arguments.out, f"{arguments.topcell}_antenna.lyrdb")
+    # KLayout takes a relative report path from the layout's folder.
+    report = os.path.abspath(os.path.join(arguments.out, f"{arguments.topcell}_antenna.lyrdb"))
     log = os.path.join(arguments.out, f"{arguments.topcell}_antenna.log")
     if os.path.exists(report):
         os.remove(report)
 
-    command = ["klayout", "-b", "-r", DECK, "-rd", f"input={arguments.gds}", "-rd", f"topcell={arguments.topcell}",
+    command = ["klayout", "-b", "-r", DECK, "-rd", f"input={os.path.abspath(arguments.gds)}", "-rd", f"topcell={arguments.topcell}",
                "-rd", f"report={report}", "-rd", f"threads={arguments.threads}"]
     with open(log, "w") as handle:
         result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT)
