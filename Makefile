@@ -268,14 +268,19 @@ $(DEC)/5_4_leaf.odb: $(DEC)/5_4_leaf.stamp
 
 # Drivers over their slew or capacitance limit, and the setup misses left
 # on the extracted wires, are sized up, and the changed nets routed again
-# in place (flow/mullion_dec/drive.tcl).
+# in place (flow/mullion_dec/drive.tcl). The stage runs twice, the second
+# time on the first one's extracted routes: in R47 the first pass's own
+# routes read -0.21 ns at ss, where its repair had reached +0.04 ns on the
+# leaf stage's wires, and a second pass on them read +0.02 ns.
 DEC_DRIVE_IN := $(DEC_COMMON) flow/routing.tcl flow/extract.tcl $(RCX_RULES) flow/drive_strength.tcl \
     flow/mullion_dec/drive.tcl $(DEC)/5_4_leaf.odb
 $(DEC)/5_4_drive.stamp: $(DEC_DRIVE_IN) FORCE
-	$(call stamp,$(DEC_DRIVE_IN),$(DEC_ENV))
+	$(call stamp,$(DEC_DRIVE_IN),$(DEC_ENV) drive passes 2)
 $(DEC)/5_4_drive.odb: $(DEC)/5_4_drive.stamp
 	env $(DEC_ENV) RCX_RULES_DIR=$(RCX_RULES_DIR) STAGE=5_4_leaf $(call run_openroad,flow/extract.tcl,5_4_leaf_extract)
-	env $(DEC_ENV) DRIVE_INPUT=5_4_leaf DRIVE_STAGE=5_4_drive $(call run_openroad,flow/mullion_dec/drive.tcl,5_4_drive)
+	env $(DEC_ENV) DRIVE_INPUT=5_4_leaf DRIVE_STAGE=5_4_drive_1 $(call run_openroad,flow/mullion_dec/drive.tcl,5_4_drive_1)
+	env $(DEC_ENV) RCX_RULES_DIR=$(RCX_RULES_DIR) STAGE=5_4_drive_1 $(call run_openroad,flow/extract.tcl,5_4_drive_1_extract)
+	env $(DEC_ENV) DRIVE_INPUT=5_4_drive_1 DRIVE_STAGE=5_4_drive $(call run_openroad,flow/mullion_dec/drive.tcl,5_4_drive)
 
 # Abutting cell pairs that the kit's deck reports under npc.2 are pulled
 # apart on the routed database, and their nets routed again.
