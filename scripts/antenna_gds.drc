@@ -4,7 +4,10 @@
 # ============================================================================
 
 # klayout -b -r scripts/antenna_gds.drc -rd input=GDS -rd topcell=TOP
-#     -rd report=LYRDB [-rd threads=N]
+#     -rd report=LYRDB [-rd threads=N] [-rd fraction=F]
+#
+# A net is reported when its ratio exceeds F times its limit (F is 1 by
+# default), so that a smaller F shows the nets closest to the rule.
 #
 # The metal and the gates inside macros are read from their GDS, which the
 # routers' check_antennas never sees. The nets are extracted again for each
@@ -15,6 +18,7 @@ source($input, $topcell)
 report("Antenna ratios on #{$topcell}", $report)
 deep
 threads(($threads || "4").to_i)
+fraction = ($fraction || "1").to_f
 
 # ----------------------------------------------------------------------------
 # Layers (sky130 GDS numbers)
@@ -89,7 +93,7 @@ steps.each do |name, metal, thickness, points, cuts|
                "var r = s / area; var l = #{limit}; " +
                "put('layer', '#{name}'); put('ratio', r); put('limit', l); " +
                "put('side_area', s); put('gate_area', area); put('diffusion_area', d); " +
-               "skip(r <= l)"
+               "skip(r <= l * #{fraction})"
   violations = evaluate_nets(gate, { "m" => metal, "sd" => source_drain }, expression)
   violations.output("#{name}", "#{name} side area over gate area above the technology LEF's limit")
   violations.forget

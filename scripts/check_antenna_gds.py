@@ -4,7 +4,7 @@
 # ============================================================================
 #
 # $PYTHON_EXE scripts/check_antenna_gds.py GDS TOPCELL --out FOLDER
-#     [--def DEF --lef LEF ...] [--threads N]
+#     [--def DEF --lef LEF ...] [--threads N] [--fraction F]
 
 import argparse
 import os
@@ -107,6 +107,8 @@ def main():
     parser.add_argument("--def", dest="def_path")
     parser.add_argument("--lef", nargs="*", default=[])
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--fraction", type=float, default=1.0,
+                        help="list the nets whose ratio exceeds this fraction of the limit; only those over the limit fail")
     arguments = parser.parse_args()
 
     if not os.path.isfile(arguments.gds):
@@ -120,7 +122,8 @@ def main():
         os.remove(report)
 
     command = ["klayout", "-b", "-r", DECK, "-rd", f"input={os.path.abspath(arguments.gds)}", "-rd", f"topcell={arguments.topcell}",
-               "-rd", f"report={report}", "-rd", f"threads={arguments.threads}"]
+               "-rd", f"report={report}", "-rd", f"threads={arguments.threads}",
+               "-rd", f"fraction={arguments.fraction}"]
     with open(log, "w") as handle:
         result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT)
     if result.returncode != 0:
@@ -137,16 +140,19 @@ def main():
         instances = placed_instances(arguments.def_path, macro_sizes(arguments.lef))
 
     nets.sort(key=lambda net: net["ratio"] / net["limit"], reverse=True)
+    over = [net for net in nets if net["ratio"] > net["limit"]]
     for layer in LAYERS:
-        count = sum(1 for net in nets if net["layer"] == layer)
+        count = sum(1 for net in over if net["layer"] == layer)
         print(f"{'FAIL' if count else 'PASS'}  {layer:<5} {count} nets over the limit")
+    if arguments.fraction < 1.0:
+        print(f"      {len(nets)} nets above {arguments.fraction:g} of their limit")
     for net in nets[:20]:
         x, y = net["centre"]
         where = cell_at(instances, x, y) if instances else ""
         print(f"      {net['layer']:<5} ratio {net['ratio']:8.0f} against {net['limit']:6.0f}"
               f"  gate area {net['gate_area']:.4f} um2 at ({x:.2f}, {y:.2f}) {where}")
-    print(f"ANTENNA GDS {'FAIL' if nets else 'PASS'} ({len(nets)} nets over the limit, {arguments.gds})")
-    sys.exit(1 if nets else 0)
+    print(f"ANTENNA GDS {'FAIL' if over else 'PASS'} ({len(over)} nets over the limit, {arguments.gds})")
+    sys.exit(1 if over else 0)
 
 
 if __name__ == "__main__":
