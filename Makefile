@@ -269,9 +269,9 @@ $(DEC)/5_4_leaf.odb: $(DEC)/5_4_leaf.stamp
 # Drivers over their slew or capacitance limit, and the setup misses left
 # on the extracted wires, are sized up, and the changed nets routed again
 # in place (flow/mullion_dec/drive.tcl). The stage runs twice, the second
-# time on the first one's extracted routes: in R47 the first pass's own
-# routes read -0.21 ns at ss, where its repair had reached +0.04 ns on the
-# leaf stage's wires, and a second pass on them read +0.02 ns.
+# time on the first one's extracted routes, because the routes in place
+# of the first pass can take back what its sizing gained on the context
+# loop (0.25 ns in R47).
 DEC_DRIVE_IN := $(DEC_COMMON) flow/routing.tcl flow/extract.tcl $(RCX_RULES) flow/drive_strength.tcl \
     flow/mullion_dec/drive.tcl $(DEC)/5_4_leaf.odb
 $(DEC)/5_4_drive.stamp: $(DEC_DRIVE_IN) FORCE

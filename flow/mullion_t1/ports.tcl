@@ -7,9 +7,9 @@
 # behind the coef_ready input buffer, on a path that starts 5.4 ns into
 # the cycle, and sign-off read -0.376 ns there; at ff, seg_last and
 # seg_valid missed hold by 17 and 11 ps into the dispatcher (R43). This
-# stage reads the extracted wires of the stage before, sizes up drivers
-# over the slew limit, repairs hold misses, and gives a delay cell on a
-# path that misses setup the first cell of the list below, of its own
+# stage reads the extracted wires of the stage before, repairs hold
+# misses, sizes up drivers over the slew limit, and gives a delay cell on
+# a path that misses setup the first cell of the list below, of its own
 # width, that meets setup and hold.
 # The top is then routed again whole, as after every repair of the top.
 
@@ -35,6 +35,16 @@ set kept [guide_lines]
 global_route -congestion_iterations 10 -resistance_aware {*}$congestion_flags
 
 # ----------------------------------------------------------------------------
+# Hold
+# ----------------------------------------------------------------------------
+
+set ports_margin 0.05
+
+# The hold repair runs before any cell is replaced, since after a
+# replacement it stops on EST-0104 (inconsistent parasitics state).
+repair_step "ports: hold repair" "repair_timing -hold -hold_margin $ports_margin -max_buffer_percent 1"
+
+# ----------------------------------------------------------------------------
 # Drive strength
 # ----------------------------------------------------------------------------
 
@@ -46,16 +56,6 @@ global_route -congestion_iterations 10 -resistance_aware {*}$congestion_flags
 # every other sink of the strip.
 source $::env(FLOW_DIR)/drive_strength.tcl
 size_up_drivers 2
-
-# ----------------------------------------------------------------------------
-# Hold
-# ----------------------------------------------------------------------------
-
-set ports_margin 0.05
-
-# The hold repair runs first: after a cell has been replaced it stopped
-# on EST-0104 (inconsistent parasitics state).
-repair_step "ports: hold repair" "repair_timing -hold -hold_margin $ports_margin -max_buffer_percent 1"
 
 # ----------------------------------------------------------------------------
 # Delay cells on setup misses
