@@ -258,4 +258,10 @@ DR-22                                   sign-off recovery and removal at the top
                                                                                    +0.716 ns at ss, in the top's sign-off run of R28
                                                                                    (8efd520); recovery +2.963 ns and removal
                                                                                    +0.687 ns in that of R31 (59f0ded)
+DR-28, DR-35                            GDS antenna check with the macros' metal   no net over the rule on R49's top and
+                                        and gates; floorplan check item            R48's partition, the closest at 92% of
+                                        outputs/drivers; top slew check of the     its limit; 124 of 124 outputs driven
+                                        sign-off                                   from within 20 um (R48, f55b7aa); top
+                                                                                   slew 161 pins at ss (R49, 1482ecc,
+                                                                                   miss)
 ======================================  =========================================  ==========================================

@@ -53,7 +53,7 @@ The SRAM's Liberty view is the kit's without the 0.04 ns slew limit on its
 address and mask pins, which the SDC replaces with 0.5 ns. Its LEF gives
 every input pin a gate area for antenna checks.
 
-The pin tables of section 2 are generated from run R46's layouts, whose
+The pin tables of section 2 are generated from run R49's layouts, whose
 pins stand where they stood in R28. The other hand-off figures in this
 note (sections 2 and 8) are from run R28, whose layouts ``make handoff``
 turned into the hand-off. The clock
@@ -290,6 +290,14 @@ clock, reset, register and test pins on met3. The east edge has no pins.
 Inside the strip the partition's abstract obstructs nwell, pwell, li1 and
 met1 to met4 over the partition's whole outline, and the top reaches the
 partition only at its pins and with met5, which crosses it west to east.
+
+The abstract gives each partition input pin a gate area of 0.06 um2 and
+its outputs no antenna figures. Each output pin is driven by a buf_4
+within 20 um of it, so that almost all of an output net's metal lies
+outside the partition, where the top's antenna check sees it. In R48 the
+partition's part of an output net was 21 um long at most, and the top's
+GDS, with the partitions' and SRAMs' own metal and gates merged in, had
+no net over the technology LEF's antenna ratios (``make antenna-gds``).
 
 8 Flat timing
 =============

@@ -217,6 +217,20 @@ R45    d642778  both         flat         +0.020   0.00     +0.041    --        
 R46    a2da59b  mullion_t1   port stage   +0.63    0.00     +0.08     --        0      --            sizing in the port stage (record r45_row_write); 37 cells, routed whole
 R46    a2da59b  mullion_t1   sign-off     +0.563   0.00     +0.077    106       0      252,699       (whole run: OPEN, 29 pass; electrical 155 pins)
 R46    a2da59b  both         flat         +0.020   0.00     +0.038    --        --     --            (setup met in every mode; insertion 6.057 ns, skew 0.560 ns at ss)
+R47    43fb928  mullion_dec  global rte   -0.60    -12.00   +0.10     0         --     --            output buffers beside their pins (record r47_output_buffers)
+R47    43fb928  mullion_dec  routed       -2.02    -56.32   +0.09     --        0      --            (extracted, before the ECO)
+R47    43fb928  mullion_dec  ECO round 1  -0.64    -8.33    +0.10     --        0      --            (extracted)
+R47    43fb928  mullion_dec  ECO round 2  -0.23    -1.13    +0.10     --        0      --            (extracted)
+R47    43fb928  mullion_dec  window leaf  -0.19    -0.91    +0.10     --        0      --            (extracted)
+R47    43fb928  mullion_dec  final        -0.21    -1.05    +0.10     --        0      295,212       (after one drive pass: 14 cells sized up)
+R47    43fb928  mullion_dec  sign-off     -0.212   -1.05    +0.104    --        0      287,160       (whole run: FAIL on slack alone, 7 window endpoints)
+R47    43fb928  mullion_t1   global rte   +0.51    0.00     +0.06     125       --     --            (89 before repair)
+R47    43fb928  mullion_t1   final        +0.98    0.00     +0.02     --        0      --            (flow's extraction; GDS antenna check: no net over the rule)
+R48    f55b7aa  mullion_dec  final        +0.02    0.00     +0.10     --        0      --            drive stage in two passes; 3 cells sized up in the second
+R48    f55b7aa  mullion_dec  sign-off     +0.023   0.00     +0.104    --        0      287,173       (whole run: PASS, 29 pass)
+R48    f55b7aa  mullion_t1   sign-off     +1.135   0.00     -0.030    125       0      253,250       (whole run: FAIL; hold from seg_last at ff, 142 slew pins; lvs and levels met the partition's run mid-way)
+R49    1482ecc  mullion_t1   port stage   +0.32    0.00     +0.06     --        0      --            hold repair ahead of the sizing: 3 hold buffers, 30 cells sized up; routed whole
+R49    1482ecc  mullion_t1   sign-off     +0.467   0.00     +0.012    125       0      253,267       (whole run: OPEN, 29 pass; electrical 161 pins; GDS antenna check: no net over)
 =====  =======  ===========  ===========  =======  =======  ========  ========  =====  ============  ==================================
 
 Rows of R3, R11 and R16 count the SRAMs and the partitions in the area. The placed top's hold figure is
