@@ -62,7 +62,7 @@ both levels.
 | Top cells of its own | about 12,000 (ceiling 24,000) | 11,057 after synthesis | R49, 1482ecc |
 | Flops per partition, per top | at most 4,400 each | 4,394 and 2,993 on the final netlists (the scan chains' lengths) | R49 and R48 |
 | Scan chains | ten of at most 2,200 flops | 2,197 and 2,197 in each partition, 1,499 and 1,494 at the top; the shift simulation passes through all ten on the final netlists, and fails on a cut chain | R49 and R48 |
-| Scan capture | patterns through all chains, one capture | 8 random patterns on the partition and 4 on the strip (10 chains, 2,572 outputs) match a zero-delay evaluation of the synthesized netlists, on the final netlists; fails on a flipped bit or a held net | R46, a2da59b |
+| Scan capture | patterns through all chains, one capture | 8 random patterns on the partition and 4 on the strip (10 chains, 2,572 outputs) match a zero-delay evaluation of the synthesized netlists, on the final netlists; fails on a flipped bit or a held net | R49 and R48 |
 | Control outputs known after reset (four-state) | no unknown | pass on the final netlists (348 samples); fails with a planted unknown | R49, 1482ecc |
 | Partition utilization | 50% at RTL freeze | 50% set at freeze, 51.9% of the core synthesized, 61.0% routed | R48, f55b7aa |
 | Channels between hard objects | at most 80 um | 78.2 um, column gaps 73.4 um | R20, ca7f153 |
@@ -114,22 +114,22 @@ is not (open items below).
   extraction.
 - The sign-off's antenna check reads the partitions and SRAMs only through
   their LEF. `make antenna-gds` stands in for the rest on the merged GDS;
-  it is the project's own check, and its count of nets matched
-  `check_antennas` on a routed partition (42 against 41), the only
+  it is the project's own check. On a routed partition it counted 42
+  nets over the rule where `check_antennas` counted 41, the only
   comparison made.
 - Flat through both levels (R49, `make flat-timing`) the clock's
   insertion is 6.048 ns at ss against the 6.0 ns limit, at u_dec1's
   registers, while u_dec3's latest stand at 5.769 ns. The partitions'
   clock pins differ by up to 0.28 ns, over the plan's 0.1 ns, because the
   trunk is balanced on estimates and its tap nets route differently
-  (slice 3's tap wire carried 0.12 pF, slice 1's 0.35 pF, on R44).
+  (slice 3's tap wire carried 0.12 pF, slice 1's 0.35 pF, on R44). The
+  first stage of `u_regs.u_core_reset_seen_sync` is bounded in shift by
+  the reset pins' set_max_delay and counted so since c1607d0.
 - Flat hold misses by 0.032 ns at ff in every mode on one path, from the
   coef_ready port to `u_merge.coef_valid_reg` (R49). The flat script
   counts the port's external delay from the mean clock arrival of the
   port's registers, and this register's clock arrives 0.255 ns after it.
-  The top's own sign-off meets hold on every path. The first stage of `u_regs.u_core_reset_seen_sync`
-  is bounded in shift by the reset pins' set_max_delay and counted so
-  since c1607d0.
+  The top's own sign-off meets hold on every path.
 - The clock matching of the top's ECO rounds can pad a leaf driver with
   clkbuf_2 cells and split the same driver's leaf net in one round, so
   that the last pad buffer drives the driver and its far copy (R45:
@@ -148,9 +148,9 @@ is not (open items below).
   put four buffers in a row on the window nets. The limit was taken out
   again so that the placement stays within the check. Meeting it needs a
   larger partition outline or a context loop built for the limit.
-- The partition's context loop meets setup by only 0.020 ns at ss
-  (R45), after the row write left it and the drive stage sized four of
-  its gates up. Its nets stay long, because the VLC decoder, the MEL
+- The partition's context loop meets setup by only 0.023 ns at ss
+  (R48), after the row write left it and the drive stage's two passes
+  sized up 17 cells on its paths; after one pass it missed by 0.212 ns (R47). Its nets stay long, because the VLC decoder, the MEL
   reader and the context unit spread over about 300 um. Fences that held
   the loop together in placement overflowed the first global route by
   1,793 to 18,793 edges (R43), and ECO rounds beyond the second lost
@@ -222,7 +222,7 @@ is not (open items below).
   sign-off the workload still prints the bound of 4, and the arbitration
   wait of segment reads is a stated figure that no run measures.
 - Capture has been simulated with random patterns only (8 on the
-  partition, 4 at the top, last on R46's netlists), and no ATPG pattern set
+  partition, 4 at the top, last on R48's and R49's netlists), and no ATPG pattern set
   exists, so stuck-at coverage is unknown. Fault (fault-dft 0.9.4)
   detected 55.0% of the partition's stuck-at faults with eight random
   vectors in 17 minutes, and is too slow for more.
@@ -236,9 +236,9 @@ is not (open items below).
 | `make test` | the test command: model tests, the sign-off function group on the RTL (design, bench, coverage, mutants), the BIST fault campaign and the read round-trip runs, the partition's flow through placement with its early, placement and floorplan checks |
 | `make test-bist`, `make test-reads` | every BIST fault record in a run of its own, and the workload, stalls and dense runs with the read probe bound in, each followed by its run on a bad input that must fail |
 | `make place-dec`, `make route-dec`, `make final-dec`, `make gds-dec` | the partition's flow through a stage (likewise `-top`); each stage is redone when the content of its inputs changes |
-| `make eco-dec` | the partition's ECO rounds on its routed database, the stage that puts the context loop's window registers on one clock leaf (`5_4_leaf`), and the stage that sizes up drivers over their slew or capacitance limit and cells on setup misses on the extracted wires (`5_4_drive`) |
+| `make eco-dec` | the partition's ECO rounds on its routed database, the stage that puts the context loop's window registers on one clock leaf (`5_4_leaf`), and the stage that sizes up drivers over their slew or capacitance limit and cells on setup misses on the extracted wires, in two passes, the second on the first one's routes (`5_4_drive`) |
 | `make eco-top` | the top's two ECO rounds on its routed database, each first matching the clock sinks to the partitions' registers on the extracted wires (`flow/mullion_t1/clock_match.tcl`), then the hold stage of each test mode |
-| `make build/mullion_t1/5_6_ports.odb` | the top's port-path stage after its ECO rounds (`flow/mullion_t1/ports.tcl`): hold repair, delay cells on setup misses replaced by faster ones of the same width, the top routed again whole; `make final-top` runs it |
+| `make build/mullion_t1/5_6_ports.odb` | the top's port-path stage after its ECO rounds (`flow/mullion_t1/ports.tcl`): hold repair, then drivers over the slew limit sized up, delay cells on setup misses replaced by faster ones of the same width, the top routed again whole; `make final-top` runs it |
 | `make touch-top` | the trial stage `5_4_touch` (the test-mode reset bound with its setup and hold repair and one antenna pass, routed in place; `TOUCH_SLEW=1` adds the slew repair of R33 and R34), outside the chain: its routes opened six trunk nets (R34, R35) |
 | `make views-dec` | the partition's abstract LEF and a Liberty view per corner, from the routed partition (`VIEW_STAGE=3_place` or `4_cts` for an earlier stage) |
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF at each corner and SDC of both levels, the SRAM's views and `read_strip.tcl`, an OpenSTA script that reads the strip flat, in `build/handoff/`, then `make handoff-sdc` and `make handoff-check` |
