@@ -130,6 +130,10 @@ Power, workload at tt                  28.30 mW             28.69 mW
 The GDS antenna check finds no net of the partition over 0.9 of its
 limit.
 
+.. image:: img/r48_mullion_dec_final.png
+   :width: 30%
+   :alt: Routed partition of R48
+
 4 Top
 =====
 
@@ -165,6 +169,10 @@ R49's run, after the partition's had ended, passed both.
 
 The worst pin is driven by ``_12719_``, a nand2_8, over 2,322 um of
 wire.
+
+.. image:: img/r49_mullion_t1_final.png
+   :width: 100%
+   :alt: Routed top of R49
 
 =====================================  ===================  ===================
 Figure (top sign-off)                  R46                  R49

@@ -55,31 +55,31 @@ both levels.
 | Read request to input register | at most 4 cycles | 4 on every segment and coefficient read, measured at the partitions' pins by a probe that the sign-off's bench may not hold (9,449 and 22,631 reads in the workload); the sign-off's workload prints the bound | R24, 0488fa0 |
 | BIST run | at most 12,000 cycles | 5,150 | R22, 4e046d4 |
 | Block with a MagSgn band within 0.8 words per cycle, first to last beat | 508 cycles (full rate) | 508 at 6 to 12 magnitude bits in rows 8 to 15, on the RTL | R49, 1482ecc |
-| Dense block, last word to last beat | reported; at most 1,024 cycles (plan 2.7) | 659 in the strip, 654 at the partition's own ports | R49 and R48 |
+| Dense block, last word to last beat | reported; at most 1,024 cycles (plan 2.7) | 659 in the strip, 654 at the partition's own ports | R49, 1482ecc; R48, f55b7aa |
 | Mutants caught by the bench | 26 of 30, and 14 of 20 in control logic | top 28 of 30 and 19 of 20; partition 30 of 30 and 18 of 20 on its own testbench; each survivor traced (below) | R24, 0488fa0 and fbb6cbb |
 | Coverage of lines and branches | 90% each | partition 100% and 100% on its own testbench, strip 99.63% and 99.50%, CxtVLC table left out | R24, fbb6cbb |
 | Partition cells | about 17,000 (ceiling 34,000) | 32,101 after synthesis | R48, f55b7aa |
 | Top cells of its own | about 12,000 (ceiling 24,000) | 11,057 after synthesis | R49, 1482ecc |
-| Flops per partition, per top | at most 4,400 each | 4,394 and 2,993 on the final netlists (the scan chains' lengths) | R49 and R48 |
-| Scan chains | ten of at most 2,200 flops | 2,197 and 2,197 in each partition, 1,499 and 1,494 at the top; the shift simulation passes through all ten on the final netlists, and fails on a cut chain | R49 and R48 |
-| Scan capture | patterns through all chains, one capture | 8 random patterns on the partition and 4 on the strip (10 chains, 2,572 outputs) match a zero-delay evaluation of the synthesized netlists, on the final netlists; fails on a flipped bit or a held net | R49 and R48 |
+| Flops per partition, per top | at most 4,400 each | 4,394 and 2,993 on the final netlists (the scan chains' lengths) | R49, 1482ecc; R48, f55b7aa |
+| Scan chains | ten of at most 2,200 flops | 2,197 and 2,197 in each partition, 1,499 and 1,494 at the top; the shift simulation passes through all ten on the final netlists, and fails on a cut chain | R49, 1482ecc; R48, f55b7aa |
+| Scan capture | patterns through all chains, one capture | 8 random patterns on the partition and 4 on the strip (10 chains, 2,572 outputs) match a zero-delay evaluation of the synthesized netlists, on the final netlists; fails on a flipped bit or a held net | R49, 1482ecc; R48, f55b7aa |
 | Control outputs known after reset (four-state) | no unknown | pass on the final netlists (348 samples); fails with a planted unknown | R49, 1482ecc |
 | Partition utilization | 50% at RTL freeze | 50% set at freeze, 51.9% of the core synthesized, 61.0% routed | R48, f55b7aa |
 | Channels between hard objects | at most 80 um | 78.2 um, column gaps 73.4 um | R20, ca7f153 |
 | Capture flops beside their SRAM pins | within the pin's 27.6 fF | placed by script beside their pins; at most 13.1 um on the routed top of R21 | R21, 63748c4 |
 | Partition clock insertion, plan budget | 2.4 ns to its latest register | port registers at 2.401 ns on average at ss and the latest port register at 2.561 ns, at sign-off; the latest of all registers is not reported (miss on the port registers) | R28, 4d91604 |
 | Partition clock skew | 0.3 ns, useful skew included | port registers within 0.160 ns of their mean at sign-off; 0.249 ns over all registers; no useful skew (the window registers of the context loop share one leaf, R28) | R28, 4d91604 |
-| Clock insertion through the hierarchy | at most 6.0 ns | 6.048 ns at ss (miss) and 2.379 ns at ff, flat on the routed strip; the latest sinks are u_dec1's registers (R46: 6.057 ns, R45: 6.618 ns, R39: 5.979 ns) | R49 and R48 |
-| Clock skew | at most 0.7 ns | 0.597 ns at ss and 0.250 ns at ff, nominal; 1.143 and 0.464 ns with the derates (R46: 0.560 ns, R45: 1.099 ns) | R49 and R48 |
+| Clock insertion through the hierarchy | at most 6.0 ns | 6.048 ns at ss (miss) and 2.379 ns at ff, flat on the routed strip; the latest sinks are u_dec1's registers (R46: 6.057 ns, R45: 6.618 ns, R39: 5.979 ns) | R49, 1482ecc; R48, f55b7aa |
+| Clock skew | at most 0.7 ns | 0.597 ns at ss and 0.250 ns at ff, nominal; 1.143 and 0.464 ns with the derates (R46: 0.560 ns, R45: 1.099 ns) | R49, 1482ecc; R48, f55b7aa |
 | Partition setup and hold, ss and ff, func and shift | met | setup +0.023 ns at ss in func (the context loop's window registers), hold +0.104 ns at ff, at sign-off (R47, one drive pass: -0.212 ns on 7 endpoints; R43: -0.541 ns on 58) | R48, f55b7aa |
 | Partition clock-pin slew at tt | 150 ps (sign-off) | 112.46 ps, no pin over (315.88 ps on 1,425 pins in R24) | R28, 4d91604 |
 | Top global routing | no overflow | 125 overflows after repair, 89 before (R45: 106, R43: 149, R39: 39); no router violation after detailed routing (miss) | R47, 43fb928 |
 | Top setup and hold at sign-off | met | setup +0.467 ns at ss, hold +0.012 ns at ff, every mode (R48, hold repair after the sizing: -0.030 ns from seg_last; R46: +0.563 and +0.077 ns) | R49, 1482ecc |
 | Top port skew and clock-pin slew at sign-off | 0.5 ns; 150 ps at tt | 0.160 ns at ss, 0.098 ns at tt, 0.067 ns at ff; 131.53 ps, no pin over (R28: 1.070 ns; 188.11 ps on 26 pins) | R39, 2811cf2 |
-| Core clock 12.0 ns, three modes, flat | met after routing | func and bist: setup +0.023 ns at ss, +4.489 ns at ff; shift: setup +1.503 ns at ss, no endpoint unconstrained; hold +0.193 ns at ss and -0.032 ns at ff on one path from coef_ready (miss; R46: +0.038 ns) | R49 and R48 |
-| Static IR drop | partition 1.0%, top 2.0%, 3% per rail | partition 0.010%, top 0.783%, sum 0.793% | R49 and R48 |
-| DRC, LVS, antennas | clean | partition and top: DRC and LVS clean and no antenna net over the rule at sign-off; on the merged GDS with the macros' own metal and gates (`make antenna-gds`) no net over the rule, the closest at 92% of its limit (R46's GDS: 15 partition output nets over, worst 6,549 against 2,956 on met4) | R49 and R48 |
-| Slew at sign-off | 0.5 ns (SDC) | partition: not held to 0.5 ns, repaired and signed off against the library's 1.5 ns, with no pin over that, worst 1.448 ns (miss); top 161 pins over at ss, 4 at tt, 3 at ff, worst 1.877 ns (miss; R46 155 pins, R45 201) | R49, R48, R41 |
+| Core clock 12.0 ns, three modes, flat | met after routing | func and bist: setup +0.023 ns at ss, +4.489 ns at ff; shift: setup +1.503 ns at ss, no endpoint unconstrained; hold +0.193 ns at ss and -0.032 ns at ff on one path from coef_ready (miss; R46: +0.038 ns) | R49, 1482ecc; R48, f55b7aa |
+| Static IR drop | partition 1.0%, top 2.0%, 3% per rail | partition 0.010%, top 0.783%, sum 0.793% | R49, 1482ecc; R48, f55b7aa |
+| DRC, LVS, antennas | clean | partition and top: DRC and LVS clean and no antenna net over the rule at sign-off; on the merged GDS with the macros' own metal and gates (`make antenna-gds`) no net over the rule, the closest at 92% of its limit (R46's GDS: 15 partition output nets over, worst 6,549 against 2,956 on met4) | R49, 1482ecc; R48, f55b7aa |
+| Slew at sign-off | 0.5 ns (SDC) | partition: not held to 0.5 ns, repaired and signed off against the library's 1.5 ns, with no pin over that, worst 1.448 ns (miss); top 161 pins over at ss, 4 at tt, 3 at ff, worst 1.877 ns (miss; R46 155 pins, R45 201) | R49, 1482ecc; R48, f55b7aa; R41 |
 | Partition power, workload at tt | reported | 28.69 mW | R48, f55b7aa |
 | Strip power, workload at tt | reported | 241.96 mW | R49, 1482ecc |
 
