@@ -410,11 +410,15 @@ $(TOP)/4_cts.stamp: $(TOP_CTS_IN) FORCE
 $(TOP)/4_cts.odb: $(TOP)/4_cts.stamp
 	env $(TOP_ENV_EARLY) $(call run_openroad,flow/cts.tcl,4_cts)
 
-TOP_GRT_IN := $(TOP_COMMON_EARLY) flow/routing.tcl flow/global_route.tcl $(TOP)/4_cts.odb
+# The trunk's nets then take guides of their own on met5 over the blocks
+# (flow/mullion_t1/trunk_routes.tcl).
+TOP_GRT_IN := $(TOP_COMMON_EARLY) flow/routing.tcl flow/global_route.tcl flow/mullion_t1/trunk.tcl \
+    flow/mullion_t1/trunk_routes.tcl $(TOP)/4_cts.odb
 $(TOP)/5_1_grt.stamp: $(TOP_GRT_IN) FORCE
 	$(call stamp,$(TOP_GRT_IN),$(TOP_ENV_EARLY))
 $(TOP)/5_1_grt.odb: $(TOP)/5_1_grt.stamp
 	env $(TOP_ENV_EARLY) $(call run_openroad,flow/global_route.tcl,5_1_grt)
+	env $(TOP_ENV_EARLY) $(call run_openroad,flow/mullion_t1/trunk_routes.tcl,5_1_trunk)
 
 TOP_ROUTE_IN := $(TOP_COMMON_EARLY) flow/routing.tcl flow/detail_route.tcl $(TOP)/5_1_grt.odb
 $(TOP)/5_2_route.stamp: $(TOP_ROUTE_IN) FORCE
@@ -471,11 +475,20 @@ $(TOP)/5_5_abutment.odb: $(TOP)/5_5_abutment.stamp
 
 # Port paths that the ECO rounds' hold repairs left short of setup or hold
 # are mended on the extracted wires (flow/mullion_t1/ports.tcl).
+# The partition's mean register latency at each corner goes with them, so
+# that the hold repair also meets the strip's flat port reference.
 TOP_PORTS_IN := $(TOP_COMMON) flow/routing.tcl flow/extract.tcl $(RCX_RULES) flow/drive_strength.tcl \
-    flow/mullion_t1/ports.tcl $(TOP)/5_5_abutment.odb
+    flow/mullion_t1/ports.tcl flow/mullion_t1/partition_latency.tcl $(DEC_SDC) $(DEC)/final.v \
+    $(DEC)/final_slow.spef $(DEC)/final_fast.spef $(TOP)/5_5_abutment.odb
 $(TOP)/5_6_ports.stamp: $(TOP_PORTS_IN) FORCE
 	$(call stamp,$(TOP_PORTS_IN),$(TOP_ENV))
 $(TOP)/5_6_ports.odb: $(TOP)/5_6_ports.stamp
+	for corner in slow fast; do \
+	    lib=$(SLOW_LIB); [ $$corner = fast ] && lib=$(FAST_LIB); \
+	    env CELL_LIB=$$lib DEC_NETLIST=$(DEC)/final.v DEC_SPEF=$(DEC)/final_$$corner.spef DEC_SDC=$(DEC_SDC) \
+	        OUTPUT=$(TOP)/partition_latency_$$corner.txt \
+	        $(STA) -no_init -no_splash -exit flow/mullion_t1/partition_latency.tcl > $(TOP)/logs/partition_latency_$$corner.log 2>&1 || exit 1; \
+	done
 	env $(TOP_ENV) RCX_RULES_DIR=$(RCX_RULES_DIR) STAGE=5_5_abutment $(call run_openroad,flow/extract.tcl,5_5_extract)
 	env $(TOP_ENV) PORTS_INPUT=5_5_abutment PORTS_STAGE=5_6_ports $(call run_openroad,flow/mullion_t1/ports.tcl,5_6_ports)
 
