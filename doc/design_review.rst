@@ -232,7 +232,10 @@ DR-9                                    top global route                        
                                                                                    each (R11); 1,599 with 78 um channels
                                                                                    and spread pins (R16); 1,717 with a
                                                                                    73.36 um column gap, 828 of them over
-                                                                                   coefmem2 (R21, 9626f16)
+                                                                                   coefmem2 (R21, 9626f16); 125 after the
+                                                                                   repair on R47 to R50 (miss), 25 with
+                                                                                   the blocks read as core cells (R50
+                                                                                   trial, not kept)
 DR-10                                   floorplan check                            pass (R3, and in CI)
 DR-12                                   model tests, every bench run               pass (R10, ea350e9)
 DR-14                                   bench run resets_core                      pass (R10, ea350e9)
@@ -247,7 +250,10 @@ DR-15, DR-17, DR-19, DR-20              partition clock tree at placement; flat 
                                                                                    trunk 3.157 ns to u_dec0's pin; of
                                                                                    R31 (sinks matched on extracted
                                                                                    wires): 5.899 and 0.546 ns at ss
-                                                                                   (pass), 2.319 and 0.247 ns at ff
+                                                                                   (pass), 2.319 and 0.247 ns at ff; of
+                                                                                   R50 (trunk on met5): 4.880 and 0.503
+                                                                                   ns at ss, 1.866 and 0.228 ns at ff
+                                                                                   (pass)
 DR-16, DR-23                            scan shift simulation through all ten      pass on the top's clock-tree netlist
                                         chains                                     with the partition's (R23, dad34f6),
                                                                                    and on the final netlists of R28
@@ -258,10 +264,10 @@ DR-22                                   sign-off recovery and removal at the top
                                                                                    +0.716 ns at ss, in the top's sign-off run of R28
                                                                                    (8efd520); recovery +2.963 ns and removal
                                                                                    +0.687 ns in that of R31 (59f0ded)
-DR-28, DR-35                            GDS antenna check with the macros' metal   no net over the rule on R49's top and
-                                        and gates; floorplan check item            R48's partition, the closest at 92% of
+DR-28, DR-35                            GDS antenna check with the macros' metal   no net over the rule on R50's top and
+                                        and gates; floorplan check item            R48's partition, the closest at 90% of
                                         outputs/drivers; top slew check of the     its limit; 124 of 124 outputs driven
                                         sign-off                                   from within 20 um (R48, f55b7aa); top
-                                                                                   slew 161 pins at ss (R49, 1482ecc,
-                                                                                   miss)
+                                                                                   slew 87 pins at ss, worst 0.706 ns
+                                                                                   (R50, miss)
 ======================================  =========================================  ==========================================

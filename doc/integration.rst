@@ -53,17 +53,12 @@ The SRAM's Liberty view is the kit's without the 0.04 ns slew limit on its
 address and mask pins, which the SDC replaces with 0.5 ns. Its LEF gives
 every input pin a gate area for antenna checks.
 
-The pin tables of section 2 are generated from run R49's layouts, whose
-pins stand where they stood in R28. The other hand-off figures in this
-note (sections 2 and 8) are from run R28, whose layouts ``make handoff``
-turned into the hand-off. The clock
-figures of section 3.2 are from run R31, whose top was built again from
-R28's detailed route with its clock sinks matched on the extracted wires;
-``make handoff`` was not run on R31's layouts. The pins of both levels
-are where they were in R28, since R31 changed no floorplan. The partition
-of R28 is signed off. The top of R31 misses its sign-off on slew and
-antennas, so the top is not signed off. Section 9 lists what is not
-final.
+The pin tables of section 2 are generated from run R50's layouts, whose
+pins stand where they stood in R28. The hand-off figures of sections 3.2
+and 8 are from R50's top and R48's partition, whose layouts ``make
+handoff`` turned into the hand-off. The partition of R48 is signed off.
+The top of R50 misses its sign-off on slew alone, so the top is not
+signed off. Section 9 lists what is not final.
 
 2 Pins
 ======
@@ -114,9 +109,9 @@ the mean arrival at the strip's registers (section 4.1), so the chip must
 balance its clock to those registers and drive each clock pin earlier
 than its other sinks by that mean arrival.
 
-The arrivals measured flat on R31 in func are given in the following
+The arrivals measured flat on R50 in func are given in the following
 table (``make flat-timing`` on the netlists and parasitics of the
-partition's sign-off run of R28 and the top's of R31). Earliest and
+partition's sign-off run of R48 and the top's of R50). Earliest and
 latest are the early and late arrivals with the SDC's derates, skew is
 the spread of their means without derate, as the Design Specification
 defines it in section 8, and the mean is the mean of the registers'
@@ -125,19 +120,20 @@ arrivals.
 ========  ============  ======  =============  ===========  =========  =========
 Clock     Corner        Sinks   Earliest (ns)  Latest (ns)  Mean (ns)  Skew (ns)
 ========  ============  ======  =============  ===========  =========  =========
-clk_core  ss_100C_1v60  20,250  4.818          5.899        5.297      0.546
-clk_core  ff_n40C_1v95  20,250  1.863          2.319        2.063      0.247
-clk_reg   ss_100C_1v60  73      1.589          1.899        1.762      0.136
-clk_reg   ff_n40C_1v95  73      0.594          0.721        0.662      0.061
+clk_core  ss_100C_1v60  20,514  3.937          4.880        4.344      0.503
+clk_core  ff_n40C_1v95  20,514  1.472          1.866        1.638      0.228
+clk_reg   ss_100C_1v60  78      1.514          1.935        1.690      0.249
+clk_reg   ff_n40C_1v95  78      0.564          0.726        0.631      0.098
 ========  ============  ======  =============  ===========  =========  =========
 
 Insertion and skew meet the budget of 6.0 ns and 0.7 ns at both corners.
-The registers of the four partition copies arrive between 4.818 ns
-(early) and 5.843 ns (late) at ss_100C_1v60, and the top's between
-4.984 and 5.899 ns (u_merge.g_lane[3].row[0]_reg). The trunk reaches the
-partitions' clock pins at 2.80 ns (u_dec1, u_dec3) and 3.01 ns (u_dec0,
-u_dec2), nominal at ss. In R28 the top's gated branches had arrived up to
-7.063 ns, with a skew of 1.715 ns.
+The registers of the four partition copies arrive between 3.937 ns
+(early) and 4.809 ns (late) at ss_100C_1v60, and the top's between
+4.063 and 4.880 ns (``u_bist.u_collar_coefmem3.check_expected_reg``).
+The trunk runs on met5 over the partitions and reaches their clock pins
+between 1.886 ns (u_dec0) and 1.964 ns (u_dec1), nominal at ss on the
+flow's extraction. Routed round the partitions in R49, it reached them
+0.26 ns apart and set the insertion at 6.048 ns.
 
 4 Port budgets
 ==============
@@ -161,6 +157,13 @@ ff_n40C_1v95 for ``clk_core``, and ``u_regs.reg_rdata[13]_reg/CLK`` and
 ``u_regs.signature_reading_reg/CLK`` for ``clk_reg``, the same pins in
 every mode. A constraint set written out for
 one corner therefore holds for that corner only.
+
+Read with the partitions as blocks, as in the top's own sign-off, the
+mean leaves out the partitions' registers; read flat, it takes them in.
+On R50 the flat mean was 0.065 ns earlier than the top's at ss_100C_1v60
+and 0.028 ns at ff_n40C_1v95, on the flow's extraction, so each input's
+hold check is that much tighter flat. The top's port stage repairs input
+hold against both references.
 
 4.2 Strip
 ---------
@@ -339,35 +342,35 @@ and TNS as the SDC that they came from, and a copy with ``clk_core`` at
 11 ns must not. A copy of the script that reads the partition's Liberty
 view beside its netlist must stop.
 
-8.2 Results on R28
+8.2 Results on R50
 ------------------
 
-``make handoff`` built the hand-off from the final databases of R28 and
-ran ``make handoff-sdc`` and ``make handoff-check`` on it. What
-``read_strip.tcl`` reported is given in the following table.
+``make handoff`` built the hand-off from the final databases of R50's top
+and R48's partition and ran ``make handoff-sdc`` and ``make
+handoff-check`` on it. What ``read_strip.tcl`` reported is given in the
+following table.
 
 =====  ============  ==============  ==============  =============
 Mode   Corner        Setup WNS (ns)  Setup TNS (ns)  Hold WNS (ns)
 =====  ============  ==============  ==============  =============
-func   ss_100C_1v60  +0.023          0.000           +0.048
-func   ff_n40C_1v95  +4.083          0.000           -0.083
-bist   ss_100C_1v60  +0.023          0.000           +0.048
-bist   ff_n40C_1v95  +4.083          0.000           -0.083
-shift  ss_100C_1v60  +0.052          0.000           +0.048
-shift  ff_n40C_1v95  +7.524          0.000           -0.083
+func   ss_100C_1v60  +0.023          0.000           +0.515
+func   ff_n40C_1v95  +4.277          0.000           +0.099
+bist   ss_100C_1v60  +0.023          0.000           +0.515
+bist   ff_n40C_1v95  +4.277          0.000           +0.099
+shift  ss_100C_1v60  +1.591          0.000           +0.515
+shift  ff_n40C_1v95  +8.194          0.000           +0.099
 =====  ============  ==============  ==============  =============
 
 The worst setup path in func and bist at ss_100C_1v60 lies inside a
-partition copy, ``u_dec2/u_vlc.window[1]_reg`` to
-``u_dec2/u_context.g_ring[0].entry[24]_reg``, as in the partition's own
-sign-off (+0.0225 ns). The read-back lane from the checkers to the
-register block, ``u_coefmem3.u_check0.misr[2]_reg`` to
-``u_regs.reg_rdata[18]_reg``, meets its 12.0 ns bound by 0.206 ns. In
-shift the worst is ``rst_core_n`` to
-``u_dec3/u_refine.u_magref.count[2]_reg``. The hold misses at
-ff_n40C_1v95 are 35 input ports into the dispatcher's
-``segmem_wr_data`` registers, whose clock arrives 0.13 ns after the
-reference pin of section 4.1. The resolved constraints of func at
+partition copy, ``u_dec2/u_vlc.window[4]_reg`` to
+``u_dec2/u_vlc.window[3]_reg``, the quad context loop, as in the
+partition's own sign-off (+0.0225 ns). The read-back lane from the
+checkers to the register block, ``u_coefmem3.u_check0.misr[1]_reg`` to
+``u_regs.reg_rdata[1]_reg``, meets its 12.0 ns bound by 1.214 ns. In
+shift the worst is ``rst_core_n`` to ``u_merge.g_lane[0].ready_reg``.
+The worst hold path at ff_n40C_1v95 lies inside the merger
+(``u_merge.g_lane[1].g_slot[1].g_word[1].word_data[25]_reg`` to
+``u_merge.coef_data[57]_reg``). The resolved constraints of func at
 ss_100C_1v60 gave the same worst slacks and TNS as the SDC, the copy with
 ``clk_core`` at 11 ns did not, and the script reading the partition's
 Liberty view beside its netlist stopped, as ``make handoff-check``
@@ -376,30 +379,23 @@ requires.
 The flat timing of ``make own-checks``, which reads the netlists and
 parasitics of the sign-off runs through its own scripts, gave the same
 worst slacks in every mode and corner, with no endpoint unconstrained
-and no loaded net without parasitics. Of the drivers that
-``report_parasitic_annotation`` lists as unannotated (71 in func at
-ss_100C_1v60), none has a load in R24, where they were traced; in R28
-only their count was read.
+and no loaded net without parasitics.
 
 9 Open items
 ============
 
-- The top of R31 is not signed off: 787 pins exceed the SDC's 0.5 ns
-  slew limit at ss_100C_1v60 (679 of them antenna diodes), and 8 nets
-  into partition pins break the antenna rule. Its port skew (0.195 ns)
-  and clock-pin slew (128.19 ps at tt_025C_1v80) pass.
-- Flat in shift at ss_100C_1v60, the test-mode reset from ``rst_core_n``
-  reaches u_dec3's registers 0.116 ns after its 12.0 ns bound (R31).
-  Func and bist meet setup and hold flat at both corners on R31; the hold
-  misses of R28 at the dispatcher's input ports (section 8.2) are gone.
-- The hand-off of R31's layouts was not built; the hand-off of section 8
-  is R28's.
+- The top of R50 is not signed off: 87 pins exceed the SDC's 0.5 ns
+  slew limit at ss_100C_1v60, worst 0.706 ns at six clock-gate clock
+  pins in column 3's gap, and none at tt_025C_1v80 or ff_n40C_1v95. Its
+  port skew (0.147 ns) passes.
+- The partition's SDCs hold its nets to the library's 1.5 ns and not to
+  0.5 ns, so its outputs can reach the top slower than the strip's limit.
 - The resolved constraints hold for the layout and the corner that they
   were written from. The strip's own SDC needs the sign-off's SDC library
   (section 8.1), and so do the partition's, of which no resolved copy is
   written.
 - The hand-off holds no abstract and no timing view of the strip itself.
   The chip places the strip from its GDS, and times it flat.
-- The hand-off of R28 was built with the partition's databases held by
-  ``make -o``; a clean build of the partition gives byte-identical final
-  databases.
+- The hand-off of R50 took R47's stages of the top up to its global
+  route and R48's partition from build folders whose stamps matched; no
+  clean clone built it in one run.

@@ -465,9 +465,10 @@ segment pins. The south margin carries the merger's collection bus and the
 coefficient SRAMs' write data. The merger is placed by its data flow: its
 output registers stand in a row beside the coefficient pins, which are
 spread over the east half in the order of those registers, and its lanes
-stand between the partitions' ``out_`` pins and the output. No signal net
-crosses an SRAM or a partition, since met5 over them runs east and west
-only. The west region holds clock entry, reset synchronizers,
+stand between the partitions' ``out_`` pins and the output. Apart from
+the clock trunk, no signal net crosses an SRAM or a partition, since met5
+over them runs east and west only and the global router counts every
+layer over a block as full (R40). The west region holds clock entry, reset synchronizers,
 the register block, the BIST sequencer and the test pins. The east edge has
 no pins. Partition pins face what they connect to: memory pins on the west
 edge, ``block_`` pins on the north part and ``out_`` pins on the south part.
@@ -507,12 +508,13 @@ slew.
 Below a tap, each SRAM clock pin has a buffer beside it, the clock gates of
 a margin or gap are driven in groups of at most six within 300 um, and a
 group of registers or gates whose centre lies more than 300 um from the tap
-gets a buffer at that centre. Global routing does not take the trunk over
-the partitions on met5, because the global router counts every layer over
-a block as full, met5 too, although the partitions obstruct met1 to met4
-only (R40). Each trunk segment runs around a partition on met3
-and met4, about 2.6 mm of wire for 1.3 mm of distance, and its inverters
-see up to 0.67 ns of slew at ss (R25).
+gets a buffer at that centre. Each trunk net runs straight on met5 in a
+band between two of the grid's straps, over the partitions and the column
+gaps, on guides that the flow writes for it after global routing. The
+global router would have taken it round the partitions on met3 and met4,
+because it counts every layer over a block as full, met5 too (R40). With
+the trunk routed so, the partitions' clock pins arrived 0.22 ns apart and
+the strip's insertion was 6.048 ns at ss (R49).
 
 The budgets below are measured flat, through both levels, at
 ss_100C_1v60 and ff_n40C_1v95. Skew is the spread of propagated clock

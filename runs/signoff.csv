@@ -25,16 +25,16 @@ mullion_t1,bench_read_latency_cycles,4
 mullion_t1,bench_samples_per_cycle,8
 mullion_t1,bench_window_end_ns,125910
 mullion_t1,bench_window_start_ns,7146
-mullion_t1,cell_area_um2,253267
+mullion_t1,cell_area_um2,252994
 mullion_t1,core_area_um2,6.94084e+06
 mullion_t1,die_area_um2,6.97869e+06
-mullion_t1,excepted_endpoints,685
+mullion_t1,excepted_endpoints,683
 mullion_t1,exceptions,23
-mullion_t1,hold_slack_ns,0.012236
+mullion_t1,hold_slack_ns,0.098541
 mullion_t1,max_delays_ns,12
 mullion_t1,period_ns,12
-mullion_t1,power_mw,241.959
-mullion_t1,setup_slack_ns,0.467251
+mullion_t1,power_mw,241.536
+mullion_t1,setup_slack_ns,0.221704
 mullion_t1,synth_cells,11057
-mullion_t1,timed_endpoints,22116
-mullion_t1,wire_length_um,2.95456e+06
+mullion_t1,timed_endpoints,22115
+mullion_t1,wire_length_um,2.94417e+06
