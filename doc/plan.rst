@@ -468,8 +468,8 @@ spread over the east half in the order of those registers, and its lanes
 stand between the partitions' ``out_`` pins and the output. Apart from
 the clock trunk, no signal net crosses an SRAM or a partition, since met5
 over them runs east and west only and the global router counts every
-layer over a block as full (R40). The west region holds clock entry, reset synchronizers,
-the register block, the BIST sequencer and the test pins. The east edge has
+layer over a block as full (R40). The west region holds clock entry,
+reset synchronizers, the register block, the BIST sequencer and the test pins. The east edge has
 no pins. Partition pins face what they connect to: memory pins on the west
 edge, ``block_`` pins on the north part and ``out_`` pins on the south part.
 Partitions route on met1 to met4, and the top up to met5.
@@ -512,9 +512,10 @@ gets a buffer at that centre. Each trunk net runs straight on met5 in a
 band between two of the grid's straps, over the partitions and the column
 gaps, on guides that the flow writes for it after global routing. The
 global router would have taken it round the partitions on met3 and met4,
-because it counts every layer over a block as full, met5 too (R40). With
-the trunk routed so, the partitions' clock pins arrived 0.22 ns apart and
-the strip's insertion was 6.048 ns at ss (R49).
+because it counts every layer over a block as full, met5 too (R40).
+Routed round them, the trunk brought the partitions' clock pins 0.26 ns
+apart and the strip's insertion to 6.048 ns at ss (R49); on met5 the pins
+arrive within 0.08 ns and the insertion is 4.880 ns (R50).
 
 The budgets below are measured flat, through both levels, at
 ss_100C_1v60 and ff_n40C_1v95. Skew is the spread of propagated clock

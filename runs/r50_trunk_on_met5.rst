@@ -7,19 +7,21 @@
 R50 Clock Trunk on met5, Flat Hold and Long Nets
 =====================================================
 
-R50 lays the top out again from its global route on the partition of R48,
-which is unchanged. It mends three of the four misses that R49 left: the
-strip's flat hold at ff, its clock insertion through the hierarchy, and
-the top's worst slew. The fourth, the top's global-route overflow, is
-unchanged. A trial that routed the top over the blocks on met5 met the
-overflow figure and was not kept, because its detailed routes did not
-converge (section 4).
+R50 lays the top out again from its global route on the partition of
+R48, which is unchanged. It mends the strip's flat hold at ff and its
+clock insertion through the hierarchy, which R49 missed, and brings the
+top's slew back within the figures listed for it before the RTL mends
+(163 pins at ss, worst 1.611 ns), though not to 0.5 ns. The top's
+global-route overflow is unchanged. A trial that routed the top over the
+blocks on met5 met the overflow figure and was not kept, because its
+detailed routes did not converge (section 4).
 
-R50 was built by make in a build folder of its own that took R47's stages
-up to the top's clock tree, whose stamps matched, and R47's global route,
-whose recipe gained only the trunk step of section 2.1, run on it. Every
-later stage of the top ran on the flow of the commit that this record
-lands with.
+R50 was built by make in a build folder of its own that took R47's
+stages up to the top's clock tree, whose stamps matched, and R47's
+global route, whose recipe gained only the trunk step of section 2.1,
+run on it. Every later stage of the top ran on the flow of commit
+fa96a49. The first ECO round ran a second time by make in that folder,
+and every later stage's stamp matched its database.
 
 1 Causes
 ========
@@ -38,20 +40,21 @@ R49's final database (wire per layer, um):
    clock_half_slice1  met3=828  met4=1111
    clock_half_slice3  met3=734  met4=8
 
-Every trunk net that crosses a partition went down to a margin and back,
-about 1 mm of met4 each, because the global router counts every layer
-over a block as full (R40). Only slice 3's tap net crosses no block. Its
-inverter drove 0.145 pF where the others drove 0.275 to 0.337 pF, and
-u_dec3's pin arrived 0.26 ns before u_dec1's, which set the strip's
-insertion at 6.048 ns.
+Every trunk net but slice 3's tap net went down to a margin and back,
+about 1 mm of met4 each. Those that cross a partition did so because the
+global router counts every layer over a block as full (R40), and slice
+1's tap net left its crowded column gap. Slice 3's inverter drove 0.145
+pF where the other tap inverters drove 0.275 to 0.337 pF, and u_dec3's
+pin arrived 0.26 ns before u_dec1's, which set the strip's insertion at
+6.048 ns.
 
 1.2 Flat hold
 -------------
 
 Every port delay counts from the register nearest the mean clock arrival
 of clk_core. At the top's own sign-off and in its port stage the
-partitions are blocks and their registers are left out of that mean; the
-flat run takes them in. On R49 at ff the flat mean was 0.036 ns earlier
+partitions are blocks and their registers are left out of that mean, and
+the flat run takes them in. On R49 at ff the flat mean was 0.036 ns earlier
 than the top's, and 0.096 ns at ss, so a short input path that met hold
 at the top by 0.012 ns missed it flat by 0.032 ns (coef_ready into
 ``u_merge.coef_valid_reg``).
@@ -165,6 +168,9 @@ DRC, LVS, antennas, IR, the levels and the gate-level runs passed.
 
    fail slew/func/ss_100C_1v60: 87 pins over; worst u_coefmem3.u_check0.u_result_gate.u_gate/CLK 0.706 ns (at most 0.5)
    SIGNOFF OPEN mullion_t1 (not signed off): 28 passed; open: electrical; not applicable: lock, frozen, rebuilt, faults, record
+
+A second run without ``--record``, with the record in the tree, gave
+SIGNOFF OPEN with 29 checks passed, the record check among them.
  The worst pins are the
 clock pins of six clock gates in column 3's gap that one clkbuf_16
 drives (0.706 ns), which the repeaters leave alone, and 60 pins on five
@@ -217,18 +223,19 @@ ECO round's route, and was stopped. Neither change is in the chain.
 =========================
 
 On R50's final databases with R48's partition: the floorplan checks pass
-(11 of 11 and 35 of 35), scan shift passes through all ten chains, the
-four-state reset run passes (348 samples), ``make flat-timing`` passes
-in every mode and corner, the IR split passes (top 0.783%, sum 0.793%),
-and the GDS antenna check
-finds no net over the rule at either level, the top's closest at 90% of
-its limit (360 against 400 on met3). ``make handoff`` with its
-``handoff-sdc`` and ``handoff-check`` steps and ``make pin-tables
-PIN_RUN=R50`` passed; the pin tables are unchanged but for the run's
-name.
+(11 of 11 and 35 of 35), scan shift passes through all ten chains, scan
+capture passes (8 patterns on the partition, 4 on the strip), the four-
+state reset run passes (348 samples), ``make flat-timing`` passes in
+every mode and corner, the IR split passes (top 0.783%, sum 0.793%), and
+the GDS antenna check finds no net over the rule at either level, the
+top's closest at 90% of its limit (360 against 400 on met3). ``make
+handoff`` with its ``handoff-sdc`` and ``handoff-check`` steps and
+``make pin-tables PIN_RUN=R50`` passed; the pin tables are unchanged but
+for the run's name.
 
-6 Not run
-=========
+6 Partition and rebuild
+=======================
 
-The partition was not laid out or signed off again; R48's sign-off
-stands. No clean clone rebuilt R50 in one run.
+The partition was not laid out again. Its sign-off, run again on R48's
+layout with the tree of this record, gave SIGNOFF PASS with 29 checks
+passed. No clean clone rebuilt R50 in one run.

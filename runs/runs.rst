@@ -240,6 +240,8 @@ R50    fa96a49  mullion_t1   ECO round 2  +0.24    0.00     +0.07     --        
 R50    fa96a49  mullion_t1   port stage   +0.24    0.00     +0.09     --        0      --            flat reference 0.065 ns earlier: 2 hold buffers; 12 repeaters, 30 cells sized up; routed whole
 R50    fa96a49  mullion_t1   sign-off     +0.222   0.00     +0.099    125       0      252,994       (whole run: OPEN, 29 pass; electrical 87 pins, worst 0.706 ns)
 R50    fa96a49  both         flat         +0.023   0        +0.099    --        --     --            (all modes pass; shift +1.591 ns; insertion 4.880 ns, skew 0.503 ns)
+R50    fa96a49  mullion_dec  sign-off     +0.023   0.00     +0.104    --        0      287,173       (R48's layout on R50's tree: PASS, 29 pass)
+R50    fa96a49  mullion_t1   sign-off     +0.222   0.00     +0.099    125       0      252,994       (second run, record in the tree: OPEN, 29 pass; electrical 87 pins)
 =====  =======  ===========  ===========  =======  =======  ========  ========  =====  ============  ==================================
 
 Rows of R3, R11 and R16 count the SRAMs and the partitions in the area. The placed top's hold figure is

@@ -20,8 +20,8 @@ flat clock reference, and repeaters on long nets whose drivers cannot
 grow (R50, `runs/r50_trunk_on_met5.rst`). The partition is signed off.
 The top is not, because of slew.
 
-The partition's sign-off run (R48) gives SIGNOFF PASS with 29 checks
-passed: setup +0.023 ns at ss, hold +0.104 ns at ff, no slew or
+The partition's sign-off run (R48, run again on the tree of R50) gives
+SIGNOFF PASS with 29 checks passed: setup +0.023 ns at ss, hold +0.104 ns at ff, no slew or
 capacitance pin over the library's limits, DRC and LVS clean. The top's
 run on R50 gives SIGNOFF OPEN with 29 checks passed, among them setup
 (+0.222 ns at ss) and hold (+0.099 ns at ff) in every mode, DRC, LVS,
@@ -67,7 +67,7 @@ both levels.
 | Top cells of its own | about 12,000 (ceiling 24,000) | 11,057 after synthesis | R49, 1482ecc |
 | Flops per partition, per top | at most 4,400 each | 4,394 and 2,993 on the final netlists (the scan chains' lengths) | R50, fa96a49; R48, f55b7aa |
 | Scan chains | ten of at most 2,200 flops | 2,197 and 2,197 in each partition, 1,499 and 1,494 at the top; the shift simulation passes through all ten on the final netlists, and fails on a cut chain | R50, fa96a49; R48, f55b7aa |
-| Scan capture | patterns through all chains, one capture | 8 random patterns on the partition and 4 on the strip (10 chains, 2,572 outputs) match a zero-delay evaluation of the synthesized netlists, on the final netlists; fails on a flipped bit or a held net | R49, 1482ecc; R48, f55b7aa |
+| Scan capture | patterns through all chains, one capture | 8 random patterns on the partition and 4 on the strip (10 chains, 2,572 outputs) match a zero-delay evaluation of the synthesized netlists, on the final netlists; fails on a flipped bit or a held net | R50, fa96a49; R48, f55b7aa |
 | Control outputs known after reset (four-state) | no unknown | pass on the final netlists (348 samples); fails with a planted unknown | R50, fa96a49 |
 | Partition utilization | 50% at RTL freeze | 50% set at freeze, 51.9% of the core synthesized, 61.0% routed | R48, f55b7aa |
 | Channels between hard objects | at most 80 um | 78.2 um, column gaps 73.4 um | R20, ca7f153 |
@@ -221,7 +221,7 @@ is not (open items below).
   sign-off the workload still prints the bound of 4, and the arbitration
   wait of segment reads is a stated figure that no run measures.
 - Capture has been simulated with random patterns only (8 on the
-  partition, 4 at the top, last on R48's and R49's netlists), and no ATPG pattern set
+  partition, 4 at the top, last on R48's and R50's netlists), and no ATPG pattern set
   exists, so stuck-at coverage is unknown. Fault (fault-dft 0.9.4)
   detected 55.0% of the partition's stuck-at faults with eight random
   vectors in 17 minutes, and is too slow for more.
