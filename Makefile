@@ -102,6 +102,9 @@ define stamp
 endef
 
 run_openroad = $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit -log $(@D)/logs/$(2).log $(1)
+# The top's routing stages run their script behind the top's routing
+# settings (flow/mullion_t1/session.tcl).
+run_top      = STAGE_SCRIPT=$(1) $(call run_openroad,flow/mullion_t1/session.tcl,$(2))
 run_yosys    = $(YOSYS) -q -l $(@D)/logs/synth.log -c flow/synth.tcl
 
 .DELETE_ON_ERROR:
@@ -410,46 +413,47 @@ $(TOP)/4_cts.stamp: $(TOP_CTS_IN) FORCE
 $(TOP)/4_cts.odb: $(TOP)/4_cts.stamp
 	env $(TOP_ENV_EARLY) $(call run_openroad,flow/cts.tcl,4_cts)
 
-# The trunk's nets then take guides of their own on met5 over the blocks
-# (flow/mullion_t1/trunk_routes.tcl).
-TOP_GRT_IN := $(TOP_COMMON_EARLY) flow/routing.tcl flow/global_route.tcl flow/mullion_t1/trunk.tcl \
+# The top's global routes take met5 over the blocks, and the trunk's nets
+# then take guides of their own on met5 (flow/mullion_t1/trunk_routes.tcl).
+TOP_SESSION := flow/mullion_t1/session.tcl flow/mullion_t1/trunk.tcl
+TOP_GRT_IN := $(TOP_COMMON_EARLY) $(TOP_SESSION) flow/routing.tcl flow/global_route.tcl \
     flow/mullion_t1/trunk_routes.tcl $(TOP)/4_cts.odb
 $(TOP)/5_1_grt.stamp: $(TOP_GRT_IN) FORCE
 	$(call stamp,$(TOP_GRT_IN),$(TOP_ENV_EARLY))
 $(TOP)/5_1_grt.odb: $(TOP)/5_1_grt.stamp
-	env $(TOP_ENV_EARLY) $(call run_openroad,flow/global_route.tcl,5_1_grt)
+	env $(TOP_ENV_EARLY) $(call run_top,flow/global_route.tcl,5_1_grt)
 	env $(TOP_ENV_EARLY) $(call run_openroad,flow/mullion_t1/trunk_routes.tcl,5_1_trunk)
 
-TOP_ROUTE_IN := $(TOP_COMMON_EARLY) flow/routing.tcl flow/detail_route.tcl $(TOP)/5_1_grt.odb
+TOP_ROUTE_IN := $(TOP_COMMON_EARLY) $(TOP_SESSION) flow/routing.tcl flow/detail_route.tcl $(TOP)/5_1_grt.odb
 $(TOP)/5_2_route.stamp: $(TOP_ROUTE_IN) FORCE
 	$(call stamp,$(TOP_ROUTE_IN),$(TOP_ENV_EARLY))
 $(TOP)/5_2_route.odb: $(TOP)/5_2_route.stamp
-	env $(TOP_ENV_EARLY) $(call run_openroad,flow/detail_route.tcl,5_2_route)
+	env $(TOP_ENV_EARLY) $(call run_top,flow/detail_route.tcl,5_2_route)
 
-TOP_ECO_IN := $(TOP_COMMON) flow/routing.tcl flow/extract.tcl $(RCX_RULES) flow/eco.tcl \
+TOP_ECO_IN := $(TOP_COMMON) $(TOP_SESSION) flow/routing.tcl flow/extract.tcl $(RCX_RULES) flow/eco.tcl \
     flow/mullion_t1/clock_match.tcl flow/mullion_t1/view_latency.tcl flow/clock_groups.tcl $(TOP)/5_2_route.odb
 $(TOP)/5_3_eco.stamp: $(TOP_ECO_IN) FORCE
 	$(call stamp,$(TOP_ECO_IN),$(TOP_ENV) $(ECO_SPEF_DIR))
 $(TOP)/5_3_eco.odb: $(TOP)/5_3_eco.stamp
 	env $(TOP_ENV) RCX_RULES_DIR=$(RCX_RULES_DIR) STAGE=5_2_route $(call run_openroad,flow/extract.tcl,5_2_extract)
 	env $(TOP_ENV) ECO_SPEF_DIR=$(ECO_SPEF_DIR) ECO_INPUT=5_2_route ECO_STAGE=5_3_eco \
-	    $(call run_openroad,flow/eco.tcl,5_3_eco)
+	    $(call run_top,flow/eco.tcl,5_3_eco)
 
 TOP_MODES := bist shift
 
-TOP_ECO2_IN := $(TOP_COMMON) flow/routing.tcl flow/extract.tcl $(RCX_RULES) flow/eco.tcl flow/mode_hold.tcl \
+TOP_ECO2_IN := $(TOP_COMMON) $(TOP_SESSION) flow/routing.tcl flow/extract.tcl $(RCX_RULES) flow/eco.tcl flow/mode_hold.tcl \
     flow/mullion_t1/clock_match.tcl flow/mullion_t1/view_latency.tcl flow/clock_groups.tcl \
     $(foreach mode,$(TOP_MODES),constraints/mullion_t1.$(mode).sdc) $(TOP)/5_3_eco.odb
 $(TOP)/5_4_eco.stamp: $(TOP_ECO2_IN) FORCE
 	$(call stamp,$(TOP_ECO2_IN),$(TOP_ENV) $(TOP_MODES))
 $(TOP)/5_4_eco.odb: $(TOP)/5_4_eco.stamp
 	env $(TOP_ENV) RCX_RULES_DIR=$(RCX_RULES_DIR) STAGE=5_3_eco $(call run_openroad,flow/extract.tcl,5_3_extract)
-	env $(TOP_ENV) ECO_SPEF_DIR= ECO_INPUT=5_3_eco ECO_STAGE=5_4_eco_func $(call run_openroad,flow/eco.tcl,5_4_eco)
+	env $(TOP_ENV) ECO_SPEF_DIR= ECO_INPUT=5_3_eco ECO_STAGE=5_4_eco_func $(call run_top,flow/eco.tcl,5_4_eco)
 	input=5_4_eco_func; \
 	for mode in $(TOP_MODES); do \
 	    env $(TOP_ENV) RCX_RULES_DIR=$(RCX_RULES_DIR) STAGE=$$input $(call run_openroad,flow/extract.tcl,5_4_extract_$$mode) || exit 1; \
 	    env $(TOP_ENV) SDC_FILE=constraints/mullion_t1.$$mode.sdc MODE=$$mode MODE_INPUT=$$input MODE_STAGE=5_4_eco_$$mode \
-	        $(call run_openroad,flow/mode_hold.tcl,5_4_hold_$$mode) || exit 1; \
+	        $(call run_top,flow/mode_hold.tcl,5_4_hold_$$mode) || exit 1; \
 	    input=5_4_eco_$$mode; \
 	done; \
 	cp $(TOP)/$$input.odb $@
@@ -467,21 +471,25 @@ $(TOP)/5_4_touch.odb: $(TOP)/5_4_touch.stamp
 	env $(TOP_ENV) TOUCH_INPUT=5_4_eco TOUCH_STAGE=5_4_touch TOUCH_SLEW=0 TOUCH_ANTENNA_PASSES=1 \
 	    $(call run_openroad,flow/mullion_t1/touch.tcl,5_4_touch)
 
-TOP_ABUT_IN := $(TOP_COMMON) flow/routing.tcl flow/abutment.tcl $(TOP)/5_4_eco.odb
+TOP_ABUT_IN := $(TOP_COMMON) $(TOP_SESSION) flow/routing.tcl flow/abutment.tcl $(TOP)/5_4_eco.odb
 $(TOP)/5_5_abutment.stamp: $(TOP_ABUT_IN) FORCE
 	$(call stamp,$(TOP_ABUT_IN),$(TOP_ENV))
 $(TOP)/5_5_abutment.odb: $(TOP)/5_5_abutment.stamp
-	env $(TOP_ENV) ABUT_INPUT=5_4_eco $(call run_openroad,flow/abutment.tcl,5_5_abutment)
+	env $(TOP_ENV) ABUT_INPUT=5_4_eco $(call run_top,flow/abutment.tcl,5_5_abutment)
 
 # Port paths that the ECO rounds' hold repairs left short of setup or hold
 # are mended on the extracted wires (flow/mullion_t1/ports.tcl).
 # The partition's mean register latency at each corner goes with them, so
-# that the hold repair also meets the strip's flat port reference.
-TOP_PORTS_IN := $(TOP_COMMON) flow/routing.tcl flow/extract.tcl $(RCX_RULES) flow/drive_strength.tcl \
+# that the hold repair also meets the strip's flat port reference. The
+# stage runs twice, the second time on the first one's extracted routes,
+# because the antenna passes of the first put diodes on long nets, whose
+# far diodes then see the slew of the whole wire (R49: 92 pins on four
+# nets).
+TOP_PORTS_IN := $(TOP_COMMON) $(TOP_SESSION) flow/routing.tcl flow/extract.tcl $(RCX_RULES) flow/drive_strength.tcl \
     flow/mullion_t1/ports.tcl flow/mullion_t1/partition_latency.tcl $(DEC_SDC) $(DEC)/final.v \
     $(DEC)/final_slow.spef $(DEC)/final_fast.spef $(TOP)/5_5_abutment.odb
 $(TOP)/5_6_ports.stamp: $(TOP_PORTS_IN) FORCE
-	$(call stamp,$(TOP_PORTS_IN),$(TOP_ENV))
+	$(call stamp,$(TOP_PORTS_IN),$(TOP_ENV) ports passes 2)
 $(TOP)/5_6_ports.odb: $(TOP)/5_6_ports.stamp
 	for corner in slow fast; do \
 	    lib=$(SLOW_LIB); [ $$corner = fast ] && lib=$(FAST_LIB); \
@@ -490,7 +498,9 @@ $(TOP)/5_6_ports.odb: $(TOP)/5_6_ports.stamp
 	        $(STA) -no_init -no_splash -exit flow/mullion_t1/partition_latency.tcl > $(TOP)/logs/partition_latency_$$corner.log 2>&1 || exit 1; \
 	done
 	env $(TOP_ENV) RCX_RULES_DIR=$(RCX_RULES_DIR) STAGE=5_5_abutment $(call run_openroad,flow/extract.tcl,5_5_extract)
-	env $(TOP_ENV) PORTS_INPUT=5_5_abutment PORTS_STAGE=5_6_ports $(call run_openroad,flow/mullion_t1/ports.tcl,5_6_ports)
+	env $(TOP_ENV) PORTS_INPUT=5_5_abutment PORTS_STAGE=5_6_ports_1 $(call run_top,flow/mullion_t1/ports.tcl,5_6_ports_1)
+	env $(TOP_ENV) RCX_RULES_DIR=$(RCX_RULES_DIR) STAGE=5_6_ports_1 $(call run_openroad,flow/extract.tcl,5_6_ports_1_extract)
+	env $(TOP_ENV) PORTS_INPUT=5_6_ports_1 PORTS_STAGE=5_6_ports $(call run_top,flow/mullion_t1/ports.tcl,5_6_ports)
 
 TOP_FINAL_IN := $(TOP_COMMON) flow/final.tcl flow/extract.tcl $(RCX_RULES) $(TOP)/5_6_ports.odb
 $(TOP)/final.stamp: $(TOP_FINAL_IN) FORCE

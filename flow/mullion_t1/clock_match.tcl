@@ -359,9 +359,22 @@ puts [format "clock_match: plan removes %d buffers and adds %d in %d chains; top
 # in two across its longer side, and its driver copied for the half that
 # lies further from it.
 set cm_leaf_slew 0.20
+
+# Clock gates are nodes of the tree, not sinks, and are held only to the
+# SDC's 0.5 ns. Six gates of slice 3's gap that one clkbuf_16 drove saw
+# 0.71 ns at ss (R50 trial), so a gate's net is split above 0.4 ns.
+set cm_gate_slew 0.40
+set cm_gate_pins {}
+foreach pin [array names cm_children] {
+    if {$pin ne $cm_root && [get_property [get_cells -of_objects $cm_pin($pin)] is_clock_gate]} {
+        lappend cm_gate_pins $pin
+    }
+}
+
 set cm_split {}
-foreach sink $cm_all_sinks {
-    if {[get_property $cm_pin($sink) slew_max] <= $cm_leaf_slew} {
+foreach sink [concat $cm_all_sinks $cm_gate_pins] {
+    set limit [expr {[lsearch -exact $cm_gate_pins $sink] < 0 ? $cm_leaf_slew : $cm_gate_slew}]
+    if {[get_property $cm_pin($sink) slew_max] <= $limit} {
         continue
     }
     set parent $cm_parent($sink)
