@@ -177,6 +177,12 @@ drives (0.706 ns), which the repeaters leave alone, and 60 pins on five
 buf_16 nets that took 12 diodes each in the port stage's own antenna
 passes, after its repeaters had run.
 
+R50's routed top, with the four partitions and eight SRAMs, is shown
+below.
+
+.. image:: img/r50_mullion_t1_final.png
+   :width: 100%
+
 Flat, every mode meets setup and hold at both corners, with the insertion
 within 6.0 ns and the skew within 0.7 ns. The latest register is
 ``u_bist.u_collar_coefmem3.check_expected_reg`` at 4.880 ns, and the
@@ -188,8 +194,9 @@ partitions' latest registers stand between 4.700 and 4.809 ns.
 4.1 Global routes over the blocks
 ---------------------------------
 
-A top-level wrapper gave every global route of the top the placed blocks'
-masters as core cells (R40), kept met5 at full capacity, and left the
+A top-level wrapper (commit bdae281, kept in the history only) gave
+every global route of the top the placed blocks' masters as core cells
+(R40), kept met5 at full capacity, and left the
 trunk's met5 band over the partitions to the trunk. On R47's clock tree:
 
 .. code-block:: text
@@ -213,11 +220,12 @@ a final database.
 4.2 Second port pass and clock-gate splits
 ------------------------------------------
 
-A run with the port stage twice, the second on the first one's extracted
-routes, and with the ECO rounds' clock matching splitting the net of
-any clock gate over 0.4 ns (the six gates of section 3 among them) left
-60 violations, 42 of them met5 shorts, after 52 iterations of its first
-ECO round's route, and was stopped. Neither change is in the chain.
+A run with the port stage twice (commit bdae281 too), the second on the
+first one's extracted routes, and with the ECO rounds' clock matching
+splitting the net of any clock gate over 0.4 ns (the six gates of
+section 3 among them) left 60 violations, 42 of them met5 shorts, after
+52 iterations of its first ECO round's route, and was stopped. Neither
+change is in the chain.
 
 5 Own checks and hand-off
 =========================

@@ -231,8 +231,8 @@ R48    f55b7aa  mullion_dec  sign-off     +0.023   0.00     +0.104    --        
 R48    f55b7aa  mullion_t1   sign-off     +1.135   0.00     -0.030    125       0      253,250       (whole run: FAIL; hold from seg_last at ff, 142 slew pins; lvs and levels met the partition's run mid-way)
 R49    1482ecc  mullion_t1   port stage   +0.32    0.00     +0.06     --        0      --            hold repair ahead of the sizing: 3 hold buffers, 30 cells sized up; routed whole
 R49    1482ecc  mullion_t1   sign-off     +0.467   0.00     +0.012    125       0      253,267       (whole run: OPEN, 29 pass; electrical 161 pins; GDS antenna check: no net over)
-R50    --       mullion_t1   global rte   --       --       --        25        --     --            blocks read as core cells, met5 open over them (trial, record r50_trunk_on_met5; 16 before repair)
-R50    --       mullion_t1   detail rte   --       --       --        --        4      --            (trial: met5 shorts of net20385 across a strap pair after the antenna pass; stopped later)
+R50    bdae281  mullion_t1   global rte   --       --       --        25        --     --            blocks read as core cells, met5 open over them (trial, record r50_trunk_on_met5; 16 before repair)
+R50    bdae281  mullion_t1   detail rte   --       --       --        --        4      --            (trial: met5 shorts of net20385 across a strap pair after the antenna pass; stopped later)
 R50    fa96a49  mullion_t1   global rte   --       --       --        125       --     --            trunk guides on met5 over the blocks, on R47's global route (record r50_trunk_on_met5)
 R50    fa96a49  mullion_t1   routed       +0.20    0.00     -0.01     --        0      --            (extracted, before the ECO; 127 antenna nets after 2,201 diodes)
 R50    fa96a49  mullion_t1   ECO round 1  +0.10    0.00     +0.03     --        0      --            (extracted; 474 cells, routed whole; partition pins 1.878 to 1.966 ns)

@@ -17,13 +17,13 @@ of every partition output net (R47 to R49, `runs/r47_output_buffers.rst`).
 The top was laid out again from its global route with its clock trunk on
 met5 over the blocks, its port stage's hold repair held to the strip's
 flat clock reference, and repeaters on long nets whose drivers cannot
-grow (R50, `runs/r50_trunk_on_met5.rst`). The partition is signed off.
+grow (R50, fa96a49, `runs/r50_trunk_on_met5.rst`). The partition is signed off.
 The top is not, because of slew.
 
-The partition's sign-off run (R48, run again on the tree of R50) gives
+The partition's sign-off run (R48, f55b7aa, run again on the tree of R50) gives
 SIGNOFF PASS with 29 checks passed: setup +0.023 ns at ss, hold +0.104 ns at ff, no slew or
 capacitance pin over the library's limits, DRC and LVS clean. The top's
-run on R50 gives SIGNOFF OPEN with 29 checks passed, among them setup
+run on R50 (fa96a49) gives SIGNOFF OPEN with 29 checks passed, among them setup
 (+0.222 ns at ss) and hold (+0.099 ns at ff) in every mode, DRC, LVS,
 antennas, the levels and the gate-level runs, and one open check: slew
 over 0.5 ns on 87 pins at ss, worst 0.706 ns. Flat through both levels
@@ -78,7 +78,7 @@ both levels.
 | Clock skew | at most 0.7 ns | 0.503 ns at ss and 0.228 ns at ff, nominal; 0.943 and 0.394 ns with the derates; partition clock pins within 0.08 ns on the flow's extraction (R49: 0.597 ns, pins 0.26 ns apart) | R50, fa96a49; R48, f55b7aa |
 | Partition setup and hold, ss and ff, func and shift | met | setup +0.023 ns at ss in func (the context loop's window registers), hold +0.104 ns at ff, at sign-off (R47, one drive pass: -0.212 ns on 7 endpoints; R43: -0.541 ns on 58) | R48, f55b7aa |
 | Partition clock-pin slew at tt | 150 ps (sign-off) | 112.46 ps, no pin over (315.88 ps on 1,425 pins in R24) | R28, 4d91604 |
-| Top global routing | no overflow | 125 overflows after repair, 89 before, all in and round column 0's gap (R45: 106, R43: 149, R39: 39); no router violation after detailed routing (miss); 25 and 16 with the blocks read as core cells, whose detailed routes did not converge (R50 trial) | R47, 43fb928; R50 |
+| Top global routing | no overflow | 125 overflows after repair, 89 before, all in and round column 0's gap (R45: 106, R43: 149, R39: 39); no router violation after detailed routing (miss); 25 and 16 with the blocks read as core cells, whose detailed routes did not converge (R50 trial) | R47, 43fb928; R50 trial, bdae281 |
 | Top setup and hold at sign-off | met | setup +0.222 ns at ss, hold +0.099 ns at ff, every mode (R49: +0.467 and +0.012 ns) | R50, fa96a49 |
 | Top port skew and clock-pin slew at sign-off | 0.5 ns; 150 ps at tt | clk_core 0.144 ns at ss, 0.104 ns at tt, 0.071 ns at ff; 137.96 ps, no pin over (R28: 1.070 ns; 188.11 ps on 26 pins) | R50, fa96a49 |
 | Core clock 12.0 ns, three modes, flat | met after routing | func and bist: setup +0.023 ns at ss, +4.277 ns at ff; shift: setup +1.591 ns at ss, no endpoint unconstrained; hold +0.515 ns at ss and +0.099 ns at ff in every mode (R49: -0.032 ns at ff from coef_ready) | R50, fa96a49; R48, f55b7aa |
